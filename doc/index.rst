@@ -1,0 +1,21 @@
+==========================================
+Gonzalesa-DET Documents
+==========================================
+
+Gonzalesa-DET is the two-dimensional max-log BCJR stripe detector of a
+multi-beam optical archival drive, built as one flat block in ASAP7 at
+1.11 GHz. Its documents are listed below.
+
+=====================================  ==============================================
+Document                               Content
+=====================================  ==============================================
+Gonzalesa-DET Specification            function, schedule, number formats, memories,
+                                       clocks, resets, stall, timing, floorplan,
+                                       power, test
+Gonzalesa-DET Interface                ports, streams, registers, and the outcome
+                                       wherever requests meet
+Gonzalesa-DET Integration Guide        pins, routing over the block, power feed,
+                                       clocks and resets, hand-off views
+Gonzalesa-DET Design Review            faults found in the architecture, their
+                                       fixes and the runs that cover them
+=====================================  ==============================================
