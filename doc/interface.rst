@@ -126,10 +126,11 @@ the single cycle that completes the transfer. ``pslverr`` is valid with
 error, ``prdata`` is valid with ``pready``. With ``pslverr``, ``prdata`` is 0
 for a read of an unmapped address and carries no meaning otherwise.
 
-The number of wait cycles depends on the phase of the two clocks and is not
-fixed. A testbench waits for ``pready``. The pclk side starts a new request
-only after the acknowledge of the previous one has fallen, so back-to-back
-transfers take a few cycles more than single ones.
+An isolated access takes 5 pclk cycles from its setup phase to ``pready``
+(the setup cycle and four access cycles), whatever the phase of the two
+clocks. The pclk side starts a new request only after the acknowledge of the
+previous one has fallen, so back-to-back accesses take 6 cycles. A testbench
+waits for ``pready`` and does not count on either figure.
 
 4.2 Register map
 ================
@@ -324,11 +325,14 @@ edge f                                     then is transferred at edge f+1 as st
                                            block.
 LLR stream after edge f                    ``llr_valid`` stays 0 until the first new block
                                            has been detected.
-APB access in the first cycles after the   SLVERR with no effect while the pclk side's copy of
-core reset ends                            the core-in-reset flag is still 1, which lasts two
-                                           or three pclk edges after edge f. Later accesses
-                                           complete normally, and the registers read their
-                                           reset values until written.
+APB access in the first cycles after the   SLVERR with no effect. For 40 clk cycles (36 ns)
+core reset ends                            after edge f the clk side answers every request with
+                                           SLVERR, because the pclk side may still act on its
+                                           stale copy of the core-in-reset flag. An access whose
+                                           setup phase comes 3 or more pclk cycles after
+                                           ``rst_n`` rises, following a reset of the minimum
+                                           length, completes normally, and the registers read
+                                           their reset values until written.
 =========================================  ====================================================
 
 The setup phase of an access is the pclk edge at which ``psel`` is 1 and
