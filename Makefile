@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Block build from RTL to hand-off views
+# ----------------------------------------------------------------------------
+
+NUM_ENGINES ?= 2
+THREADS     ?= 8
+FLOW_SDC    ?= constraints/gonzalesa_det_flow.sdc
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+# ============================================================================
+# Folders and files
+# ============================================================================
+
+BUILD    := build
+VARIANT  := engines$(NUM_ENGINES)
+WORK     := $(abspath $(BUILD)/flow)
+OUT      := $(WORK)/$(VARIANT)
+STAMPS   := $(OUT)/stamps
+SYNTH    := $(OUT)/synth
+VIEWS    := $(OUT)/views
+RESULTS  := $(WORK)/results/asap7/gonzalesa_det/$(VARIANT)
+NETLIST  := $(SYNTH)/gonzalesa_det.v
+SDC      := $(abspath $(FLOW_SDC))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The file list of design.json, else every file in rtl/
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+# Cells barred from synthesis: those barred in the flow, and the scan flops,
+# which replace plain flops after the floorplan.
+DONT_USE_CELLS := $(shell sed -n '/^override export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk \
+                    | sed 's/.*=//; s/\\//')
+SYNTH_DONT_USE := $(strip $(DONT_USE_CELLS)) SDF*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+         OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+         SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) BLOCK_SDC=$(SDC)
+
+# Writes a stage's database as DEF too, for tools that can't read it.
+#   $(1) stage name, such as 3_place
+define write_def
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(1).odb $(RESULTS)/$(1).def > $(OUT)/write_def.tcl
+	$(call pnr_script,$(OUT)/write_def.tcl) > $(OUT)/write_def.log 2>&1
+endef
+
+# ============================================================================
+# Stage fingerprints
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its fingerprint hashes the upstream fingerprint, its input files and its
+# settings, and the file is rewritten only when that hash changes.
+#   $(1) stage, $(2) upstream stage, $(3) input files, $(4) settings
+define fingerprint
+$(STAMPS)/$(1).sha: $(if $(2),$(STAMPS)/$(2).sha) FORCE | $(STAMPS)
+	@{ $(if $(2),cat $(STAMPS)/$(2).sha;) sha256sum $(3); echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl flow/config.mk
+PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl flow/config.mk
+CTS_INPUTS       := flow/cts.tcl flow/config.mk $(SDC)
+ROUTE_INPUTS     := flow/config.mk
+FINAL_INPUTS     := flow/config.mk
+
+$(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)))
+$(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
+$(eval $(call fingerprint,place,floorplan,$(PLACE_INPUTS),))
+$(eval $(call fingerprint,cts,place,$(CTS_INPUTS),))
+$(eval $(call fingerprint,route,cts,$(ROUTE_INPUTS),))
+$(eval $(call fingerprint,final,route,$(FINAL_INPUTS),))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: all synth synth-units floorplan place cts route final gds views picture clean FORCE
+
+all: final
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
+views: $(STAMPS)/views.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	@test -f $(SDC) || { echo "Missing constraints $(FLOW_SDC)"; exit 1; }
+	mkdir -p $(SYNTH)
+	rm -f $(RESULTS)/1_*
+	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(NETLIST) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	  $(call synthesize,$(SYNTH)/synth.log)
+	$(ORFS) do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha | $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	$(call write_def,2_floorplan)
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha | $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	$(call write_def,3_place)
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha | $(STAMPS)/place.done
+	$(ORFS) do-cts
+	$(call write_def,4_cts)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha | $(STAMPS)/cts.done
+	$(ORFS) do-route
+	$(call write_def,5_route)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha | $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+$(STAMPS)/gds.done: $(STAMPS)/final.done
+	$(ORFS) do-gds
+	touch $@
+
+# Cell count by unit, from a build that keeps the units apart. The flow
+# uses the flat netlist of the synth stage, not this one.
+UNITS := gd_engine gd_sample_buffer gd_reliability_store gd_output_unit \
+         gd_input_writer gd_sequencer gd_core_regs gd_apb_slave
+
+synth-units: | $(STAMPS)
+	mkdir -p $(SYNTH)/units
+	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(SYNTH)/units/gonzalesa_det.v \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(UNITS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(call synthesize,$(SYNTH)/units/synth.log)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each corner's timing view is written in a session of its own, so the fast
+# view keeps the fast clock-to-output times. The written constraints name
+# the slow library in set_driving_cell, which the fast session lacks, so the
+# views are made from a copy of the final stage without that name.
+$(STAMPS)/views.done: $(STAMPS)/gds.done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.odb  $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	sed 's/ -library [^ ]*//' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner ABSTRACT_SOURCE=6_views do-generate_abstract; \
+	  cp $(RESULTS)/gonzalesa_det_$$corner.lib $(VIEWS)/gonzalesa_det_$$corner.lib; \
+	done
+	cp $(RESULTS)/gonzalesa_det.lef $(VIEWS)/gonzalesa_det.lef
+	cp $(RESULTS)/6_final.gds       $(VIEWS)/gonzalesa_det.gds
+	cp $(RESULTS)/6_final.v         $(VIEWS)/gonzalesa_det.v
+	cp $(RESULTS)/6_final.spef      $(VIEWS)/gonzalesa_det.spef
+	cp $(SDC)                       $(VIEWS)/gonzalesa_det.sdc
+	touch $@
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The placed layout as PNG files, drawn by OpenROAD's viewer without a
+# display: cells, placement density and estimated routing demand (RUDY).
+picture: $(STAMPS)/place.done
+	{ echo 'read_lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef'; \
+	  echo 'read_lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef'; \
+	  echo 'read_lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef'; \
+	  echo 'read_lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef'; \
+	  echo 'read_def $(RESULTS)/3_place.def'; \
+	  echo 'set die [[ord::get_db_block] getDieArea]'; \
+	  echo 'set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]'; \
+	  echo 'set area [list 0 0 [expr {[$$die xMax] / $$dbu}] [expr {[$$die yMax] / $$dbu}]]'; \
+	  echo 'gui::set_display_controls "Nets/Power" visible false'; \
+	  echo 'gui::set_display_controls "Nets/Ground" visible false'; \
+	  echo 'save_image -area $$area -width 2400 $(WORK)/$(VARIANT)_place.png'; \
+	  echo 'gui::set_display_controls "Heat Maps/Placement Density" visible true'; \
+	  echo 'gui::set_heatmap Placement rebuild'; \
+	  echo 'save_image -area $$area -width 2400 $(WORK)/$(VARIANT)_place_density.png'; \
+	  echo 'gui::set_display_controls "Heat Maps/Placement Density" visible false'; \
+	  echo 'gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true'; \
+	  echo 'gui::set_heatmap RUDY rebuild'; \
+	  echo 'save_image -area $$area -width 2400 $(WORK)/$(VARIANT)_place_rudy.png'; } > $(OUT)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit $(OUT)/picture.tcl > $(OUT)/picture.log 2>&1
+
+# ============================================================================
+# Folders
+# ============================================================================
+
+# build/ is normally a link to a cache folder; it is made a plain folder
+# where it is missing.
+$(STAMPS):
+	@if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi
+	@if [ ! -e $(BUILD) ]; then mkdir $(BUILD); fi
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)/flow
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+-include ci.mk
