@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------
+# gonzalesa_det.toml
+# Sign-off configuration of the flat block
+# ------------------------------------------------------------------
+
+include  = "signoff/gonzalesa_det.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/gonzalesa_det/synth.v"
+def   = "build/gonzalesa_det/final.def"
+gds   = "build/gonzalesa_det/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gonzalesa_det_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gonzalesa_det_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Ports the specification gives no budget
+# ------------------------------------------------------------------
+
+# clocks and asynchronous resets, driven like every other input
+[[timing.port]]
+name   = ["clk", "pclk", "rst_n", "presetn"]
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan ports carry nothing in functional mode. They keep a tenth of
+# their chain's period so that the chain ends stay near the pins.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 3.0
+
+# The tester drives and strobes every port at 100 MHz with the APB's
+# budget. The resets stay released while the chains shift.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3.0
+
+# ------------------------------------------------------------------
+# Macro and inserted test logic
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset pin enters its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_apb*req_write*", "*u_apb*req_addr*", "*u_apb*req_wdata*"]
+reason = "request fields are held while the request is high, and the core clock captures them once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_regs*ack_err*", "*u_regs*ack_rdata*"]
+reason = "answer registers load only as the acknowledge rises, and the APB clock reads them once the synchronized acknowledge is high"
+
+# The handshake's request, acknowledge and core reset flag. The entries
+# above take the data fields that share their names' stems.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_apb*req*", "*u_regs*ack*", "*u_regs*core_rst*"]
+reason = "each goes through a two-flop synchronizer in the other clock's domain"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# Bumps at a 40 um pitch on each rail, each a 16 um pad, fed as points
+# along the rail's M9 straps under the pad. scripts/power_sources.py
+# writes them from the floorplan and checks them against the final layout.
+sources.VDD = [
+  ["M9", 25.080, 5.835], ["M9", 25.080, 9.835], ["M9", 25.080, 13.835], ["M9", 25.080, 17.835], ["M9", 25.080, 21.835],
+  ["M9", 65.080, 5.835], ["M9", 65.080, 9.835], ["M9", 65.080, 13.835], ["M9", 65.080, 17.835], ["M9", 65.080, 21.835],
+  ["M9", 105.080, 5.835], ["M9", 105.080, 9.835], ["M9", 105.080, 13.835], ["M9", 105.080, 17.835], ["M9", 105.080, 21.835],
+  ["M9", 145.080, 5.835], ["M9", 145.080, 9.835], ["M9", 145.080, 13.835], ["M9", 145.080, 17.835], ["M9", 145.080, 21.835],
+  ["M9", 185.080, 5.835], ["M9", 185.080, 9.835], ["M9", 185.080, 13.835], ["M9", 185.080, 17.835], ["M9", 185.080, 21.835],
+  ["M9", 225.080, 5.835], ["M9", 225.080, 9.835], ["M9", 225.080, 13.835], ["M9", 225.080, 17.835], ["M9", 225.080, 21.835],
+  ["M9", 265.080, 5.835], ["M9", 265.080, 9.835], ["M9", 265.080, 13.835], ["M9", 265.080, 17.835], ["M9", 265.080, 21.835],
+  ["M9", 305.080, 5.835], ["M9", 305.080, 9.835], ["M9", 305.080, 13.835], ["M9", 305.080, 17.835], ["M9", 305.080, 21.835],
+  ["M9", 25.080, 45.835], ["M9", 25.080, 49.835], ["M9", 25.080, 53.835], ["M9", 25.080, 57.835], ["M9", 25.080, 61.835],
+  ["M9", 65.080, 45.835], ["M9", 65.080, 49.835], ["M9", 65.080, 53.835], ["M9", 65.080, 57.835], ["M9", 65.080, 61.835],
+  ["M9", 105.080, 45.835], ["M9", 105.080, 49.835], ["M9", 105.080, 53.835], ["M9", 105.080, 57.835], ["M9", 105.080, 61.835],
+  ["M9", 145.080, 45.835], ["M9", 145.080, 49.835], ["M9", 145.080, 53.835], ["M9", 145.080, 57.835], ["M9", 145.080, 61.835],
+  ["M9", 185.080, 45.835], ["M9", 185.080, 49.835], ["M9", 185.080, 53.835], ["M9", 185.080, 57.835], ["M9", 185.080, 61.835],
+  ["M9", 225.080, 45.835], ["M9", 225.080, 49.835], ["M9", 225.080, 53.835], ["M9", 225.080, 57.835], ["M9", 225.080, 61.835],
+  ["M9", 265.080, 45.835], ["M9", 265.080, 49.835], ["M9", 265.080, 53.835], ["M9", 265.080, 57.835], ["M9", 265.080, 61.835],
+  ["M9", 305.080, 45.835], ["M9", 305.080, 49.835], ["M9", 305.080, 53.835], ["M9", 305.080, 57.835], ["M9", 305.080, 61.835],
+  ["M9", 25.080, 85.835], ["M9", 25.080, 89.835], ["M9", 25.080, 93.835], ["M9", 25.080, 97.835], ["M9", 25.080, 101.835],
+  ["M9", 65.080, 85.835], ["M9", 65.080, 89.835], ["M9", 65.080, 93.835], ["M9", 65.080, 97.835], ["M9", 65.080, 101.835],
+  ["M9", 105.080, 85.835], ["M9", 105.080, 89.835], ["M9", 105.080, 93.835], ["M9", 105.080, 97.835], ["M9", 105.080, 101.835],
+  ["M9", 145.080, 85.835], ["M9", 145.080, 89.835], ["M9", 145.080, 93.835], ["M9", 145.080, 97.835], ["M9", 145.080, 101.835],
+  ["M9", 185.080, 85.835], ["M9", 185.080, 89.835], ["M9", 185.080, 93.835], ["M9", 185.080, 97.835], ["M9", 185.080, 101.835],
+  ["M9", 225.080, 85.835], ["M9", 225.080, 89.835], ["M9", 225.080, 93.835], ["M9", 225.080, 97.835], ["M9", 225.080, 101.835],
+  ["M9", 265.080, 85.835], ["M9", 265.080, 89.835], ["M9", 265.080, 93.835], ["M9", 265.080, 97.835], ["M9", 265.080, 101.835],
+  ["M9", 305.080, 85.835], ["M9", 305.080, 89.835], ["M9", 305.080, 93.835], ["M9", 305.080, 97.835], ["M9", 305.080, 101.835],
+  ["M9", 25.080, 125.835], ["M9", 25.080, 129.835], ["M9", 25.080, 133.835], ["M9", 25.080, 137.835], ["M9", 25.080, 141.835],
+  ["M9", 65.080, 125.835], ["M9", 65.080, 129.835], ["M9", 65.080, 133.835], ["M9", 65.080, 137.835], ["M9", 65.080, 141.835],
+  ["M9", 105.080, 125.835], ["M9", 105.080, 129.835], ["M9", 105.080, 133.835], ["M9", 105.080, 137.835], ["M9", 105.080, 141.835],
+  ["M9", 145.080, 125.835], ["M9", 145.080, 129.835], ["M9", 145.080, 133.835], ["M9", 145.080, 137.835], ["M9", 145.080, 141.835],
+  ["M9", 185.080, 125.835], ["M9", 185.080, 129.835], ["M9", 185.080, 133.835], ["M9", 185.080, 137.835], ["M9", 185.080, 141.835],
+  ["M9", 225.080, 125.835], ["M9", 225.080, 129.835], ["M9", 225.080, 133.835], ["M9", 225.080, 137.835], ["M9", 225.080, 141.835],
+  ["M9", 265.080, 125.835], ["M9", 265.080, 129.835], ["M9", 265.080, 133.835], ["M9", 265.080, 137.835], ["M9", 265.080, 141.835],
+  ["M9", 305.080, 125.835], ["M9", 305.080, 129.835], ["M9", 305.080, 133.835], ["M9", 305.080, 137.835], ["M9", 305.080, 141.835],
+]
+sources.VSS = [
+  ["M9", 35.080, 25.835], ["M9", 35.080, 29.835], ["M9", 35.080, 33.835], ["M9", 35.080, 37.835], ["M9", 35.080, 41.835],
+  ["M9", 75.080, 25.835], ["M9", 75.080, 29.835], ["M9", 75.080, 33.835], ["M9", 75.080, 37.835], ["M9", 75.080, 41.835],
+  ["M9", 115.080, 25.835], ["M9", 115.080, 29.835], ["M9", 115.080, 33.835], ["M9", 115.080, 37.835], ["M9", 115.080, 41.835],
+  ["M9", 155.080, 25.835], ["M9", 155.080, 29.835], ["M9", 155.080, 33.835], ["M9", 155.080, 37.835], ["M9", 155.080, 41.835],
+  ["M9", 195.080, 25.835], ["M9", 195.080, 29.835], ["M9", 195.080, 33.835], ["M9", 195.080, 37.835], ["M9", 195.080, 41.835],
+  ["M9", 235.080, 25.835], ["M9", 235.080, 29.835], ["M9", 235.080, 33.835], ["M9", 235.080, 37.835], ["M9", 235.080, 41.835],
+  ["M9", 275.080, 25.835], ["M9", 275.080, 29.835], ["M9", 275.080, 33.835], ["M9", 275.080, 37.835], ["M9", 275.080, 41.835],
+  ["M9", 315.080, 25.835], ["M9", 315.080, 29.835], ["M9", 315.080, 33.835], ["M9", 315.080, 37.835], ["M9", 315.080, 41.835],
+  ["M9", 35.080, 65.835], ["M9", 35.080, 69.835], ["M9", 35.080, 73.835], ["M9", 35.080, 77.835], ["M9", 35.080, 81.835],
+  ["M9", 75.080, 65.835], ["M9", 75.080, 69.835], ["M9", 75.080, 73.835], ["M9", 75.080, 77.835], ["M9", 75.080, 81.835],
+  ["M9", 115.080, 65.835], ["M9", 115.080, 69.835], ["M9", 115.080, 73.835], ["M9", 115.080, 77.835], ["M9", 115.080, 81.835],
+  ["M9", 155.080, 65.835], ["M9", 155.080, 69.835], ["M9", 155.080, 73.835], ["M9", 155.080, 77.835], ["M9", 155.080, 81.835],
+  ["M9", 195.080, 65.835], ["M9", 195.080, 69.835], ["M9", 195.080, 73.835], ["M9", 195.080, 77.835], ["M9", 195.080, 81.835],
+  ["M9", 235.080, 65.835], ["M9", 235.080, 69.835], ["M9", 235.080, 73.835], ["M9", 235.080, 77.835], ["M9", 235.080, 81.835],
+  ["M9", 275.080, 65.835], ["M9", 275.080, 69.835], ["M9", 275.080, 73.835], ["M9", 275.080, 77.835], ["M9", 275.080, 81.835],
+  ["M9", 315.080, 65.835], ["M9", 315.080, 69.835], ["M9", 315.080, 73.835], ["M9", 315.080, 77.835], ["M9", 315.080, 81.835],
+  ["M9", 35.080, 105.835], ["M9", 35.080, 109.835], ["M9", 35.080, 113.835], ["M9", 35.080, 117.835], ["M9", 35.080, 121.835],
+  ["M9", 75.080, 105.835], ["M9", 75.080, 109.835], ["M9", 75.080, 113.835], ["M9", 75.080, 117.835], ["M9", 75.080, 121.835],
+  ["M9", 115.080, 105.835], ["M9", 115.080, 109.835], ["M9", 115.080, 113.835], ["M9", 115.080, 117.835], ["M9", 115.080, 121.835],
+  ["M9", 155.080, 105.835], ["M9", 155.080, 109.835], ["M9", 155.080, 113.835], ["M9", 155.080, 117.835], ["M9", 155.080, 121.835],
+  ["M9", 195.080, 105.835], ["M9", 195.080, 109.835], ["M9", 195.080, 113.835], ["M9", 195.080, 117.835], ["M9", 195.080, 121.835],
+  ["M9", 235.080, 105.835], ["M9", 235.080, 109.835], ["M9", 235.080, 113.835], ["M9", 235.080, 117.835], ["M9", 235.080, 121.835],
+  ["M9", 275.080, 105.835], ["M9", 275.080, 109.835], ["M9", 275.080, 113.835], ["M9", 275.080, 117.835], ["M9", 275.080, 121.835],
+  ["M9", 315.080, 105.835], ["M9", 315.080, 109.835], ["M9", 315.080, 113.835], ["M9", 315.080, 117.835], ["M9", 315.080, 121.835],
+  ["M9", 35.080, 145.835], ["M9", 35.080, 149.835], ["M9", 35.080, 153.835], ["M9", 35.080, 157.835], ["M9", 35.080, 161.835],
+  ["M9", 75.080, 145.835], ["M9", 75.080, 149.835], ["M9", 75.080, 153.835], ["M9", 75.080, 157.835], ["M9", 75.080, 161.835],
+  ["M9", 115.080, 145.835], ["M9", 115.080, 149.835], ["M9", 115.080, 153.835], ["M9", 115.080, 157.835], ["M9", 115.080, 161.835],
+  ["M9", 155.080, 145.835], ["M9", 155.080, 149.835], ["M9", 155.080, 153.835], ["M9", 155.080, 157.835], ["M9", 155.080, 161.835],
+  ["M9", 195.080, 145.835], ["M9", 195.080, 149.835], ["M9", 195.080, 153.835], ["M9", 195.080, 157.835], ["M9", 195.080, 161.835],
+  ["M9", 235.080, 145.835], ["M9", 235.080, 149.835], ["M9", 235.080, 153.835], ["M9", 235.080, 157.835], ["M9", 235.080, 161.835],
+  ["M9", 275.080, 145.835], ["M9", 275.080, 149.835], ["M9", 275.080, 153.835], ["M9", 275.080, 157.835], ["M9", 275.080, 161.835],
+  ["M9", 315.080, 145.835], ["M9", 315.080, 149.835], ["M9", 315.080, 153.835], ["M9", 315.080, 157.835], ["M9", 315.080, 161.835],
+]
