@@ -5,9 +5,12 @@ Gonzalesa-DET Design Review
 The architecture was examined for faults before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R12
 come from that review and rows R13 to R15 from a second reading of the same
-architecture. The table below gives, for each fault, the case that fails, its
-severity, the fix now in the design and the bench run, RTL assertion or flow
-run that covers it. Bench runs are named by their plusargs.
+architecture. Rows R16 to R18 are faults found later, in the RTL, its unit
+benches and the first synthesis, and were examined the same way. The table
+below gives, for each fault, the case that fails, its severity, the fix now
+in the design and the bench run, RTL check, model test or flow run that
+covers it. Bench runs are named by their plusargs, and every bench run
+compares each LLR with the reference model bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +28,16 @@ run that covers it. Bench runs are named by their plusargs.
      - Serious
      - The stall is the registered refusal, ``llr_valid`` and not
        ``llr_ready``, so only a refused beat holds the block.
-     - +test=lazy_ready, +test=stalls +seed=1, +test=stalls +seed=2
+     - +test=lazy_ready, +test=stalls +seed=1, +test=stalls +seed=2,
+       +test=saturate
    * - R2
      - A core reset arrives with ``llr_ready`` low. Every gate enable was
        active and not stalled, hence 0, so the gated flops kept stale state
        through the reset while the ungated ones cleared.
      - Serious
      - Every gate enable also includes the domain's reset.
-     - +test=core_reset, +test=both_resets
+     - +test=core_reset (reset with a beat refused and held), +test=both_resets,
+       +test=reset_sweep
    * - R3
      - The kit's SRAM model ORs a write into the old word. Alpha words,
        reliability words and buffer halves are rewritten, so a stored -3
@@ -41,7 +46,8 @@ run that covers it. Bench runs are named by their plusargs.
      - The project's own macro model, with the same pins, a plain write and
        an unknown read port after a clocked cycle without ``ce_in``, is used
        in simulation and sign-off.
-     - +test=workload, +test=stalls +seed=1, each over at least three blocks
+     - every bench run, each over three or four blocks, so every half and
+       alpha word is rewritten
    * - R4
      - A level-table write lands at edge t, and the sequencer starts the
        engines at edge t+1 on the last beat of a block, inside the window of
@@ -50,7 +56,8 @@ run that covers it. Bench runs are named by their plusargs.
      - LEVEL and SHIFT writes are refused with SLVERR unless ENABLE is 0 and
        the sequencer is idle. The sequencer starts only if no such write
        landed in the two clk cycles before.
-     - level-table assertion, +test=apb
+     - ``assert_level_table_static`` in ``gonzalesa_det``, +test=apb
+       (writes refused while enabled, while detecting and while busy)
    * - R5
      - ``rst_n`` falls 0.3 ns before edge k while a sample beat is offered
        and accepted. The port flop kept ``smp_ready`` high at edge k, so the
@@ -60,16 +67,18 @@ run that covers it. Bench runs are named by their plusargs.
      - The handshake outputs are gated by the domain's registered reset,
        which changes on the same edge as every flop of the domain, so a beat
        is taken by both sides or by neither.
-     - +test=reset_sweep, +test=core_reset, +test=apb_reset
+     - +test=core_reset, +test=apb_reset, +test=both_resets,
+       +test=reset_sweep, with the bench checking that no beat is taken or
+       offered in reset
    * - R6
      - With three engines, the last backward of a block writes stripe 0,
        steps 192 to 255, into reliability macro 0 during the first period of
        the next block, while a drain started at the block switch reads macro
        0 every cycle.
      - Serious
-     - The drain starts only after the block's last LLR word has been
-       written.
-     - one-request-per-macro assertion, +test=workload, +test=stalls +seed=2
+     - The drain starts 2 cycles after the block's last LLR write request.
+     - per-macro request checks in ``gd_reliability_store``, +test=workload,
+       +test=stalls +seed=1, +test=stalls +seed=2
    * - R7
      - At about 3 W/mm2, twice the density of the kit's measured case of
        1.3% with 50 um bumps, the static drop scales to about 2.8%, or 5.4%
@@ -78,19 +87,23 @@ run that covers it. Bench runs are named by their plusargs.
      - The feed is fixed as bumps at a 40 um pitch, each modeled as sources
        along its rail's M9 strap under a 16 um pad. The mesh is derived from
        the first placed power figure before the outline freezes.
-     - IR check of the first routed run in runs/
+     - Open. The flow's estimate on the first layout (commit 91dbfac), with
+       every M9 strap as a source, is 2.74% on VDD and 2.50% on VSS at
+       176 mW. The sign-off IR check with the bump feed model is still to
+       run on a routed layout.
    * - R8
      - With both macro rows flush and the pin channels blocked, the band
        between the rows was 66 um tall, an engine between its alpha macros
        had at most 83 um of width, and one engine needed 82% density before
        growth.
      - Serious
-     - Macros are spread along each row at a pitch of about 30 um with logic
-       in the gaps, each engine owns a column a third of the die wide around
-       its alpha pair, only a few microns in front of each pin edge are
-       blocked, and the placement density target is 60%.
-     - density map and global-route congestion of the first placed run in
-       runs/
+     - Macros stand in pairs back to back along each row, with their pin
+       edges facing across five channels of 28.6 um that hold logic. Only a
+       3 um strip in front of each pin edge is blocked, the band between the
+       rows is 52 um tall, and the placement density target is 60%.
+     - density map and congestion of the first layout (commit 91dbfac).
+       Global routing left an overflow of 104 tracks, and detailed routing
+       ended with 0 violations.
    * - R9
      - The unit table added up to about 91,000 cells, not 89,000, and left
        out about 7,000 hold buffers at the SRAM inputs.
@@ -98,7 +111,8 @@ run that covers it. Bench runs are named by their plusargs.
      - The totals are corrected. The engine count is the one whose count
        lies nearest 84,000, unless three engines exceed about 110,000
        synthesized cells.
-     - cell count of the first synthesis in runs/
+     - first synthesis record in runs/, 119,541 cells with three engines
+       and 82,473 with two, so two engines are built
    * - R10
      - With step i of window w at entry 2i+w of the window reversal buffer,
        the next forward overwrote entries 0 to 31 before the backward read
@@ -108,20 +122,21 @@ run that covers it. Bench runs are named by their plusargs.
        and rewritten in one cycle. Each entry holds the preceding and current
        interfering bits. The alpha read lags its write by the forward
        latency.
-     - +test=workload, +test=stalls +seed=2, bit-exact at every step
+     - every bench run, bit-exact at every step position
    * - R11
      - A SHIFT write during traffic took effect at a cycle set by the clock
        crossing, so a stalled run diverged from an unstalled one.
      - Minor
      - As R4.
-     - +test=apb, +test=stalls +seed=1
+     - +test=apb, +test=stalls +seed=1, +test=stalls +seed=2
    * - R12
      - A core reset during an APB read could complete the read with OKAY and
        cleared data.
      - Minor
      - The read-data hold register has no reset, and the outcome of every
        overlap is specified in Gonzalesa-DET Interface, section 6.3.
-     - +test=reset_sweep
+     - +test=reset_sweep (core reset in each pclk cycle of a read and of a
+       write), +test=core_reset
    * - R13
      - With levels of 10 times the track's own current bit plus 6 times the
        upper neighbor's previous bit (bits as +1 and -1), stripe 1 at window
@@ -135,8 +150,8 @@ run that covers it. Bench runs are named by their plusargs.
        preceding step in a fixed slot. Segments are taken in descending order
        inside a pass, so that sign is written in time with two or three
        engines.
-     - +test=workload, +test=stalls +seed=1, against a model that reads the
-       preceding step
+     - model tests of the preceding sign at a window start and of the
+       ascending order's failure, and every bench run against that model
    * - R14
      - ``presetn`` falls just before the pclk edge that loads a level-table
        write and raises its request. Passed on without a clock edge, the
@@ -149,8 +164,9 @@ run that covers it. Bench runs are named by their plusargs.
        registered output drives every flop, gate enable and port gate of the
        domain, so all change on one timed edge. The minimum reset lengths
        include the added cycles.
-     - +test=apb_reset, +test=reset_sweep, +test=both_resets, reset paths
-       timed in the placed run
+     - +test=apb_reset (APB reset in each pclk cycle of a transfer),
+       +test=both_resets, +test=reset_sweep, and the sign-off crossing check
+       of the reset paths
    * - R15
      - Best costs of 10 with bit 0 and 14 with bit 1 at shift 0 give +4 or
        -4 depending on how the max-log difference is read. Model and RTL
@@ -161,10 +177,52 @@ run that covers it. Bench runs are named by their plusargs.
      - The LLR is the best cost with bit 1 minus the best cost with bit 0.
        Negative means 1 and zero or positive means 0, for the output and for
        the interfering bits alike.
-     - +test=saturate, whose LLR signs are checked against the bits that
-       generated its samples
+     - model tests of the sign convention and of the decisions against the
+       bits that generated the samples, and every bench run against that
+       model
+   * - R16
+     - The last block of a burst is followed by a null period, which runs the
+       last backward, and by one empty period, at whose end the sequencer
+       stops. An engine whose LLR of backward position t left later than
+       t + 57 left the block's last word in its LLR packer when the clocks
+       stopped, so the word was never written and the drain never started.
+     - Serious
+     - The LLR latency is bounded at t + 57 and stated in the specification.
+       The engine as built takes t + 12. An RTL check reports any LLR word
+       left unwritten when the sequencer stops.
+     - LLR-words-left check in ``gd_reliability_store``, every bench run
+       (each ends with the sequencer stopping), and the reliability store's
+       unit bench at latencies of 0 to 57 cycles with both engine counts
+   * - R17
+     - The reset bypass for scan capture was written as a multiplexer on
+       ``test_mode``. Synthesis mapped it to an OA222 whose consensus term
+       passed ``rst_n`` to 1,259 registers and clock-gate enables with
+       ``test_mode`` at 0, so in func mode the unsynchronized pin reached
+       flops directly.
+     - Serious
+     - The bypass is built as an OR of the synchronizer output and the pin
+       gated by ``test_mode``, so that no term passes the pin with
+       ``test_mode`` at 0.
+     - sign-off crossing check of ``rst_n`` on the synthesized netlist,
+       which found the fault before the fix and is to pass on the next
+       netlist
+   * - R18
+     - Just after a core reset the pclk side still acts on synchronizer
+       values from before it. It could sample the answer registers while
+       they changed, or abort with a stale core-reset flag an access that the
+       clk side had already performed, so the response did not match the
+       effect.
+     - Serious
+     - For 40 clk cycles (36 ns) after a core reset ends, and for a request
+       still raised when they end, the clk side answers with SLVERR and
+       performs nothing. The answer registers load only as the acknowledge
+       rises. The guard holds for pclk periods up to about 17 ns.
+     - +test=core_reset and +test=reset_sweep (first access after each core
+       reset), +test=both_resets, and the register unit bench's sweeps of a
+       core reset over every cycle of an access
 
 The block time, the neighbor read margins, the range of the modulo state
 metrics and of the relative alphas, the LLR from alpha plus beta, the skid
 depth, the macro area and the pin counts were checked in the same review and
-found sound.
+found sound. The skid depth is held by the skid checks in
+``gd_output_unit``.

@@ -4,7 +4,8 @@ Gonzalesa-DET Documents
 
 Gonzalesa-DET is the two-dimensional max-log BCJR stripe detector of a
 multi-beam optical archival drive, built as one flat block in ASAP7 at
-1.11 GHz. Its documents are listed below.
+1.11 GHz with two detector engines and eighteen SRAM macros. Its documents
+are listed below.
 
 =====================================  ==============================================
 Document                               Content

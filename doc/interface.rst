@@ -70,15 +70,22 @@ depend on ``smp_valid`` within a cycle. It is 0 in the cases below.
 
 - The core is in reset.
 - The block is stalled by a refused LLR beat (section 3).
-- Both halves of the sample buffer hold a band block whose last forward
-  period has not yet ended.
+- The half of the sample buffer that the next beat would fill still holds a
+  band block whose last forward period has not yet ended.
 
-Blocks are consecutive groups of 768 beats, and the first beat transferred
-after a core reset is step 0 of a block. Gonzalesa-DET buffers up to two
-band blocks whether ENABLE is set or not. A half becomes free again when the
-engines finish the last forward period of the band block it holds. With
-ready held high on the LLR stream and ENABLE set, it accepts one band block
-per 2,048 cycles with three engines and per 3,072 with two.
+``smp_ready`` comes from flops and depends only on the core reset, the stall
+and the state of the sample buffer halves. Blocks are consecutive groups of
+768 beats, and the first beat transferred after a core reset is step 0 of a
+block, which fills half 0. At beat 767 of a block the fill half changes. If
+the other half is free, ``smp_ready`` stays 1 and the next block follows
+without a gap. If it still holds a block, ``smp_ready`` is 0 from the next
+cycle until the cycle after the engines release that half, at cycle 0 of the
+period that follows the block's last forward period.
+
+Gonzalesa-DET buffers up to two band blocks whether ENABLE is set or not,
+and takes no further beat until detection frees a half. With ready held high
+on the LLR stream and ENABLE set, it accepts one band block per 3,072 cycles
+with two engines, as built, and per 2,048 with three.
 
 --------------
 3 LLR stream
@@ -107,8 +114,12 @@ per cycle.
 
 A beat that is offered and refused (``llr_valid`` 1 and ``llr_ready`` 0 at an
 edge) stalls all of Gonzalesa-DET from the next edge until the beat is
-taken.
-A low ``llr_ready`` with no beat offered has no effect.
+taken. A low ``llr_ready`` with no beat offered has no effect.
+
+Without stalls, the first beat of a block is offered 95 clk cycles after the
+end of the block's last forward period, and the block's 768 beats then
+follow at one per cycle. The timing of the schedule is given in
+Gonzalesa-DET Specification, sections 3.4 and 4.3.
 
 ------------------------
 4 APB and registers
@@ -118,19 +129,27 @@ A low ``llr_ready`` with no beat offered has no effect.
 =============
 
 The slave follows APB3 with ``pready`` and ``pslverr``. Registers are 32 bits
-wide at byte addresses, and ``paddr[1:0]`` must be 0. Every access, read or
-write, crosses to the clk domain by a request and acknowledge handshake and
-takes several pclk cycles, during which ``pready`` is 0. ``pready`` is 1 for
-the single cycle that completes the transfer. ``pslverr`` is valid with
-``pready`` and is 0 whenever ``pready`` is 0. For a read completed without
-error, ``prdata`` is valid with ``pready``. With ``pslverr``, ``prdata`` is 0
-for a read of an unmapped address and carries no meaning otherwise.
+wide at byte addresses. An address with ``paddr[1:0]`` not 0 is unmapped.
+Every access, read or write, crosses to the clk domain by a request and
+acknowledge handshake and takes several pclk cycles, during which ``pready``
+is 0. ``pready`` is 1 for the single cycle that completes the transfer.
+``pslverr`` is valid with ``pready`` and is 0 whenever ``pready`` is 0. For a
+read completed without error, ``prdata`` is valid with ``pready``. ``prdata``
+is 0 for every write and for every access that ends with ``pslverr``.
+
+The slave starts an access at the first pclk edge at which ``psel`` is 1
+while it is idle. That edge is called the setup phase below. ``penable`` is
+not read, so an access whose setup phase fell in the slave's own reset still
+starts at its next cycle with ``psel`` 1. The master must hold ``psel`` and the
+address, data and write signals until ``pready``, as APB3 requires.
 
 An isolated access takes 5 pclk cycles from its setup phase to ``pready``
 (the setup cycle and four access cycles), whatever the phase of the two
-clocks. The pclk side starts a new request only after the acknowledge of the
-previous one has fallen, so back-to-back accesses take 6 cycles. A testbench
-waits for ``pready`` and does not count on either figure.
+clocks. The clk side performs the access and answers 2 clk cycles after its
+synchronized request rises. The pclk side starts a new request only after the
+acknowledge of the previous one has fallen, so back-to-back accesses take
+6 cycles. A testbench waits for ``pready`` and does not count on either
+figure.
 
 4.2 Register map
 ================
@@ -148,8 +167,10 @@ Address                   Name       Access  Reset value                Descript
 0x100 + 4i, i = 0 to 63   LEVEL[i]   RW*     0x0000_0000                level table entry i
 ========================  =========  ======  =========================  ==========================
 
-With three engines ID reads 0x4744_5403, and with two 0x4744_5402. The fields
-are given below. Bits not listed read 0, and writes to them are ignored.
+The block as built has two engines, and ID reads 0x4744_5402. With three
+engines it would read 0x4744_5403. The fields are given below. Bits not
+listed read 0, and writes to them are ignored. A LEVEL write uses only
+``pwdata[5:0]``.
 
 =========  ======  ======  =====================================================
 Register   Bits    Name    Description
@@ -163,19 +184,22 @@ LEVEL[i]   5:0     LEVEL   expected sample of entry i, two's complement, read
                            back without sign extension
 =========  ======  ======  =====================================================
 
-BLOCKS steps once per band block, when the drain has read the block's last
-word from the reliability store. That happens before the block's last LLR
-beat is transferred, so once the last beat of the n-th block since reset has
-been transferred, BLOCKS reads at least n modulo 65,536. The index i of
-LEVEL[i] and the meaning of SHIFT are defined in Gonzalesa-DET
-Specification, sections 2.4 and 2.6.
+BLOCKS steps once per band block, at the edge at which the drain hands the
+block's last word from the reliability store to the output unit. The four
+beats of that word leave afterwards, so once the last beat of the n-th block
+since reset has been transferred, BLOCKS reads at least n modulo 65,536. The
+count waits while the block is stalled. The index i of LEVEL[i] and the
+meaning of SHIFT are defined in Gonzalesa-DET Specification, sections 2.4
+and 2.6.
 
 4.3 Register timing
 ===================
 
-An access takes effect, or reads its value, in the clk cycle in which the clk
-side performs it. A write to CTRL acts from the next clk cycle. A read of
-STATUS returns BUSY and BLOCKS of that cycle.
+An access takes effect, or reads its value, at the clk edge at which the clk
+side answers it, 2 clk cycles after its synchronized request rises. A write
+to CTRL acts from the next clk cycle. A LEVEL or SHIFT write holds the
+sequencer off for three edges (table_quiet in Gonzalesa-DET Specification,
+section 3.4). A read of STATUS returns BUSY and BLOCKS of that cycle.
 
 4.4 Access rules
 ================
@@ -194,7 +218,8 @@ write of SHIFT or LEVEL[i]      ENABLE = 1 or BUSY = 1        SLVERR    none
 write of ID or STATUS           any                           SLVERR    none
 read or write of any other      any                           SLVERR    none, read
 address, unaligned included                                             data 0
-any access                      core in reset                 SLVERR    none
+any access                      core in reset, or within 40   SLVERR    none
+                                clk cycles after it ends
 ==============================  ============================  ========  ==============
 
 To change the level table or the shift, software clears ENABLE, reads STATUS
@@ -219,7 +244,10 @@ presetn     4 pclk cycles  ``pready`` and ``pslverr`` are 0 from the edge at
 
 A core reset clears CTRL, SHIFT, STATUS and the level table, and drops all
 samples and LLRs held inside, whether their band block is complete or not.
-At power-up both resets are asserted together with both clocks running.
+For 40 clk cycles (36 ns) after it ends, every APB access still ends with
+SLVERR and no effect (section 6.3). The internal APB reset follows
+``presetn`` by two pclk edges. At power-up both resets are asserted together
+with both clocks running.
 
 -----------------------------------------
 6 Outcomes where requests meet
@@ -237,9 +265,10 @@ Case                                       Outcome
 LEVEL or SHIFT write with ENABLE = 1       SLVERR, no effect.
 LEVEL or SHIFT write with ENABLE = 0       SLVERR, no effect.
 while BUSY = 1
-LEVEL or SHIFT write and the sequencer     Cannot meet. The write needs ENABLE = 0, and the
-starting                                   sequencer starts only with ENABLE = 1 and no such
-                                           write landed in the two clk cycles before.
+LEVEL or SHIFT write and the sequencer     Cannot meet. The write needs ENABLE = 0 and
+starting                                   BUSY = 0, and the sequencer starts only with
+                                           ENABLE = 1 and no such write landed in the three
+                                           clk edges before.
 write of ID or STATUS                      SLVERR, no effect.
 read or write of an unmapped or            SLVERR, no effect, read data 0.
 unaligned address
@@ -254,15 +283,21 @@ ENABLE cleared during a block              The block in progress, with its last 
                                            No further block starts. Buffered sample blocks
                                            stay, and the sample stream keeps filling free
                                            halves. BUSY falls after one period with neither
-                                           forward nor backward, about 128 cycles after the
+                                           forward nor backward, 128 run-cycles after the
                                            block's last forward period ends.
-ENABLE set again before the block's last   The sequencer samples ENABLE at cycle 32 of each
-forward period reaches its cycle 32        block's last forward period. If ENABLE is 1 then
-                                           and the next block is buffered, it follows without
-                                           a gap.
-ENABLE set while idle                      The sequencer starts once the oldest buffered
-                                           block is ready, and its first forward period
-                                           begins 32 cycles later.
+ENABLE set again before the edge that      The sequencer samples ENABLE at the edge that ends
+ends cycle 31 of the block's last          cycle 31 of each period. If ENABLE is 1 at that
+forward period                             edge of the block's last forward period and the
+                                           next block is buffered, it follows without a gap.
+                                           If ENABLE rises later, while the sequencer still
+                                           runs, the block is taken at the decision edge of
+                                           the null or of the empty period that follows, and
+                                           its first forward period comes one or two periods
+                                           late.
+ENABLE set while idle                      The sequencer starts at the first unstalled edge
+                                           at which the oldest buffered block is complete,
+                                           in the middle of a null period, and its first
+                                           forward period begins 32 cycles later.
 =========================================  ====================================================
 
 6.2 Streams
@@ -296,8 +331,8 @@ pattern                                    run.
 ==============
 
 Edge r is the clk edge at which the internal core reset rises, and edge f the
-one at which it falls. The outcomes of a core reset that meets a transfer are
-given below.
+one at which it falls. The outcomes of a core reset that meets a stream
+transfer are given below.
 
 =========================================  ====================================================
 Case                                       Outcome
@@ -309,51 +344,74 @@ LLR beat at edge r                         Transferred if ``llr_ready`` is 1, ot
                                            receives a partial block and must discard it.
 core reset during a stall                  The reset acts at once. The held beat is
                                            withdrawn.
-APB access whose setup phase sees the      SLVERR, no request reaches the clk side, no effect.
-core-in-reset flag
-APB request raised, core reset before      SLVERR and no effect. If the request rose within
-the clk side performs it                   the last two clk cycles of the reset, it may
-                                           instead be performed after the reset, with OKAY
-                                           and its effect.
-clk side performed the access, core        OKAY, with the read data of before the reset, or
-reset before ``pready``                    SLVERR. Either way every clk-domain register holds
-                                           its reset value after the reset.
-core reset after ``pready``                The transfer completed normally. A write is then
-                                           cleared by the reset.
 sample beat in the first cycle after       ``smp_ready`` is 1 from edge f, so a beat offered
 edge f                                     then is transferred at edge f+1 as step 0 of a
-                                           block.
+                                           block, which fills half 0.
 LLR stream after edge f                    ``llr_valid`` stays 0 until the first new block
                                            has been detected.
-APB access in the first cycles after the   SLVERR with no effect. For 40 clk cycles (36 ns)
-core reset ends                            after edge f the clk side answers every request with
-                                           SLVERR, because the pclk side may still act on its
-                                           stale copy of the core-in-reset flag. An access whose
-                                           setup phase comes 3 or more pclk cycles after
-                                           ``rst_n`` rises, following a reset of the minimum
-                                           length, completes normally, and the registers read
-                                           their reset values until written.
+detection after edge f                     The sequencer cannot start before three cycles
+                                           after edge f, and ENABLE is 0 until written.
 =========================================  ====================================================
 
-The setup phase of an access is the pclk edge at which ``psel`` is 1 and
-``penable`` is 0. An access never hangs across a core reset, because the clk
-side answers a request that it finds raised on leaving reset.
+The outcomes of a core reset that meets an APB access are given below. The
+setup phase is defined in section 4.1. The guard is the 40 clk cycles (36 ns)
+after edge f, during which the clk side answers every request with SLVERR and
+performs nothing. It covers the time in which the pclk side may still act on
+synchronizer values from before the reset.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+setup phase while the pclk side sees the   SLVERR after one access cycle (2 pclk cycles in
+core-in-reset flag                         all). No request is raised, no effect.
+core reset seen by the pclk side while     SLVERR at once, ``prdata`` 0, and the request is
+the access waits for its answer            dropped. No effect, unless the clk side had
+                                           already performed the access, in which case the
+                                           reset clears it.
+core reset too short to be seen by the     SLVERR, given by the clk side when its guard ends,
+pclk side, request still raised            because the request is still raised then. No
+                                           effect.
+clk side performed the access, core        OKAY if the pclk side saw the acknowledge first,
+reset before ``pready``                    with the read data of before the reset. SLVERR
+                                           otherwise. Either way a write that landed is
+                                           cleared by the reset, and every clk-domain
+                                           register holds its reset value after it.
+core reset after ``pready``                The transfer completed normally. A write is then
+                                           cleared by the reset.
+access during the guard                    SLVERR, no effect. So is an access whose request
+                                           is still raised when the guard ends.
+first access after a core reset of the     SLVERR with no effect if its setup phase comes
+minimum length                             less than 36 ns (3.6 pclk cycles) after
+                                           ``rst_n`` rises. OKAY if it comes 40 ns (4 pclk
+                                           cycles) or more after, and the registers then read
+                                           their reset values until written. In between the
+                                           outcome depends on the synchronizers, and the
+                                           effect always matches the response.
+=========================================  ====================================================
+
+An access never hangs across a core reset, because the pclk side ends it on
+the core-in-reset flag, or the clk side answers a request that it finds
+raised when its guard ends.
 
 6.4 APB reset
 =============
 
 The outcomes of an APB reset that meets a transfer are given below. Edge q is
-the pclk edge at which the internal APB reset rises.
+the pclk edge at which the internal APB reset rises, two pclk edges after
+``presetn`` falls.
 
 =========================================  ====================================================
 Case                                       Outcome
 =========================================  ====================================================
-APB reset during an access whose setup     The access never completes, since ``pready`` is 0
-phase came before edge q                   from edge q. The clk side performs it anyway, so a
-                                           write lands and a read has no effect.
-APB reset before the setup phase           No request is raised and nothing happens.
-APB access in the first cycle after the    Completes normally. The acknowledge has settled
-APB reset ends                             during the reset.
+APB reset during an access whose request   The access is abandoned, since ``pready`` and
+had been raised before edge q              ``pslverr`` are 0 from edge q. The clk side
+                                           performs it anyway, so a write lands and a read
+                                           has no effect.
+APB reset during an access whose request   The access is abandoned. Nothing happens in the
+had not been raised                        clk domain.
+first access after the APB reset ends      Completes normally, with OKAY in 5 to 7 pclk
+                                           cycles. It waits for the acknowledge of an
+                                           abandoned access to fall, if that is still high.
 stream beats during an APB reset           Unaffected.
 =========================================  ====================================================
 
@@ -363,5 +421,5 @@ stream beats during an APB reset           Unaffected.
 When both resets are asserted together, each port behaves as under its own
 reset, and the order of release is free. While the core is still in reset
 after the APB reset has ended, accesses end with SLVERR and no effect. Once
-both have ended and the pclk side's flag has fallen, the first access
-completes normally and every register reads its reset value.
+both have ended and the core's guard has run out, the first access completes
+normally and every register reads its reset value.

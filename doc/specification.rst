@@ -15,17 +15,18 @@ band block, so that every stripe can use the decisions of both neighbors.
 
 Samples arrive from the equalizer on the west edge, one band step per beat.
 They are collected into band blocks of 768 steps in a double-buffered sample
-store. Two or three detector engines, run in lockstep by one stripe
-sequencer, detect the block held in one half while the next block fills the
-other half. The engines write their LLRs into a double-buffered reliability
-store, from which the output unit drains one band step per beat to the LDPC
-decoder on the east edge. An APB slave on its own clock gives access to the
-level table, the LLR shift and the control registers.
+store. Detector engines, run in lockstep by one stripe sequencer, detect the
+block held in one half while the next block fills the other half. The engines
+write their LLRs into a double-buffered reliability store, from which the
+output unit drains one band step per beat to the LDPC decoder on the east
+edge. An APB slave on its own clock gives access to the level table, the LLR
+shift and the control registers.
 
-The main figures are given in the table below.
+The main figures are given in the table below. The design supports two and
+three engines, and is built with two.
 
 =============================  =====================  ===========================
-Item                           Three engines          Two engines
+Item                           Three engines          Two engines (built)
 =============================  =====================  ===========================
 Core clock                     1.11 GHz (0.9009 ns)   1.11 GHz (0.9009 ns)
 Corner for timing              SS, 0.63 V, 100 C      SS, 0.63 V, 100 C
@@ -34,15 +35,25 @@ Cycles per block               2,048                  3,072
 Detected bits per cycle        4.5                    3.0
 Detected bit rate              4.995 Gbit/s           3.33 Gbit/s
 SRAM macros (fakeram_256x64)   20                     18
-Cells before layout            about 91,000           about 62,500
-                               (estimate)             (estimate)
+Cells, first synthesis         119,541                82,473
+Die, first layout              not laid out           295.92 x 147.96 um
 =============================  =====================  ===========================
 
 The engine count is set by the parameter ``NUM_ENGINES`` of the top module
-``gonzalesa_det``. Three engines are the default. The first synthesis counts the
-cells of both, and the count nearest 84,000 is chosen, unless three engines
-exceed about 110,000 synthesized cells. Detection results do not depend on
-the engine count.
+``gonzalesa_det``, which takes the values 2 and 3. The first synthesis, at the
+slow corner and 0.9009 ns, counted 119,541 cells with three engines. That is
+more than the sign-off machine's capacity of about 110,000 cells, so three
+engines are not built. Two engines gave 82,473 cells, the count nearest the
+84,000 of the estimate. ``NUM_ENGINES`` is therefore 2, which is also the
+default of the RTL. Detection results do not depend on the engine count.
+
+The sustained workload run of the testbench measures the throughput with both
+streams held ready. It counts the LLR beats from the first beat of the second
+block to the first beat of the last block, at 12 bits per beat, divides them
+by the cycles between those two beats, and gives the result in percent of
+1.5 x ``NUM_ENGINES`` bits per cycle. Blocks then leave every 3,072 cycles
+with two engines and every 2,048 with three, and the figure is 100.00% for
+both engine counts.
 
 ---------------------
 2 Detection function
@@ -97,7 +108,7 @@ the interfering bits at step n are defined as follows.
   another window. At n = 0 the preceding bits equal the current ones.
 
 The engines read and write the reliability store in an order that makes every
-read see a completed earlier stripe-pass (section 3.5). The result is
+read see a completed earlier stripe-pass (section 3.6). The result is
 therefore independent of pipeline depth, stalls and the engine count.
 
 2.4 Level table and branch metrics
@@ -124,6 +135,11 @@ The branch metric of step n from state p to state c is::
 Metrics are costs, so the recursions keep minima. For one step a branch-metric
 lane needs 96 distinct squared distances, 16 for track 0, 64 for track 1 and
 16 for track 2, because the interfering bits are fixed within a step.
+
+The lanes hold each squared distance as floor(dk^2 / 4) and shift the sum of
+three right by one. Because dk^2 mod 4 is 0 or 1, the three dropped bit pairs
+add up to at most 3 and never change the sum shifted right by three, so the
+result is exactly the formula above.
 
 2.5 Windows and state metrics
 =============================
@@ -224,11 +240,12 @@ steps R e to R e + R - 1. Its range is cut into M = R / 64 segments of two
 windows. Segment k of engine e covers steps n0 to n0+63 with n0 = R e + 64 k.
 Its first 32 steps are window a and its last 32 steps are window b.
 
-A period is 64 run-cycles. The sequencer counts them with a counter cyc
-(0 to 63) that advances on every cycle that is neither idle nor stalled. In
-each period an engine runs the forward recursion of one segment and the
-backward recursion and LLRs of the segment it took forward in the period
-before. The schedule figures for both engine counts are given below.
+A period is 64 run-cycles. A run-cycle is a clk cycle in which the sequencer
+runs and the block is not stalled. The sequencer counts run-cycles with a
+counter cyc (0 to 63). In each period an engine runs the forward recursion of
+one segment and the backward recursion and LLRs of the segment it took
+forward in the period before. The schedule figures for both engine counts are
+given below. The margins are derived in section 3.6.
 
 =========================================  ===============  ===============
 Figure                                     Three engines    Two engines
@@ -239,11 +256,9 @@ Periods per stripe-pass                    4                6
 Periods per block                          32               48
 Cycles per block                           2,048            3,072
 Reliability macros used by engine e        macro e          shared middle
-Margin before a neighbor word is read      120 - L cycles   248 - L cycles
-Margin before a preceding-step word        96 - L cycles    224 - L cycles
+Margin before a neighbor word is read      99 cycles        227 cycles
+Margin before a preceding-step word        81 cycles        209 cycles
 =========================================  ===============  ===============
-
-L is the LLR write latency defined in section 3.5.
 
 3.2 Segment order
 =================
@@ -252,14 +267,14 @@ All engines work on the same stripe-pass and the same segment index k in
 every period. Inside a stripe-pass the segments are taken in descending order.
 Forward period j of pass p (j = 0 to M-1) processes segment k = M-1-j. The
 descending order makes the step before every window start available in time
-(section 3.5).
+(section 3.6).
 
 Period P of a block (P = 0 to 8M-1) therefore runs the forward of pass
 P div M, segment M-1-(P mod M). Its backward is the forward of period P-1,
 which for P = 0 is the last forward of the previous block.
 
-3.3 Elements and forward and backward timing
-============================================
+3.3 Elements and engine pipeline
+================================
 
 A forward period presents 64 elements, one per cycle. Element c is presented
 when cyc = c. It belongs to window w = c mod 2 at step j = c div 2 of that
@@ -268,103 +283,180 @@ every cycle, which lets the two-cycle state-metric update of one window
 overlap with that of the other.
 
 The backward of a segment runs in the next period, in reversed element order.
-At cyc = t it takes element 63-t. Its samples and interfering bits come from
-the engine's window reversal buffer (section 4.5), and its alphas from the
-alpha store (section 4.4).
+At backward position t it takes element 63-t. Its samples and interfering bits
+come from the engine's window reversal buffer (section 4.5), and its alphas
+from the alpha store (section 4.4).
 
-The first periods of a block with three engines are listed below. The pattern
+The first periods of a block with two engines are listed below. The pattern
 repeats for every pass.
 
 ======  ====  ======  =============  ======================
 Period  Pass  Stripe  Forward k      Backward
 ======  ====  ======  =============  ======================
-0       0     0       3              previous block, pass 7, k = 0
-1       0     0       2              pass 0, k = 3
-2       0     0       1              pass 0, k = 2
-3       0     0       0              pass 0, k = 1
-4       1     1       3              pass 0, k = 0
+0       0     0       5              previous block, pass 7, k = 0
+1       0     0       4              pass 0, k = 5
 ...     ...   ...     ...            ...
-31      7     0       0              pass 7, k = 1
+5       0     0       0              pass 0, k = 1
+6       1     1       5              pass 0, k = 0
+...     ...   ...     ...            ...
+47      7     0       0              pass 7, k = 1
 ======  ====  ======  =============  ======================
 
-With two engines the block has 48 periods and each pass starts at k = 5.
+With three engines the block has 32 periods and each pass starts at k = 3.
 
-3.4 Start from idle, flush and stop
-===================================
+The engine pipeline is fixed. Its offsets are given below in run-cycles,
+counted from cyc 0 of the forward period for forward events and from cyc 0 of
+the backward period for backward events.
 
-The sequencer decides the next period at cyc = 32 of the current one, so that
-the reads for the next period can start early. The decision follows these
-rules.
+==============================================  ====================
+Event                                           Run-cycle
+==============================================  ====================
+forward element c presented to the engine       c
+alpha write request of element c                c + 6
+backward position t read from the reversal      t + 5
+buffer
+backward position t at the LLR unit, with its   t + 9
+alpha word
+LLR of backward position t leaves the engine    t + 12
+(``llr_valid``)
+==============================================  ====================
+
+Element c of a forward period thus leaves as an LLR 139 - c run-cycles after
+cyc 0 of that period. The samples pass four delay stages on their way into the
+reversal buffer, so that the backward never needs the alpha word of element
+63 before the store can return it.
+
+3.4 Sequencer
+=============
+
+The sequencer broadcasts its state to every unit from flops. The fields and
+their timing are given below.
+
+=================  ============================================================
+Field              Timing
+=================  ============================================================
+running            Rises at the first unstalled edge at which ENABLE,
+                   table_quiet and the block-ready flag of the next half are
+                   all 1. Falls at the edge that ends cyc 63 of a period with
+                   no forward, no backward and nxt_valid 0.
+run                running and not stalled. Every run-cycle advances the
+                   engines, the feeders and the store ports by one step.
+cyc                0 to 63, steps on every run-cycle. The first running cycle
+                   has cyc = 32.
+cur_valid, half,   Forward of the current period. Loaded from the nxt fields
+pass, k            at the edge that ends cyc 63. The first running cycle has a
+                   null current period.
+nxt_valid, half,   Forward of the next period, decided at the edge that ends
+pass, k            cyc 31 and visible from cyc 32. During cyc 0 to 31 they
+                   equal the cur fields.
+half_release[h]    High for the one run-cycle with cyc = 0 that follows the
+                   forward period of pass 7, k = 0 of the block in half h.
+busy               Equal to running. STATUS.BUSY reads busy.
+=================  ============================================================
+
+table_quiet comes from the register block. It is 0 from the edge at which a
+LEVEL or SHIFT write lands until three edges later, and during a core reset
+and the three cycles after it, because a reset also changes the table.
+
+The decision at the edge that ends cyc 31 follows these rules.
 
 - Within a block, the next (pass, segment) follows section 3.2.
 - After the last forward period of a block (pass 7, k = 0), the next block is
-  taken if it is ready. A block is ready when its sample half is full,
-  ENABLE is 1 and no LEVEL or SHIFT write has landed in the two clk cycles
-  before.
-- If no block is ready, the next period is a null period. It has no forward,
+  taken if ENABLE, table_quiet and the block-ready flag of its half are all 1
+  at that edge.
+- If no block is taken, the next period is a null period. It has no forward,
   and the backward of the last segment still runs in it, so the last block
-  always completes.
-- A period with neither a forward nor a backward ends with the sequencer
-  stopped, unless its decision point took a block.
+  always completes. A null or empty period takes a block by the same rule at
+  its own decision edge.
+- A period with neither a forward nor a backward, whose decision took no
+  block, ends with the sequencer stopped.
 
-From idle, the sequencer starts when a block becomes ready. It starts at
-cyc = 32 of a null period, so the first forward period begins 32 cycles later
-with the reads for it already under way. BUSY is the running state of the
-sequencer.
-
-The sequence for a single block with three engines is shown below, with
-cycles counted from the start.
+From idle, the sequencer starts in the middle of a null period, so the first
+forward period begins 32 cycles later with the reads for it already under way.
+The sequence for a single block with two engines is shown below, with cycles
+counted from the first running cycle.
 
 ==============  ================  ===================  =====================
 Cycles          Period            Forward              Backward
 ==============  ================  ===================  =====================
 0 to 31         null, half        none                 none
-32 to 95        block period 0    pass 0, k = 3        none
-96 to 159       block period 1    pass 0, k = 2        pass 0, k = 3
+32 to 95        block period 0    pass 0, k = 5        none
+96 to 159       block period 1    pass 0, k = 4        pass 0, k = 5
 ...             ...               ...                  ...
-2016 to 2079    block period 31   pass 7, k = 0        pass 7, k = 1
-2080 to 2143    null              none                 pass 7, k = 0
-2144 to 2207    empty             none                 none
+3040 to 3103    block period 47   pass 7, k = 0        pass 7, k = 1
+3104 to 3167    null              none                 pass 7, k = 0
+3168 to 3231    empty             none                 none
 ==============  ================  ===================  =====================
 
-The sequencer stops after cycle 2207 and BUSY falls. The empty period lets the
-last LLR writes and alpha reads finish before the clocks stop. When the next
-block is ready in time, periods follow each other without a gap, and a block
-takes 2,048 cycles with three engines and 3,072 with two.
+The sequencer stops at the edge that ends cycle 3231, 128 run-cycles after the
+block's last forward period ends, and BUSY falls. With three engines the same
+sequence ends at cycle 2207. The empty period lets the last LLR writes finish
+before the clocks stop (section 3.6). When the next block is ready in time,
+periods follow each other without a gap, and a block takes 3,072 cycles with
+two engines and 2,048 with three.
 
-The sample half of a block is released to the input writer at the end of the
-block's last forward period. The backward of that period takes its samples
-from the reversal buffer. Blocks use halves 0, 1, 0 and so on from reset, in
-the sample buffer and in the reliability store alike.
+The sample half of a block is released to the input writer by half_release,
+at cyc 0 of the period after the block's last forward period. The backward of
+that period takes its samples from the reversal buffer. Blocks use halves 0,
+1, 0 and so on from reset, in the sample buffer and in the reliability store
+alike.
 
-3.5 Ordering of LLR writes and neighbor reads
+3.5 Input writer
+================
+
+The input writer keeps three beats of one step group and writes the four
+stripes' words in the cycle after the third beat. It fills half 0 first after
+a core reset, and a partly collected group is dropped by the reset. On beat
+767 of a block the fill half changes, and the block-ready flag of the full
+half rises in the next cycle. ``smp_ready`` is the inverse of the block-ready
+flag of the half being filled, forced low by the stall and by the core reset.
+If the next half is free there is no bubble between blocks. If it still holds
+a block, ``smp_ready`` is 0 until the cycle after that half's release.
+
+The writer fills halves whether ENABLE is set or not, so up to two blocks
+are buffered while detection is disabled. The sample macros run on every
+cycle that is not stalled, so the writer works while the sequencer is idle.
+
+3.6 Ordering of LLR writes and neighbor reads
 =============================================
 
 Only the engine that owns a step writes its LLRs. The words that give the
 interfering bits of a forward period are read from group 7 of the period
-before it onwards (section 4.3). L is the LLR write latency, counted from
-the end of the 8-cycle group in which the backward takes the last step of a
-word to the moment the word is in the array. L must be below 64 cycles, so that a period with
-neither forward nor backward leaves no write in flight.
+before it onwards (section 4.3). A word holds four steps of one window, which
+the backward takes in descending order, so step 0 of a word completes it.
+When the backward takes the last step of a word at position t, the LLR leaves
+the engine at t + 12, the write request reaches the wrapper 2 to 9 cycles
+later in the next slot of its window, and the word is in the array after the
+edge that ends cycle t + 22 at the latest.
 
 For a segment read by pass p, the neighbor stripe was written by the latest
 earlier pass. In the worst case that is pass p-1, whose backward of the same
-segment ends 64 (M-2) - 8 cycles before pass p starts reading it. The word with
-window a's steps 0 to 3 is the last one the backward produces and the first
-one pass p reads, which gives the margin of 64 (M-2) - 8 - L cycles shown in
-section 3.1.
+segment runs M-2 periods before the period in which pass p starts to read it.
+The word with window a's steps 0 to 3 is the last one that backward produces
+(t = 63, in the array by cycle 85) and the first one pass p reads (at cyc 56
+of the period before its forward). The margin is 64 (M-2) + 56 - 85 cycles,
+99 with three engines and 227 with two.
 
-The preceding step of a window start n0 lies in the window b of segment k-1,
-or for k = 0 in the last segment of engine e-1. With descending order,
-segment k-1 is taken after segment k in pass p-1, and its last word is the
-first one its backward produces. The read happens in group 5 of the period
-before pass p reaches segment k, which gives a margin of 64 (M-3) + 32 - L
-cycles. Across engines the margin is larger, because the last segment of
-engine e-1 is the first one of every pass. With ascending order the word at
-an engine boundary would be read while its writer was still producing it.
+The preceding step of a window start n0 lies in window b of segment k-1, or
+for k = 0 in the last segment of engine e-1. With descending order, segment
+k-1 is taken after segment k in pass p-1. The word holding its step n0-1 is
+completed at t = 6, in the first group of its backward, and is in the array
+by cycle 28. Pass p reads that word at cyc 45 of the period before its
+forward of segment k, M-3 periods later. The margin is 64 (M-3) + 45 - 28
+cycles, 81 with three engines and 209 with two. Across engines the margin is larger, because the
+last segment of engine e-1 is the first one of every pass. With ascending
+order the word at an engine boundary would be read while its writer was still
+producing it.
 
 Pass p never sees a value written by a later pass, because every later write
 of a word follows the last read of it by more than a period.
+
+The LLR of backward position t must leave the engine by run-cycle t + 57. The
+sequencer stops at the end of the one empty period that follows the last
+backward, and a word still held in an LLR packer at that moment would never be
+written, so the block would never drain. The engine as built takes t + 12,
+which leaves 45 cycles. An RTL check reports any LLR word left unwritten when
+the sequencer stops.
 
 ------------
 4 Memories
@@ -388,6 +480,16 @@ Write                     requested in run-cycle t, in the array after edge t+1
 Clock gates               request, request data, macro and read word, each gated
 ========================  ===========================================================
 
+The wrappers of each store run on the cycles given below.
+
+=====================  ========================================================
+Store                  Runs on
+=====================  ========================================================
+Sample buffer          every cycle that is not stalled
+Alpha store            run-cycles
+Reliability store      run-cycles, and drain cycles that are not stalled
+=====================  ========================================================
+
 The kit's simulation model of the macro ORs each write into the old word.
 Simulation and sign-off therefore use the project's own model, with the same
 pins, a plain write, and an unknown read port after a clocked cycle without
@@ -410,15 +512,16 @@ Word bits              Content
 Step n of stripe s lies in quarter q = n div 192, in macro (q + s) mod 4 of
 the half, at address 64 s + (n mod 192) div 3.
 
-The input writer collects the three beats of steps 3m to 3m+2 and then
-writes the four stripes' words in one cycle. They go to four different
-macros, because (q + s) mod 4 differs for every s. The writer fills only a
-released half, so its writes never meet an engine read.
+The input writer writes the four stripes' words of a step group in one cycle.
+They go to four different macros, because (q + s) mod 4 differs for every s.
+The writer fills only a released half, so its writes never meet an engine
+read.
 
-Each engine reads words of its forward segment only. A segment lies in one
-quarter, since 192 is a multiple of 64, so an engine uses one macro per
-period. The quarters read by the engines in each period are listed below.
-They differ in every period, so the engines never share a macro.
+Each engine reads words of its forward segment only, through a sample feeder
+of its own. A segment lies in one quarter, since 192 is a multiple of 64, so
+an engine uses one macro per period. The quarters read by the engines in each
+period are listed below. They differ in every period, so the engines never
+share a macro.
 
 =====  ==================  ================
 k      Three engines       Two engines
@@ -431,11 +534,11 @@ k      Three engines       Two engines
 5      not used            1, 3
 =====  ==================  ================
 
-The element of cycle c is registered into the engine at cyc = c, so its word
-is requested no later than cyc = c-4. All reads for forward period P fall
+The feeder makes the request for element c at cyc = c-5, and the request
+reaches the macro at cyc = c-4. All reads for forward period P therefore fall
 between cyc 60 of period P-1 and cyc 59 of period P. The read windows of
 successive periods do not overlap, so a change of segment, stripe-pass or
-block never puts two reads on one macro. An engine reads 22 or 23 words per
+block never puts two reads on one macro. An engine reads 22 to 24 words per
 period, about one in three cycles, and at most one per cycle.
 
 4.3 Reliability store
@@ -476,7 +579,14 @@ In group 7, slots 0 to 3 fetch group 0 of the next period. Steps n0-1 and
 n0+31 are the steps before the starts of windows a and b of the next
 segment. A read whose neighbor does not exist (s = 0 for upper, s = 3 or
 the first pass for lower) is skipped, and its bit is 0. At n0 = 0 no
-preceding step is read, and the preceding bits equal the current ones.
+preceding step is read, and the preceding bits equal the current ones. A read
+presented in cycle t gives its word at t+3, which is staged at t+4 and used
+from t+5.
+
+An LLR packer per engine collects the four steps of a word. A completed word
+is written in the next slot 4 (window a) or 6 (window b), and its request
+reaches the wrapper 2 to 9 cycles after the LLR of its last step leaves the
+engine.
 
 Because reads use only slots 0, 1, 2, 3, 5 and 7 and writes only slots 4
 and 6, a read and a write never meet. Two engines can only meet when both
@@ -504,16 +614,30 @@ k      Engine 0 words   Engine 1 words   Engine 0 step n0-1   Engine 1 step n0-1
 
 In every row the two engines use different macros for their words and for
 their preceding steps. No slot can therefore carry two requests to one macro,
-with either engine count. An RTL assertion checks at most one request per
-macro per cycle.
+with either engine count. An RTL check reports more than one request to a
+macro in a cycle.
 
 The output drain reads the other half, one word per cycle, in the order of
-step groups m = 0 to 191 and within each group stripes 0 to 3. A drain starts
-only after the last LLR word of its block has been written. That word comes
-from the backward of pass 7, k = 0, which runs in the first period of the
-next block and writes the half the drain will read. The drain finishes about
-800 cycles after it starts, long before the block after next writes that
-half again.
+step groups m = 0 to 191 and within each group stripes 0 to 3. The last LLR
+word of a block comes from the backward of pass 7, k = 0, which runs in the
+period after the block's last forward period and writes the half the drain
+will read. The drain timing is given below.
+
+=============================================  ===================================
+Event                                          Timing
+=============================================  ===================================
+first drain read                               2 cycles after the last LLR write
+                                               request of the block
+drain word to the output unit (drain_valid)    4 cycles after its read
+first ``llr_valid`` of the block               9 cycles after the first drain read
+block_drained pulse                            with the drain_valid of the block's
+                                               last word
+=============================================  ===================================
+
+Without stalls, the last write request of a block comes 84 cycles after the
+block's last forward period ends, so the block's first LLR beat is offered
+95 cycles after that end. The drain reads 768 words and finishes
+long before the block after next writes that half again.
 
 4.4 Alpha store
 ===============
@@ -524,24 +648,24 @@ A[7] of one step, 8 bits each, in bits 8c-1 to 8c-8 for state c. Bits 63 to
 
 The macros alternate by period. In period P the forward writes macro
 P mod 2, and the backward reads the other macro, which holds the alphas of
-period P-1. The forward writes element c in cycle c + F counted from the
-start of its period, where F is the forward latency set by the RTL (F < 64).
-The backward reads element c in cycle 63 - c + F counted from the start of
-the next period. Both thus lag the period boundary by the same F, and the
-last F accesses of each fall into the following period. The resulting port
-schedule in period P is given below.
+period P-1. The forward makes the write request of element c in cycle c + F
+counted from the start of its period, with F = 6. The backward makes the read
+request of element c in cycle 63 - c + F counted from the start of the next
+period, and the word reaches the LLR unit 3 cycles later. Both thus lag the
+period boundary by the same F, and the last F accesses of each fall into the
+following period. The resulting port schedule in period P is given below.
 
 ==============  ==============================  ==============================
 Cycles          Macro P mod 2                   Macro (P+1) mod 2
 ==============  ==============================  ==============================
-0 to F-1        last reads of period P-2's      last writes of period P-1
-                alphas by the backward of P-1   (elements 64-F to 63)
-F to 63         writes of period P              reads of period P-1's alphas
-                (elements 0 to 63-F)            (elements 63 to F)
+0 to 5          last reads of period P-2's      last writes of period P-1
+                alphas by the backward of P-1   (elements 58 to 63)
+6 to 63         writes of period P              reads of period P-1's alphas
+                (elements 0 to 57)              (elements 63 to 6)
 ==============  ==============================  ==============================
 
 Each macro sees exactly one access per cycle while the engine is busy, and
-the accesses change from one kind to the other at cyc = F.
+the accesses change from one kind to the other at cyc = 6.
 
 4.5 Window reversal buffer
 ==========================
@@ -551,7 +675,8 @@ its backward in a 64-entry register file. An entry holds 18 sample bits and
 the four bits up_prev, up, lo_prev and lo. In each cycle, the backward reads
 the entry that the forward of the same cycle overwrites. The address runs up
 in one period and down in the next, so that element c of period P and element
-63-c of period P+1 share an entry.
+63-c of period P+1 share an entry. The buffer works on the forward period
+delayed by the four delay stages of section 3.3.
 
 ---------
 5 Clocks
@@ -572,9 +697,11 @@ by a four-phase request and acknowledge handshake. The request, the
 acknowledge and a core-in-reset flag cross through two-flop synchronizers.
 Address, write data and the write flag are held stable while the request is
 high, and read data and the error flag are held stable while the acknowledge
-is high. The pclk-side read-data register has no reset. Each path between the
-clocks is constrained to a datapath delay of one clk period, which keeps the
-qualified data ahead of its synchronized control.
+is high. The clk side answers 2 clk cycles after its synchronized request
+rises, so an isolated access takes 5 pclk cycles. The pclk-side read-data
+register has no reset. Each path between the clocks is constrained to a
+datapath delay of one clk period, which keeps the qualified data ahead of its
+synchronized control.
 
 Clocks are gated with the ``gd_clock_gate`` wrapper of the kit's integrated
 clock gate. Every register group and every SRAM wrapper has its own gate. A
@@ -587,12 +714,16 @@ and its test enable is ``scan_en``.
 
 Each domain has an active-low reset pin that may assert and release at any
 time relative to its clock. ``gd_reset_sync`` passes both the assertion and
-the release through two flops of the domain clock. Its registered output
-drives every synchronous reset, every clock-gate enable and the port gating of
-its domain, so all of them change on one timed edge. Flip-flops have
-synchronous resets, because the kit's scan flops have no asynchronous one.
-Both clocks must run during reset. In ``test_mode`` the synchronizer output is
-replaced by the inverted pin, so that scan capture can control the reset.
+the release through two flops of the domain clock, so the internal reset
+follows its pin by two edges. Its registered output drives every synchronous
+reset, every clock-gate enable and the port gating of its domain, so all of
+them change on one timed edge. Flip-flops have synchronous resets, because the
+kit's scan flops have no asynchronous one. Both clocks must run during reset.
+
+In ``test_mode`` the internal reset is also asserted by the pin, so that scan
+capture can control the reset. The bypass is built as an OR of the
+synchronizer output and the pin gated by ``test_mode``. With ``test_mode`` at
+0 the pin then reaches nothing but its synchronizer.
 
 The minimum lengths are given below.
 
@@ -605,9 +736,7 @@ rst_n      4 clk cycles   One cycle for the asynchronous pin to be captured,
                           clock-gate latch and SRAM wrapper register.
 presetn    4 pclk cycles  The same three steps. In those cycles the clk side
                           also sees the request fall and drops its
-                          acknowledge, so the acknowledge synchronizer, which
-                          has no reset, reads 0 before the pclk side leaves
-                          reset.
+                          acknowledge.
 =========  =============  ==================================================
 
 At power-up both resets must be asserted together, each for at least its
@@ -616,10 +745,18 @@ minimum length, so that every synchronizer without a reset is flushed.
 A core reset alone returns all clk-domain state to reset. CTRL, SHIFT and the
 level table become 0, both buffers become empty, partial blocks are dropped,
 and the skid buffer empties. ``smp_ready`` and ``llr_valid`` are low from the
-edge at which the internal reset rises. The APB side keeps running, and
-accesses that reach the clk side during the reset end with an error and no
-effect. A request that the clk side finds already raised when it leaves reset
-is answered with an error and is not performed.
+edge at which the internal reset rises. table_quiet is 0 during the reset and
+for three cycles after it. The APB side keeps running, and accesses that reach
+the clk side during the reset end with an error and no effect.
+
+For 40 clk cycles (36 ns) after a core reset ends, the clk side answers every
+request with an error and performs nothing, and so it does for a request that
+is still raised when those cycles end. During that time the pclk side may
+still act on synchronizer values from before the reset, by sampling answer
+registers while they change, or by aborting with a stale core-in-reset flag an
+access that the clk side has already performed. The 40 cycles cover two pclk
+periods, the crossing and a margin, and hold for pclk periods up to about
+17 ns.
 
 An APB reset alone returns the pclk side to idle and abandons the access in
 progress, whose ``pready`` never rises. The clk side completes its half of the
@@ -648,11 +785,11 @@ as one, LLRs do not depend on stalls on either stream. ``smp_ready`` is the
 writer's ready, forced low by the stall and by the reset.
 
 The skid buffer has three entries. In steady flow it holds one beat. When a
-beat is refused, the drain delivers one more beat on the same edge, because
-the stall is registered, so the buffer reaches two. It cannot exceed two,
-because nothing enters while the stall is set. An RTL assertion checks this.
-The third entry is spare. It would absorb one more register stage on the
-stall net, should layout need one to cross the die.
+beat is refused while the drain delivers, the drain adds one more beat on the
+same edge, because the stall is registered, so the buffer reaches two. It
+cannot exceed two, because nothing enters while the stall is set. An RTL check
+reports a third entry in use. The third entry is spare. It would absorb one
+more register stage on the stall net, should layout need one to cross the die.
 
 ----------
 8 Timing
@@ -699,8 +836,8 @@ from a flop. A state-metric update takes two cycles of add and compare-select,
 and the branch-metric lanes are pipelined freely ahead of it. The stall path,
 from the stall flop to every clock-gate enable across the die, and the
 branch-metric paths must meet single-cycle timing at the slow and fast
-corners. The 50 ps hold of the SRAM inputs needs hold buffers at every input,
-about 7,000 cells after layout (estimate).
+corners. The 50 ps hold of the SRAM inputs needs hold buffers. The first
+layout inserted 3,633 after the clock tree and 985 more after global routing.
 
 8.2 Multicycle path
 ===================
@@ -711,12 +848,13 @@ of 1. It is safe because the table never changes while it is used.
 
 - A LEVEL or SHIFT write is accepted only while ENABLE is 0 and the sequencer
   is idle.
-- The sequencer starts only when no such write has landed in the two clk
-  cycles before.
+- The sequencer starts only when table_quiet is 1, that is when no such write
+  has landed in the three edges before and no core reset has ended in the
+  three cycles before.
 
 An RTL assertion proves the exception in every bench run. It checks that the
-level table holds its value at every clk edge at which an engine is active and
-at the two edges before the sequencer starts.
+level table holds its value at every clk edge at which the sequencer runs and
+at the two edges before it starts.
 
 ------------------------------
 9 Floorplan and clock tree
@@ -725,111 +863,196 @@ at the two edges before the sequencer starts.
 9.1 Outline
 ===========
 
-The outline is a rectangle twice as wide as tall, at 62% starting
-utilization over the core. It is derived from the cell area of the first
-synthesis, and frozen at RTL freeze. The derivation from the cell estimate
-is shown below.
+The die is a rectangle twice as wide as tall. The floorplan sizes it from the
+synthesized netlist, counting every flop at the area of the scan flop that
+replaces it after the floorplan, and every macro at its full area, at 62%
+starting utilization of the core. The core lies inside a margin of four rows
+(1.08 um) on each side, and its height is a whole number of 0.27 um rows.
+The outline will be frozen at RTL freeze, which has not been declared. The
+figures below are those of the first synthesis and of the first layout
+(commit 91dbfac), and the three-engine column is the same floorplan step
+applied to the three-engine netlist.
 
 ==========================================  =======================  =======================
-Quantity                                    Three engines            Two engines
+Quantity                                    Three engines            Two engines (built)
 ==========================================  =======================  =======================
-Cell area after scan, estimated             14,000 um2 (estimate)    9,600 um2 (estimate)
-Cell area, synthesized                      from the first           from the first
-                                            synthesis                synthesis
-Macro area, 16.72 x 42.0 um each            14,045 um2 (estimate)    12,640 um2 (estimate)
-Utilization                                 62%                      62%
-Core area, (cells + macros) / 0.62          45,234 um2 (estimate)    35,896 um2 (estimate)
-Core width, square root of 2 x area         300.8 um (estimate)      267.9 um (estimate)
-Core height                                 150.4 um (estimate)      134.0 um (estimate)
+Cells, first synthesis                      119,541                  82,473
+Cell area, first synthesis                  17,972 um2               12,377 um2
+Cell area with scan flops, floorplan        20,093 um2               13,933 um2
+Macro area, 20 or 18 x 702.24 um2           14,045 um2               12,640 um2
+Cells and macros A                          34,138 um2               26,573 um2
+Core needed, A / 0.62                       55,061 um2               42,860 um2
+Core, whole rows                            333.18 x 165.51 um       293.76 x 145.80 um
+Core area                                   55,145 um2               42,830 um2
+Utilization at the floorplan                61.9%                    62.0%
+Die, core plus 1.08 um each side            335.34 x 167.67 um       295.92 x 147.96 um
+Die area                                    56,226 um2               43,784 um2
 ==========================================  =======================  =======================
 
-The macro area rests on the abstract view of the fakeram macro and is marked
-as an estimate, and so is every size derived from it until the outline
-freezes. The die adds the floorplan's core margin on each side. The
-frozen die width, height and area are stated at RTL freeze.
+The macro area is that of the fakeram_256x64 abstract, 16.72 x 42.0 um, which
+rests on a typical-only model, so every size derived from it is an estimate
+until the outline freezes. Of the built core, the macros take 29.5% and the
+cells 32.5%. The 30,190 um2 left beside the macros hold the cells at a density
+of 46%, under the placement density target of 60%.
 
-9.2 Macro placement
-===================
-
-The macros stand in a row along the north edge and a row along the south
-edge, never turned by 90 degrees. The north row holds half 0 of the sample
-buffer and of the reliability store, the south row holds half 1, and each
-row holds one alpha macro of each engine. Each engine owns a column a third
-(two engines, a half) of the die wide, with its alpha pair at the column's
-center. Within a row the slots are evenly spaced, slot i centered at
-(i + 0.5) W / N, where W is the core width and N the number of macros per
-row. The row sizes are derived below.
-
-==========================================  ===============  ===============
-Quantity                                    Three engines    Two engines
-==========================================  ===============  ===============
-Macros per row N                            10               9
-Slot pitch W / N                            30.1 um          29.8 um
-Gap between macros                          13.4 um          13.1 um
-Height of each row                          42.0 um          42.0 um
-Band between the rows                       66.4 um          50.0 um
-Engine column width                         100.3 um         134.0 um
-==========================================  ===============  ===============
-
-The slot assignment is given below, west to east, with the side on which
-each macro has its pins. It keeps the sample buffer west, near the input
-writer, and the reliability store east, near the output unit, while each
-alpha macro sits within 15 um of its column's center. Sample buffer macros
-take slots in the order of their index within the half, and so do
-reliability macros.
-
-====  ========================  =====  ========================  =====
-Slot  Three engines             Pins   Two engines               Pins
-====  ========================  =====  ========================  =====
-0     sample buffer 0           east   sample buffer 0           east
-1     alpha, engine 0           east   sample buffer 1           east
-2     sample buffer 1           east   alpha, engine 0           west
-3     sample buffer 2           east   sample buffer 2           east
-4     sample buffer 3           east   sample buffer 3           east
-5     alpha, engine 1           west   reliability 0             west
-6     reliability 0             west   alpha, engine 1           east
-7     reliability 1             west   reliability 1             west
-8     alpha, engine 2           west   reliability 2             west
-9     reliability 2             west
-====  ========================  =====  ========================  =====
-
-The fakeram pins all lie on one vertical edge, on M4. Sample buffer macros
-face their pins east towards the engines, reliability macros face west
-towards the engines that write them, and each alpha macro faces the center of
-its column. In the south row a macro with pins west is placed N and one with
-pins east FN. In the north row they are FS and S. Only a strip a few microns
-wide in front of each pin edge carries a soft placement blockage.
-
-The band between the rows and the gaps between macros hold the logic, at a
-target placement density of about 60%. Each engine sits in its column. The
-input writer sits at the west pins, the output unit and the stall flop at the
-east pins, and the register block at the middle of the south side, next to
-the APB pins. The sequencer sits at the die center, from where it reaches
-every engine.
-
-9.3 Clock tree
+9.2 Macro rows
 ==============
 
-The clk root enters at the middle of the south edge. The SRAM clock pins,
-behind their wrapper gates, are balanced with the register tree, and the
-registers at the stream ports are placed near the mean arrival of the tree.
-The tree's wire resistance and capacitance are taken from the layer that
-carries it, and its pin slew stays within the kit's limit at every corner.
-The pclk tree is small and local to the register block.
+The macros stand in two rows, one flush with the north edge of the core and
+one above a 9.72 um strip along the south edge. The strip holds the register
+block and gives room for the APB, test, clock and reset pins. With two
+engines each row holds nine macros, west to east four sample buffer macros,
+one alpha macro of each engine and three reliability macros. The north row
+holds half 0 of the sample buffer and of the reliability store and alpha
+macro 0 of each engine, the south row half 1 and alpha macro 1. Macros of
+one quarter, engine or step range thus share a column.
+
+The fakeram pins all lie on one vertical edge, on M4. Pin edges alternate
+east and west from the west end, so the macros stand in pairs back to back,
+and the pin edges of two neighboring pairs face each other across a channel
+that holds logic. The five channels are equally wide, and the last one lies
+between the easternmost macro and the core edge. The width of a channel is
+(core width - 9 x 16.72 um) / 5, rounded down to the 0.054 um site, or
+28.62 um (28.80 um for the last one). With three engines there are ten macros
+a row, and the channels are 33.16 um wide.
+
+The placement of the first layout is given below, as x from the west edge of
+the die. The south row spans y = 10.80 to 52.80 um and the north row
+y = 104.76 to 146.76 um, which leaves a band of 51.96 um between the rows. A
+macro with pins west is placed N in the south row and FS in the north row,
+and one with pins east FN and S. No macro is turned by 90 degrees.
+
+====  ================  =====  ========================  ========================
+Slot  x (um)            Pins   North row                 South row
+====  ================  =====  ========================  ========================
+0     1.08 to 17.80     east   sample buffer 0           sample buffer 4
+1     46.42 to 63.14    west   sample buffer 1           sample buffer 5
+2     63.14 to 79.86    east   sample buffer 2           sample buffer 6
+3     108.48 to 125.20  west   sample buffer 3           sample buffer 7
+4     125.20 to 141.92  east   alpha 0, engine 0         alpha 1, engine 0
+5     170.54 to 187.26  west   alpha 0, engine 1         alpha 1, engine 1
+6     187.26 to 203.98  east   reliability 0             reliability 3
+7     232.60 to 249.32  west   reliability 1             reliability 4
+8     249.32 to 266.04  east   reliability 2             reliability 5
+====  ================  =====  ========================  ========================
+
+The channels lie at x = 17.80 to 46.42, 79.86 to 108.48, 141.92 to 170.54,
+203.98 to 232.60 and 266.04 to 294.84 um. The sample buffer macros face the
+two western channels, the alpha macros of both engines face the central one,
+and the reliability macros face the two eastern ones, the last of which lies
+next to the LLR pins.
+
+A soft placement blockage 3 um wide stands in front of every pin edge, over
+the full height of the macro. The logic fills the channels and the band
+between the rows at a placement density target of 60%. The placer is timing
+and routability driven and has no fences, so each unit settles where its
+macros and pins draw it.
+
+9.3 Pins
+========
+
+The stream pins stand on M4 on the west and east edges, in the band between
+the macro rows and 2 um clear of each row. They keep bit order from north to
+south, with valid and ready at the north end, spread evenly from
+y = 102.76 um down to 54.80 um. The 74 sample pins are 0.648 um apart and the
+62 LLR pins 0.774 um apart.
+
+The south pins stand on M5 in the ranges below, as x from the west edge of
+the die, which follow from fractions of the die width.
+
+===============================================  ====================  ======================
+Pins                                             Range of the width    x (um)
+===============================================  ====================  ======================
+clk, pclk, rst_n, presetn                        0.46 to 0.54          136.12 to 159.80
+APB, ``scan_en``, ``test_mode``                  1/3 to 2/3            98.64 to 197.28
+``scan_in[7:0]``, ``scan_out[7:0]``              0.03 to 1/3 - 2 um    8.88 to 96.64
+``scan_in[15:8]``, ``scan_out[15:8]``            2/3 + 2 um to 0.97    199.28 to 287.04
+===============================================  ====================  ======================
+
+9.4 Clock tree
+==============
+
+The clk root enters at the middle of the south edge. The tree is built on M4
+and M5 from BUFx4, BUFx8 and BUFx12f buffers, with its wire resistance and
+capacitance taken from those layers, a skew bound of 40 ps and a sink slew
+bound of 55 ps. The clock is routed on M4 and above.
+
+The SRAM clock pins are set aside while the tree is built, so that each
+wrapper's macro gate becomes a leaf of the register tree. Each pin then goes
+back on its gate, which is sized to ICGx8DC to drive the macro within the
+slew limit, and the gate moves up the tree one buffer at a time until the
+macro is clocked no more than 20 ps after the mean register arrival. This
+keeps the SRAM inputs' hold repair small. Registers at the stream ports are
+timed against the mean arrival of the tree. The pclk tree is small and local
+to the register block.
+
+9.5 Figures of the first layout
+===============================
+
+The first layout (commit 91dbfac, two engines) ran from the synthesized
+netlist to GDS. Its main figures are given below. It was made before the
+reset bypass was built as an OR (section 6).
+
+==========================================  =============================
+Item                                        First layout
+==========================================  =============================
+Worst setup slack after placement, SS       +36.8 ps
+Worst setup and hold slack after the tree   +92.5 ps and +26.9 ps
+clk tree latency and skew                   280 to 304 ps, 24 ps
+pclk tree latency and skew                  130 to 134 ps, 4 ps
+Hold buffers                                3,633 after the tree, 985
+                                            after global routing
+Global route overflow                       104 tracks
+Router violations                           0
+Worst setup slack after routing, SS         +65.6 ps
+SLVT share of cells                         3.1%
+Clock pins over the 60 ps slew limit, SS    15 of 29,251, worst 109.6 ps
+Static IR drop, flow estimate               2.74% VDD, 2.50% VSS
+==========================================  =============================
+
+The clock pins over the slew limit are the clock inputs of sample buffer
+macro gates and of the engines' delay-stage gates, which the tree feeds from
+long unbuffered wires. The drop estimate is made in the flow with every M9
+strap as a source and is above the 2% limit (section 10). Sign-off has not
+yet judged this layout.
 
 -------------------------
 10 Power grid and feed
 -------------------------
 
 Signals route on M2 to M7. A third of the M7 tracks is left free for SoC
-buses that cross the block, as M7 routing blockages in vertical bands over
-the full height of the die. One band is centered on each macro slot and is a
-third of the slot pitch wide. The band coordinates are listed in
-Gonzalesa-DET Integration Guide, section 3.
+buses that cross the block, as M7 routing blockages in evenly spaced vertical
+bands over the full height of the die. The number of bands is the die width
+divided by 40 um, rounded, and each band holds a third of the M7 tracks
+divided by that number, rounded up. At the first layout, 7 bands of 221
+tracks (14.144 um) block 1,547 of the 4,624 M7 tracks (33.5%), centered at a
+pitch of about 42.3 um. The band coordinates are listed in Gonzalesa-DET
+Integration Guide, section 3.
 
-M8 and M9 carry a power mesh, joined to M5 and M6 straps through via stacks
-placed between the M7 bands. M5 straps cross the macros to reach their M4
-supply pins.
+The power grid is given below, by layer. Offsets count from the west or south
+edge of the core.
+
+=========  ==========  ========  =========  ========  =====================================
+Layer      Direction   Width     Spacing    Pitch     Use
+=========  ==========  ========  =========  ========  =====================================
+M1, M2     along rows  0.018 um  rows       0.27 um   cell rails on every row boundary
+M5         vertical    0.120 um  0.072 um   5.40 um   straps, offset 1.35 um
+M6         horizontal  0.288 um  0.096 um   5.40 um   straps, offset 2.70 um
+M7         vertical    0.544 um  0.480 um   about     pairs between the reserved bands
+                                            13.5 um
+M8         horizontal  2.0 um    8.0 um     20 um     mesh, offset 4 um
+M9         vertical    2.0 um    8.0 um     20 um     mesh and supply pins, offset 4 um
+M5 (SRAM)  vertical    0.120 um  0.072 um   4.32 um   over every macro, to its M4 pins
+=========  ==========  ========  =========  ========  =====================================
+
+On M8 and M9 the VDD and VSS straps therefore alternate every 10 um. M7
+carries one pair of straps in each edge column and two pairs in each of the
+six columns between the reserved bands, 14 pairs in all. The power grid
+script stops with an error if an M7 strap would enter a reserved band. Vias join M1 to M2,
+M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The cuts of the M6 to M7
+and M8 to M9 arrays are spread to 0.078 um and 0.114 um, because the stock
+arrays break the spacing rules of V6 and V8. The kit gives M8 and M9 no
+resistance, so the flow sets theirs from the extraction rules.
 
 The SoC feeds each rail from bumps. The feed model used for sign-off is given
 below.
@@ -837,29 +1060,27 @@ below.
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Bump array pitch                       40 um, VDD and VSS alternating
-Bump positions                         (20 + 40 i, 20 + 40 j) um from the die
-                                       origin, VDD where i + j is even
+Bump pitch                             40 um on each rail
+Bump positions                         VDD and VSS grids offset by 20 um in x
+                                       and y, together centered on the die
 Pad                                    16 um square, centered on the bump
-M9 straps                              one pair per bump column, VDD and VSS
-                                       8 um apart, centered on the column
-Source points                          every 2 um along the M9 strap of the
-                                       bump's rail under its pad (9 per pad)
+Source points                          every 4 um along each M9 strap of the
+                                       bump's rail that passes under its pad
 SRAM power for the analysis            3.5 mW per macro (estimate)
 Static IR drop limit                   2% per rail, 14 mV at 0.7 V
 =====================================  ==========================================
 
-Every pad then covers an M9 strap of its own rail. At the derived outline the
-array holds 28 bumps, 14 per rail.
+At the first layout die the bump columns lie at x = 17.96 + 20 i um
+(i = 0 to 13) and the rows at y = 13.98 + 20 j um (j = 0 to 6). VDD takes
+even i and j, 28 bumps, and VSS odd i and j, 21 bumps.
 
-The power density is about 3 W/mm2 (estimate), or about 135 mW at the
-derived outline, of which 70 mW comes from the SRAMs. That is twice the
-density of the kit's measured case, which gave 1.3% with sources the width
-of a pad at a 50 um bump pitch. The drop scales roughly with density and with
-the square of the bump pitch. It comes to about 2.8% at 50 um and about 1.8%
-at 40 um (estimate). The strap widths and the M5 and M6 pitch are set from
-the first placed power figure, before the outline freezes, and are recorded
-with that run in runs/.
+The flow estimates 176 mW for the first layout, of which 63 mW is the 18
+SRAMs at 3.5 mW each. Over the die of 0.0438 mm2 that is about 4.0 W/mm2,
+against the 3 W/mm2 assumed when the feed was chosen. The flow's drop
+estimate, with every M9 strap taken as a source, is 2.74% on VDD and 2.50%
+on VSS. Sources under the bumps alone give a larger drop, so the grid as
+built does not meet the 2% limit. The straps below M9 carry the current from
+the mesh to the rails and are to be strengthened before the outline freezes.
 
 -----------------------
 11 Threshold voltages
@@ -867,7 +1088,8 @@ with that run in runs/.
 
 The cells are LVT, and SLVT is allowed on logic cells where timing needs it,
 up to 32% of all cells. Flops, clock gates and clock buffers are always LVT.
-Synthesis maps at the slow corner with both libraries.
+Synthesis maps at the slow corner with both libraries. The first layout has
+3.1% SLVT cells.
 
 --------
 12 Test
@@ -884,23 +1106,43 @@ Chains     Clock     Content
 15         pclk      every pclk-domain flop
 =========  ========  =====================================================
 
-No chain crosses clocks. The reset synchronizers stay out of the chains, and
-no chain ends on the first stage of a synchronizer. Every clock gate takes
-``scan_en`` on its test-enable pin. In the ``shift`` mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 100 MHz. The chain lengths are set
-by the stitching run.
+No chain crosses clocks. The clk-domain flops are split into vertical slices
+of equal count, west to east, one per chain. A chain runs north through the
+west half of its slice and back south through its east half, so it starts and
+ends near its pins on the south edge. Flops behind one clock gate stay
+together in a chain, because a link between differently gated branches of
+the tree needs hold buffers.
+
+The reset synchronizers keep their plain flops and stay out of the chains.
+The first stage of every other synchronizer is followed in its chain by its
+second stage, so no chain ends on a first stage. Every clock gate takes
+``scan_en`` on its test-enable pin, and ``scan_en`` is driven by a buffer
+tree of its own. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz.
 
 ----------------------
 13 Checks in the RTL
 ----------------------
 
-The RTL carries the assertions below, which every bench run evaluates.
+The RTL carries the checks below, which every bench run evaluates.
 
 =================================  ========================================================
-Assertion                          Condition
+Check                              Condition
 =================================  ========================================================
-Level table static                 no change at an edge with an engine active, or at the
-                                   two edges before the sequencer starts
-One request per macro              at most one request per SRAM wrapper per cycle
-Skid occupancy                     at most two of three entries used
+Level table static                 ``assert_level_table_static`` in ``gonzalesa_det``. No
+                                   change at an edge with the sequencer running, or at the
+                                   two edges before it starts.
+Sample macro requests              At most one request per sample macro per cycle, and no
+                                   feeder read while the sequencer is idle
+                                   (``gd_sample_buffer``).
+Reliability macro requests         At most one request per reliability macro per cycle, no
+                                   engine access to a half not yet drained, and no engine
+                                   request while the sequencer is stopped
+                                   (``gd_reliability_store``).
+LLR words left                     No LLR word still in a packer when the sequencer stops
+                                   (``gd_reliability_store``).
+Skid occupancy                     No overflow and no third entry in use
+                                   (``gd_output_unit``).
+Sample half release                No release of a half that holds no block
+                                   (``gd_input_writer``).
 =================================  ========================================================
