@@ -106,70 +106,55 @@ workload = "test=workload"
 # along the rail's M9 straps under the pad. scripts/power_sources.py
 # writes them from the floorplan and checks them against the final layout.
 sources.VDD = [
-  ["M9", 25.080, 5.835], ["M9", 25.080, 9.835], ["M9", 25.080, 13.835], ["M9", 25.080, 17.835], ["M9", 25.080, 21.835],
-  ["M9", 65.080, 5.835], ["M9", 65.080, 9.835], ["M9", 65.080, 13.835], ["M9", 65.080, 17.835], ["M9", 65.080, 21.835],
-  ["M9", 105.080, 5.835], ["M9", 105.080, 9.835], ["M9", 105.080, 13.835], ["M9", 105.080, 17.835], ["M9", 105.080, 21.835],
-  ["M9", 145.080, 5.835], ["M9", 145.080, 9.835], ["M9", 145.080, 13.835], ["M9", 145.080, 17.835], ["M9", 145.080, 21.835],
-  ["M9", 185.080, 5.835], ["M9", 185.080, 9.835], ["M9", 185.080, 13.835], ["M9", 185.080, 17.835], ["M9", 185.080, 21.835],
-  ["M9", 225.080, 5.835], ["M9", 225.080, 9.835], ["M9", 225.080, 13.835], ["M9", 225.080, 17.835], ["M9", 225.080, 21.835],
-  ["M9", 265.080, 5.835], ["M9", 265.080, 9.835], ["M9", 265.080, 13.835], ["M9", 265.080, 17.835], ["M9", 265.080, 21.835],
-  ["M9", 305.080, 5.835], ["M9", 305.080, 9.835], ["M9", 305.080, 13.835], ["M9", 305.080, 17.835], ["M9", 305.080, 21.835],
-  ["M9", 25.080, 45.835], ["M9", 25.080, 49.835], ["M9", 25.080, 53.835], ["M9", 25.080, 57.835], ["M9", 25.080, 61.835],
-  ["M9", 65.080, 45.835], ["M9", 65.080, 49.835], ["M9", 65.080, 53.835], ["M9", 65.080, 57.835], ["M9", 65.080, 61.835],
-  ["M9", 105.080, 45.835], ["M9", 105.080, 49.835], ["M9", 105.080, 53.835], ["M9", 105.080, 57.835], ["M9", 105.080, 61.835],
-  ["M9", 145.080, 45.835], ["M9", 145.080, 49.835], ["M9", 145.080, 53.835], ["M9", 145.080, 57.835], ["M9", 145.080, 61.835],
-  ["M9", 185.080, 45.835], ["M9", 185.080, 49.835], ["M9", 185.080, 53.835], ["M9", 185.080, 57.835], ["M9", 185.080, 61.835],
-  ["M9", 225.080, 45.835], ["M9", 225.080, 49.835], ["M9", 225.080, 53.835], ["M9", 225.080, 57.835], ["M9", 225.080, 61.835],
-  ["M9", 265.080, 45.835], ["M9", 265.080, 49.835], ["M9", 265.080, 53.835], ["M9", 265.080, 57.835], ["M9", 265.080, 61.835],
-  ["M9", 305.080, 45.835], ["M9", 305.080, 49.835], ["M9", 305.080, 53.835], ["M9", 305.080, 57.835], ["M9", 305.080, 61.835],
-  ["M9", 25.080, 85.835], ["M9", 25.080, 89.835], ["M9", 25.080, 93.835], ["M9", 25.080, 97.835], ["M9", 25.080, 101.835],
-  ["M9", 65.080, 85.835], ["M9", 65.080, 89.835], ["M9", 65.080, 93.835], ["M9", 65.080, 97.835], ["M9", 65.080, 101.835],
-  ["M9", 105.080, 85.835], ["M9", 105.080, 89.835], ["M9", 105.080, 93.835], ["M9", 105.080, 97.835], ["M9", 105.080, 101.835],
-  ["M9", 145.080, 85.835], ["M9", 145.080, 89.835], ["M9", 145.080, 93.835], ["M9", 145.080, 97.835], ["M9", 145.080, 101.835],
-  ["M9", 185.080, 85.835], ["M9", 185.080, 89.835], ["M9", 185.080, 93.835], ["M9", 185.080, 97.835], ["M9", 185.080, 101.835],
-  ["M9", 225.080, 85.835], ["M9", 225.080, 89.835], ["M9", 225.080, 93.835], ["M9", 225.080, 97.835], ["M9", 225.080, 101.835],
-  ["M9", 265.080, 85.835], ["M9", 265.080, 89.835], ["M9", 265.080, 93.835], ["M9", 265.080, 97.835], ["M9", 265.080, 101.835],
-  ["M9", 305.080, 85.835], ["M9", 305.080, 89.835], ["M9", 305.080, 93.835], ["M9", 305.080, 97.835], ["M9", 305.080, 101.835],
-  ["M9", 25.080, 125.835], ["M9", 25.080, 129.835], ["M9", 25.080, 133.835], ["M9", 25.080, 137.835], ["M9", 25.080, 141.835],
-  ["M9", 65.080, 125.835], ["M9", 65.080, 129.835], ["M9", 65.080, 133.835], ["M9", 65.080, 137.835], ["M9", 65.080, 141.835],
-  ["M9", 105.080, 125.835], ["M9", 105.080, 129.835], ["M9", 105.080, 133.835], ["M9", 105.080, 137.835], ["M9", 105.080, 141.835],
-  ["M9", 145.080, 125.835], ["M9", 145.080, 129.835], ["M9", 145.080, 133.835], ["M9", 145.080, 137.835], ["M9", 145.080, 141.835],
-  ["M9", 185.080, 125.835], ["M9", 185.080, 129.835], ["M9", 185.080, 133.835], ["M9", 185.080, 137.835], ["M9", 185.080, 141.835],
-  ["M9", 225.080, 125.835], ["M9", 225.080, 129.835], ["M9", 225.080, 133.835], ["M9", 225.080, 137.835], ["M9", 225.080, 141.835],
-  ["M9", 265.080, 125.835], ["M9", 265.080, 129.835], ["M9", 265.080, 133.835], ["M9", 265.080, 137.835], ["M9", 265.080, 141.835],
-  ["M9", 305.080, 125.835], ["M9", 305.080, 129.835], ["M9", 305.080, 133.835], ["M9", 305.080, 137.835], ["M9", 305.080, 141.835],
+  ["M9", 25.080, 5.980], ["M9", 25.080, 9.980], ["M9", 25.080, 13.980], ["M9", 25.080, 17.980], ["M9", 25.080, 21.980],
+  ["M9", 65.080, 5.980], ["M9", 65.080, 9.980], ["M9", 65.080, 13.980], ["M9", 65.080, 17.980], ["M9", 65.080, 21.980],
+  ["M9", 105.080, 5.980], ["M9", 105.080, 9.980], ["M9", 105.080, 13.980], ["M9", 105.080, 17.980], ["M9", 105.080, 21.980],
+  ["M9", 145.080, 5.980], ["M9", 145.080, 9.980], ["M9", 145.080, 13.980], ["M9", 145.080, 17.980], ["M9", 145.080, 21.980],
+  ["M9", 185.080, 5.980], ["M9", 185.080, 9.980], ["M9", 185.080, 13.980], ["M9", 185.080, 17.980], ["M9", 185.080, 21.980],
+  ["M9", 225.080, 5.980], ["M9", 225.080, 9.980], ["M9", 225.080, 13.980], ["M9", 225.080, 17.980], ["M9", 225.080, 21.980],
+  ["M9", 265.080, 5.980], ["M9", 265.080, 9.980], ["M9", 265.080, 13.980], ["M9", 265.080, 17.980], ["M9", 265.080, 21.980],
+  ["M9", 25.080, 45.980], ["M9", 25.080, 49.980], ["M9", 25.080, 53.980], ["M9", 25.080, 57.980], ["M9", 25.080, 61.980],
+  ["M9", 65.080, 45.980], ["M9", 65.080, 49.980], ["M9", 65.080, 53.980], ["M9", 65.080, 57.980], ["M9", 65.080, 61.980],
+  ["M9", 105.080, 45.980], ["M9", 105.080, 49.980], ["M9", 105.080, 53.980], ["M9", 105.080, 57.980], ["M9", 105.080, 61.980],
+  ["M9", 145.080, 45.980], ["M9", 145.080, 49.980], ["M9", 145.080, 53.980], ["M9", 145.080, 57.980], ["M9", 145.080, 61.980],
+  ["M9", 185.080, 45.980], ["M9", 185.080, 49.980], ["M9", 185.080, 53.980], ["M9", 185.080, 57.980], ["M9", 185.080, 61.980],
+  ["M9", 225.080, 45.980], ["M9", 225.080, 49.980], ["M9", 225.080, 53.980], ["M9", 225.080, 57.980], ["M9", 225.080, 61.980],
+  ["M9", 265.080, 45.980], ["M9", 265.080, 49.980], ["M9", 265.080, 53.980], ["M9", 265.080, 57.980], ["M9", 265.080, 61.980],
+  ["M9", 25.080, 85.980], ["M9", 25.080, 89.980], ["M9", 25.080, 93.980], ["M9", 25.080, 97.980], ["M9", 25.080, 101.980],
+  ["M9", 65.080, 85.980], ["M9", 65.080, 89.980], ["M9", 65.080, 93.980], ["M9", 65.080, 97.980], ["M9", 65.080, 101.980],
+  ["M9", 105.080, 85.980], ["M9", 105.080, 89.980], ["M9", 105.080, 93.980], ["M9", 105.080, 97.980], ["M9", 105.080, 101.980],
+  ["M9", 145.080, 85.980], ["M9", 145.080, 89.980], ["M9", 145.080, 93.980], ["M9", 145.080, 97.980], ["M9", 145.080, 101.980],
+  ["M9", 185.080, 85.980], ["M9", 185.080, 89.980], ["M9", 185.080, 93.980], ["M9", 185.080, 97.980], ["M9", 185.080, 101.980],
+  ["M9", 225.080, 85.980], ["M9", 225.080, 89.980], ["M9", 225.080, 93.980], ["M9", 225.080, 97.980], ["M9", 225.080, 101.980],
+  ["M9", 265.080, 85.980], ["M9", 265.080, 89.980], ["M9", 265.080, 93.980], ["M9", 265.080, 97.980], ["M9", 265.080, 101.980],
+  ["M9", 25.080, 125.980], ["M9", 25.080, 129.980], ["M9", 25.080, 133.980], ["M9", 25.080, 137.980], ["M9", 25.080, 141.980],
+  ["M9", 65.080, 125.980], ["M9", 65.080, 129.980], ["M9", 65.080, 133.980], ["M9", 65.080, 137.980], ["M9", 65.080, 141.980],
+  ["M9", 105.080, 125.980], ["M9", 105.080, 129.980], ["M9", 105.080, 133.980], ["M9", 105.080, 137.980], ["M9", 105.080, 141.980],
+  ["M9", 145.080, 125.980], ["M9", 145.080, 129.980], ["M9", 145.080, 133.980], ["M9", 145.080, 137.980], ["M9", 145.080, 141.980],
+  ["M9", 185.080, 125.980], ["M9", 185.080, 129.980], ["M9", 185.080, 133.980], ["M9", 185.080, 137.980], ["M9", 185.080, 141.980],
+  ["M9", 225.080, 125.980], ["M9", 225.080, 129.980], ["M9", 225.080, 133.980], ["M9", 225.080, 137.980], ["M9", 225.080, 141.980],
+  ["M9", 265.080, 125.980], ["M9", 265.080, 129.980], ["M9", 265.080, 133.980], ["M9", 265.080, 137.980], ["M9", 265.080, 141.980],
 ]
 sources.VSS = [
-  ["M9", 35.080, 25.835], ["M9", 35.080, 29.835], ["M9", 35.080, 33.835], ["M9", 35.080, 37.835], ["M9", 35.080, 41.835],
-  ["M9", 75.080, 25.835], ["M9", 75.080, 29.835], ["M9", 75.080, 33.835], ["M9", 75.080, 37.835], ["M9", 75.080, 41.835],
-  ["M9", 115.080, 25.835], ["M9", 115.080, 29.835], ["M9", 115.080, 33.835], ["M9", 115.080, 37.835], ["M9", 115.080, 41.835],
-  ["M9", 155.080, 25.835], ["M9", 155.080, 29.835], ["M9", 155.080, 33.835], ["M9", 155.080, 37.835], ["M9", 155.080, 41.835],
-  ["M9", 195.080, 25.835], ["M9", 195.080, 29.835], ["M9", 195.080, 33.835], ["M9", 195.080, 37.835], ["M9", 195.080, 41.835],
-  ["M9", 235.080, 25.835], ["M9", 235.080, 29.835], ["M9", 235.080, 33.835], ["M9", 235.080, 37.835], ["M9", 235.080, 41.835],
-  ["M9", 275.080, 25.835], ["M9", 275.080, 29.835], ["M9", 275.080, 33.835], ["M9", 275.080, 37.835], ["M9", 275.080, 41.835],
-  ["M9", 315.080, 25.835], ["M9", 315.080, 29.835], ["M9", 315.080, 33.835], ["M9", 315.080, 37.835], ["M9", 315.080, 41.835],
-  ["M9", 35.080, 65.835], ["M9", 35.080, 69.835], ["M9", 35.080, 73.835], ["M9", 35.080, 77.835], ["M9", 35.080, 81.835],
-  ["M9", 75.080, 65.835], ["M9", 75.080, 69.835], ["M9", 75.080, 73.835], ["M9", 75.080, 77.835], ["M9", 75.080, 81.835],
-  ["M9", 115.080, 65.835], ["M9", 115.080, 69.835], ["M9", 115.080, 73.835], ["M9", 115.080, 77.835], ["M9", 115.080, 81.835],
-  ["M9", 155.080, 65.835], ["M9", 155.080, 69.835], ["M9", 155.080, 73.835], ["M9", 155.080, 77.835], ["M9", 155.080, 81.835],
-  ["M9", 195.080, 65.835], ["M9", 195.080, 69.835], ["M9", 195.080, 73.835], ["M9", 195.080, 77.835], ["M9", 195.080, 81.835],
-  ["M9", 235.080, 65.835], ["M9", 235.080, 69.835], ["M9", 235.080, 73.835], ["M9", 235.080, 77.835], ["M9", 235.080, 81.835],
-  ["M9", 275.080, 65.835], ["M9", 275.080, 69.835], ["M9", 275.080, 73.835], ["M9", 275.080, 77.835], ["M9", 275.080, 81.835],
-  ["M9", 315.080, 65.835], ["M9", 315.080, 69.835], ["M9", 315.080, 73.835], ["M9", 315.080, 77.835], ["M9", 315.080, 81.835],
-  ["M9", 35.080, 105.835], ["M9", 35.080, 109.835], ["M9", 35.080, 113.835], ["M9", 35.080, 117.835], ["M9", 35.080, 121.835],
-  ["M9", 75.080, 105.835], ["M9", 75.080, 109.835], ["M9", 75.080, 113.835], ["M9", 75.080, 117.835], ["M9", 75.080, 121.835],
-  ["M9", 115.080, 105.835], ["M9", 115.080, 109.835], ["M9", 115.080, 113.835], ["M9", 115.080, 117.835], ["M9", 115.080, 121.835],
-  ["M9", 155.080, 105.835], ["M9", 155.080, 109.835], ["M9", 155.080, 113.835], ["M9", 155.080, 117.835], ["M9", 155.080, 121.835],
-  ["M9", 195.080, 105.835], ["M9", 195.080, 109.835], ["M9", 195.080, 113.835], ["M9", 195.080, 117.835], ["M9", 195.080, 121.835],
-  ["M9", 235.080, 105.835], ["M9", 235.080, 109.835], ["M9", 235.080, 113.835], ["M9", 235.080, 117.835], ["M9", 235.080, 121.835],
-  ["M9", 275.080, 105.835], ["M9", 275.080, 109.835], ["M9", 275.080, 113.835], ["M9", 275.080, 117.835], ["M9", 275.080, 121.835],
-  ["M9", 315.080, 105.835], ["M9", 315.080, 109.835], ["M9", 315.080, 113.835], ["M9", 315.080, 117.835], ["M9", 315.080, 121.835],
-  ["M9", 35.080, 145.835], ["M9", 35.080, 149.835], ["M9", 35.080, 153.835], ["M9", 35.080, 157.835], ["M9", 35.080, 161.835],
-  ["M9", 75.080, 145.835], ["M9", 75.080, 149.835], ["M9", 75.080, 153.835], ["M9", 75.080, 157.835], ["M9", 75.080, 161.835],
-  ["M9", 115.080, 145.835], ["M9", 115.080, 149.835], ["M9", 115.080, 153.835], ["M9", 115.080, 157.835], ["M9", 115.080, 161.835],
-  ["M9", 155.080, 145.835], ["M9", 155.080, 149.835], ["M9", 155.080, 153.835], ["M9", 155.080, 157.835], ["M9", 155.080, 161.835],
-  ["M9", 195.080, 145.835], ["M9", 195.080, 149.835], ["M9", 195.080, 153.835], ["M9", 195.080, 157.835], ["M9", 195.080, 161.835],
-  ["M9", 235.080, 145.835], ["M9", 235.080, 149.835], ["M9", 235.080, 153.835], ["M9", 235.080, 157.835], ["M9", 235.080, 161.835],
-  ["M9", 275.080, 145.835], ["M9", 275.080, 149.835], ["M9", 275.080, 153.835], ["M9", 275.080, 157.835], ["M9", 275.080, 161.835],
-  ["M9", 315.080, 145.835], ["M9", 315.080, 149.835], ["M9", 315.080, 153.835], ["M9", 315.080, 157.835], ["M9", 315.080, 161.835],
+  ["M9", 35.080, 25.980], ["M9", 35.080, 29.980], ["M9", 35.080, 33.980], ["M9", 35.080, 37.980], ["M9", 35.080, 41.980],
+  ["M9", 75.080, 25.980], ["M9", 75.080, 29.980], ["M9", 75.080, 33.980], ["M9", 75.080, 37.980], ["M9", 75.080, 41.980],
+  ["M9", 115.080, 25.980], ["M9", 115.080, 29.980], ["M9", 115.080, 33.980], ["M9", 115.080, 37.980], ["M9", 115.080, 41.980],
+  ["M9", 155.080, 25.980], ["M9", 155.080, 29.980], ["M9", 155.080, 33.980], ["M9", 155.080, 37.980], ["M9", 155.080, 41.980],
+  ["M9", 195.080, 25.980], ["M9", 195.080, 29.980], ["M9", 195.080, 33.980], ["M9", 195.080, 37.980], ["M9", 195.080, 41.980],
+  ["M9", 235.080, 25.980], ["M9", 235.080, 29.980], ["M9", 235.080, 33.980], ["M9", 235.080, 37.980], ["M9", 235.080, 41.980],
+  ["M9", 275.080, 25.980], ["M9", 275.080, 29.980], ["M9", 275.080, 33.980], ["M9", 275.080, 37.980], ["M9", 275.080, 41.980],
+  ["M9", 35.080, 65.980], ["M9", 35.080, 69.980], ["M9", 35.080, 73.980], ["M9", 35.080, 77.980], ["M9", 35.080, 81.980],
+  ["M9", 75.080, 65.980], ["M9", 75.080, 69.980], ["M9", 75.080, 73.980], ["M9", 75.080, 77.980], ["M9", 75.080, 81.980],
+  ["M9", 115.080, 65.980], ["M9", 115.080, 69.980], ["M9", 115.080, 73.980], ["M9", 115.080, 77.980], ["M9", 115.080, 81.980],
+  ["M9", 155.080, 65.980], ["M9", 155.080, 69.980], ["M9", 155.080, 73.980], ["M9", 155.080, 77.980], ["M9", 155.080, 81.980],
+  ["M9", 195.080, 65.980], ["M9", 195.080, 69.980], ["M9", 195.080, 73.980], ["M9", 195.080, 77.980], ["M9", 195.080, 81.980],
+  ["M9", 235.080, 65.980], ["M9", 235.080, 69.980], ["M9", 235.080, 73.980], ["M9", 235.080, 77.980], ["M9", 235.080, 81.980],
+  ["M9", 275.080, 65.980], ["M9", 275.080, 69.980], ["M9", 275.080, 73.980], ["M9", 275.080, 77.980], ["M9", 275.080, 81.980],
+  ["M9", 35.080, 105.980], ["M9", 35.080, 109.980], ["M9", 35.080, 113.980], ["M9", 35.080, 117.980], ["M9", 35.080, 121.980],
+  ["M9", 75.080, 105.980], ["M9", 75.080, 109.980], ["M9", 75.080, 113.980], ["M9", 75.080, 117.980], ["M9", 75.080, 121.980],
+  ["M9", 115.080, 105.980], ["M9", 115.080, 109.980], ["M9", 115.080, 113.980], ["M9", 115.080, 117.980], ["M9", 115.080, 121.980],
+  ["M9", 155.080, 105.980], ["M9", 155.080, 109.980], ["M9", 155.080, 113.980], ["M9", 155.080, 117.980], ["M9", 155.080, 121.980],
+  ["M9", 195.080, 105.980], ["M9", 195.080, 109.980], ["M9", 195.080, 113.980], ["M9", 195.080, 117.980], ["M9", 195.080, 121.980],
+  ["M9", 235.080, 105.980], ["M9", 235.080, 109.980], ["M9", 235.080, 113.980], ["M9", 235.080, 117.980], ["M9", 235.080, 121.980],
+  ["M9", 275.080, 105.980], ["M9", 275.080, 109.980], ["M9", 275.080, 113.980], ["M9", 275.080, 117.980], ["M9", 275.080, 121.980],
 ]
