@@ -26,6 +26,9 @@ VIEWS    := $(OUT)/views
 RESULTS  := $(WORK)/results/asap7/gonzalesa_det/$(VARIANT)
 NETLIST  := $(SYNTH)/gonzalesa_det.v
 SDC      := $(abspath $(FLOW_SDC))
+HANDOFF  := $(BUILD)/gonzalesa_det
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,synth.v final.odb final.def final.v final.spef final.gds)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -74,6 +77,7 @@ PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl flow/config.mk
 CTS_INPUTS       := flow/cts.tcl flow/config.mk $(SDC)
 ROUTE_INPUTS     := flow/config.mk
 FINAL_INPUTS     := flow/config.mk
+ECO_INPUTS       := flow/eco.tcl flow/config.mk $(SDC)
 
 $(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
@@ -81,12 +85,13 @@ $(eval $(call fingerprint,place,floorplan,$(PLACE_INPUTS),))
 $(eval $(call fingerprint,cts,place,$(CTS_INPUTS),))
 $(eval $(call fingerprint,route,cts,$(ROUTE_INPUTS),))
 $(eval $(call fingerprint,final,route,$(FINAL_INPUTS),))
+$(eval $(call fingerprint,eco,final,$(ECO_INPUTS),))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: all synth synth-units floorplan place cts route final gds views picture clean FORCE
+.PHONY: all synth synth-units floorplan place cts route final gds eco views picture clean FORCE
 
 all: final
 
@@ -95,8 +100,9 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
-final: $(STAMPS)/final.done
+final: $(STAMPS)/final.done $(HANDOFF_FILES)
 gds: $(STAMPS)/gds.done
+eco: $(STAMPS)/eco.done
 views: $(STAMPS)/views.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -136,6 +142,51 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha | $(STAMPS)/route.done
 
 $(STAMPS)/gds.done: $(STAMPS)/final.done
 	$(ORFS) do-gds
+	touch $@
+
+# ============================================================================
+# Hand-off files
+# ============================================================================
+
+# The sign-off configuration reads the layout from $(HANDOFF). The flow's
+# final stage writes it there, and the ECO stage replaces the layout files
+# with its own.
+$(HANDOFF)/synth.v: $(STAMPS)/synth.done | $(HANDOFF)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+$(HANDOFF)/final.gds: $(STAMPS)/gds.done | $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF)/final.%: $(STAMPS)/final.done | $(HANDOFF)
+	cp $(RESULTS)/6_final.$* $@
+
+$(HANDOFF):
+	mkdir -p $@
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# One round of repair on the routed database (flow/eco.tcl). Its layout is
+# written beside the flow's results, because the GDS merge finds the
+# libraries relative to the DEF, and then replaces the hand-off files.
+ECO_FILES := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef
+
+# A setting of the flow, as its own Makefile derives it
+#   $(1) variable name
+flow_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha $(HANDOFF_FILES)
+	rm -f $(addprefix $(RESULTS)/,$(ECO_FILES) 7_eco.gds)
+	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco run
+	for file in $(ECO_FILES); do test -s $(RESULTS)/$$file; done
+	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=gonzalesa_det \
+	  -rd in_def=$(RESULTS)/7_eco.def \
+	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
+	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/eco_gds.log 2>&1
+	for kind in odb def v spef gds; do cp $(RESULTS)/7_eco.$$kind $(HANDOFF)/final.$$kind; done
 	touch $@
 
 # Cell count by unit, from a build that keeps the units apart. The flow

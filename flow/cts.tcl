@@ -1,13 +1,35 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock tree set-up, SRAM clock pins and repair
+# Clock tree set-up, SRAM clock gates and repair
 # ----------------------------------------------------------------------------
 
 # The flow sources this file before the clock tree is built and again after
-# it. The SRAM clock pins are set aside while the tree is built, so the tree
-# builder keeps the macros off a tree of their own.
+# it, once the tree exists.
 
-if {![info exists ::sram_clock_pins]} {
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# fakeram_256x64 instances, each clocked by the macro gate of its wrapper
+proc sram_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  utl::error FLW 931 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver."
+}
+
+if {![info exists ::clock_gates_placed]} {
 
   # ==========================================================================
   # Before the tree
@@ -17,19 +39,43 @@ if {![info exists ::sram_clock_pins]} {
   # platform's average, which is two and a half times as resistive.
   set_wire_rc -clock -layers $::env(CTS_CLOCK_LAYERS)
 
-  # Each macro is clocked by the gate of its own wrapper. With the macro pin
-  # unhooked, that gate is a leaf of the register tree; the pin goes back on
-  # the gate's output afterwards, one gate delay behind the registers.
-  set ::sram_clock_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-      continue
+  # A macro clock pin loads its gate with 25 fF. Placement leaves the gate
+  # with its wrapper's logic, up to 100 um from the pin, and that wire alone
+  # takes the pin over the 60 ps slew limit at the slow corner. Each gate is
+  # sized for the pin and placed in front of it, just beyond the pin-edge
+  # keep-out, before the tree is built. The tree then sees the gate's real
+  # input load and place, and balances the macro behind it with the
+  # registers.
+  set gate_master [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
+  set gate_width  [$gate_master getWidth]
+  set gate_height [$gate_master getHeight]
+  set keepout     [expr {round(3.0 * $dbu)}]
+  foreach macro [sram_macros] {
+    set pin  [$macro findITerm clk]
+    set gate [clock_driver $pin]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      utl::error FLW 932 "Macro [$macro getName] is clocked by [$gate getName], not by a clock gate."
     }
-    set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list $pin [$pin getNet]]
-    $pin disconnect
+    replace_cell [get_cells [$gate getName]] $::env(CTS_SRAM_GATE)
+
+    set outline [$macro getBBox]
+    set shape   [$pin getBBox]
+    set pin_x   [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set pin_y   [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    if {$pin_x < ([$outline xMin] + [$outline xMax]) / 2} {
+      set x [expr {[$outline xMin] - $keepout - $gate_width}]
+    } else {
+      set x [expr {[$outline xMax] + $keepout}]
+    }
+    set y [expr {$pin_y - $gate_height / 2}]
+    set before [$gate getBBox]
+    set moved  [expr {(abs([$before xMin] - $x) + abs([$before yMin] - $y)) / double($dbu)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "Clock: %-48s gate moved %6.1f um to its clock pin" [$macro getName] $moved]
   }
-  puts "Clock: [llength $::sram_clock_pins] SRAM clock pins set aside for the tree"
+  detailed_placement
+  set ::clock_gates_placed 1
   return
 }
 
@@ -52,35 +98,11 @@ proc clock_midpoint {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# Each macro goes back on its gate, which is sized to drive the macro's
-# clock pin within the slew limit. The gate then moves up the tree, one
-# buffer at a time, until the macro is clocked no later than half a buffer
-# delay after the mean register, so the SRAM inputs need less hold repair.
+# SRAM clock arrival against the mean register
 set target [mean_clock_arrival clk $corner]
-foreach entry $::sram_clock_pins {
-  lassign $entry pin net
-  $pin connect $net
-  set gate [[$net getFirstDriverTerm] getInst]
-  replace_cell [get_cells [$gate getName]] $::env(CTS_SRAM_GATE)
-  estimate_parasitics -placement
-
-  set macro_pin [get_pins [[$pin getInst] getName]/clk]
-  set arrival [clock_midpoint $macro_pin $corner]
-  set moves 0
-  while {$arrival - $target > 20.0} {
-    set feed   [[$gate findITerm CLK] getNet]
-    set driver [$feed getFirstDriverTerm]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set upstream [[[$driver getInst] getFirstInput] getNet]
-    [$gate findITerm CLK] connect $upstream
-    estimate_parasitics -placement
-    set arrival [clock_midpoint $macro_pin $corner]
-    incr moves
-  }
-  puts [format "Clock: %-48s %6.1f ps after the mean register, gate moved up %d" \
-          [[$pin getInst] getName] [expr {$arrival - $target}] $moves]
+foreach macro [sram_macros] {
+  set arrival [clock_midpoint [get_pins [$macro getName]/clk] $corner]
+  puts [format "Clock: %-48s %6.1f ps after the mean register" [$macro getName] [expr {$arrival - $target}]]
 }
 
 report_clock_skew

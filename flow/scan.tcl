@@ -376,9 +376,8 @@ proc scan::enable_tree {} {
     set drivers {}
     set index 0
     foreach group [groups $loads $limit] {
-      set name "scan_en_tree_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net    [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+      set net    [odb::dbNet_create $block "scan_en_${level}_$index"]
       set xs [lmap item $group {lindex $item 1}]
       set ys [lmap item $group {lindex $item 2}]
       set x  [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
@@ -409,7 +408,7 @@ proc scan::release_tree {} {
 
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]]} {
+    if {[string match scan_en_buffer_* [$inst getName]]} {
       $inst setDoNotTouch 0
       [[$inst findITerm Y] getNet] setDoNotTouch 0
       incr count
@@ -431,7 +430,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-set tree_root [[ord::get_db_block] findInst scan_en_tree_0_0]
+set tree_root [[ord::get_db_block] findInst scan_en_buffer_0_0]
 if {$scan_flop eq ""} {
   scan::swap
 } elseif {$tree_root eq "NULL"} {
