@@ -17,12 +17,19 @@ FINAL_DEF       := $(BUILD)/gonzalesa_det/final.def
 FINAL_SPEF      := $(RESULTS)/6_final.spef
 
 # Flow targets that CI runs after routing: slack and router violations
-# against signoff/pending, and equivalence of the routed netlist.
-CI_AFTER_ROUTE  ?=
+# against signoff/pending, equivalence of the routed netlist, the scan
+# shift through every chain, and the tests of these checks on bad inputs.
+CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest
 
-.PHONY: ci ci-function ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks
+# Threads of the own checks' tools
+CHECK_THREADS   ?= 4
+EQUIV_THREADS   := $(CHECK_THREADS)
+SIM_THREADS     := $(CHECK_THREADS)
 
-ci: ci-function ci-selftest ci-flow ci-early ci-floorplan ci-slvt
+.PHONY: ci ci-function ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
+        route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
+
+ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt
 
 # ============================================================================
 # Sources
@@ -41,6 +48,24 @@ ci-selftest:
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 	test "$$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.log)" -eq 7
 	echo "check_floorplan.py fails the bad floorplan on all 7 items"
+	$(MAKE) --no-print-directory route-selftest xcheck-selftest
+
+# The route check must fail on router violations and negative setup slack,
+# report the hold slack that the case's pending file lists as open, and
+# fail where a report is missing.
+route-selftest:
+	mkdir -p $(CI_OUT)
+	if python3 scripts/check_route.py --reports tests/cases/route_bad/reports --logs tests/cases/route_bad/logs \
+	     --pending tests/cases/route_bad/pending > $(CI_OUT)/route_bad.log; then \
+	  echo "check_route.py passed bad routing reports"; exit 1; fi
+	grep -q '^FAIL  route/drc' $(CI_OUT)/route_bad.log
+	grep -q '^FAIL  route/setup' $(CI_OUT)/route_bad.log
+	grep -q '^OPEN  route/hold' $(CI_OUT)/route_bad.log
+	if python3 scripts/check_route.py --reports tests/cases/route_bad/reports --logs tests/cases/route_bad/reports \
+	     --pending none > $(CI_OUT)/route_missing.log; then \
+	  echo "check_route.py passed with a report missing"; exit 1; fi
+	grep -q '^FAIL  route/read' $(CI_OUT)/route_missing.log
+	echo "check_route.py fails router violations, negative slack and a missing report"
 
 # ============================================================================
 # Layout
@@ -67,3 +92,147 @@ own-checks: final
 	python3 scripts/power_sources.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG)
 	tclsh scripts/check_clock.tcl -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(BUILD)/clock \
 	  -mode func=constraints/gonzalesa_det_func.sdc -mode shift=constraints/gonzalesa_det_shift.sdc
+
+# ============================================================================
+# Routing reports
+# ============================================================================
+
+FLOW_REPORTS    := $(WORK)/reports/asap7/gonzalesa_det/$(VARIANT)
+FLOW_LOGS       := $(WORK)/logs/asap7/gonzalesa_det/$(VARIANT)
+FINAL_NETLIST   := $(RESULTS)/6_final.v
+
+check-route: final
+	python3 scripts/check_route.py --reports $(FLOW_REPORTS) --logs $(FLOW_LOGS)
+
+# ============================================================================
+# Equivalence of the routed netlist and the RTL
+# ============================================================================
+
+# The checker refuses paths through symbolic links, so it works in the real
+# folder behind build/, with its inputs one folder below.
+EQUIV_WORK      = $(shell readlink -f $(BUILD))/equiv
+EQUIV_BAD       = $(shell readlink -f $(BUILD))/equiv_bad
+EQUIV_LIBS      = $(foreach vt,LVT SLVT, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis is run again with its stages kept, and its netlist must equal
+# the flow's byte for byte, or the stages would guide a proof of another
+# netlist.
+eqcheck: final
+	rm -rf $(EQUIV_WORK)
+	mkdir -p $(EQUIV_WORK)/in $(EQUIV_WORK)/synth
+	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(CHECK_THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(EQUIV_WORK)/synth/gonzalesa_det.v \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	  $(call equiv_stages,$(EQUIV_WORK)/in/stages,$(EQUIV_WORK)/synth/synth.log)
+	cmp -s $(EQUIV_WORK)/synth/gonzalesa_det.v $(NETLIST) || \
+	  { echo "Synthesis with stages gave another netlist than the flow's $(NETLIST)"; exit 1; }
+	$(call equiv_reference,$(EQUIV_WORK)/in/ref.v,$(EQUIV_WORK)/in/findings.txt,$(EQUIV_WORK)/reference.log,$(abspath $(RTL_FILES)))
+	$(call equiv_prepare,$(EQUIV_WORK),$(FINAL_NETLIST),$(EQUIV_WORK)/in/stages)
+	start=$$(date +%s); status=0; \
+	( $(call equiv_run,$(EQUIV_WORK),$(EQUIV_WORK)/run.log) ) || status=$$?; \
+	grep -h 'Verdict' $(EQUIV_WORK)/run.log | sed 's/.*Verdict/Verdict/' || true; \
+	echo "equivalence of $(FINAL_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A copy with two handshake outputs exchanged must be found not equivalent
+# (exit 1). It reuses the reference and stages of the last run.
+equiv-selftest: eqcheck
+	rm -rf $(EQUIV_BAD)
+	mkdir -p $(EQUIV_BAD)/in
+	cp -al $(EQUIV_WORK)/in/stages $(EQUIV_BAD)/in/stages
+	cp $(EQUIV_WORK)/in/ref.v $(EQUIV_WORK)/in/ref.v.boxes $(EQUIV_BAD)/in/
+	python3 scripts/rewire_netlist.py $(FINAL_NETLIST) tests/cases/equiv_bad/rewire.txt $(EQUIV_BAD)/source.v
+	$(call equiv_prepare,$(EQUIV_BAD),$(EQUIV_BAD)/source.v,$(EQUIV_BAD)/in/stages)
+	start=$$(date +%s); status=0; \
+	( $(call equiv_run,$(EQUIV_BAD),$(EQUIV_BAD)/run.log) ) || status=$$?; \
+	echo "equivalence of the rewired copy: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 1 || { echo "the rewired netlist was not found different"; exit 1; }
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+SCAN_OUT        := $(BUILD)/scan
+SCAN_KIT        := $(PLATFORM_DIR)/verilog/stdcell
+
+# Runs the shift test on one netlist.
+#   $(1) folder, $(2) netlist
+define scan_shift
+	mkdir -p $(1)
+	python3 scripts/cell_models.py --kit $(SCAN_KIT) --suffix L --suffix SL --netlist $(2) -o $(SCAN_OUT)/cells.v
+	python3 scripts/scan_chains.py $(2) --models $(SCAN_OUT)/cells.v -o $(1)/chains.txt
+	printf '%s\n' $(SCAN_OUT)/cells.v tb/models/fakeram_256x64.sv $(2) tb/scan/gd_scan_tb.sv > $(1)/files.f
+	status=0; \
+	$(call sim_run,$(1)/files.f,gd_scan_tb,$(1)/sim.log,$(SIM_NETLIST) +chains=$(1)/chains.txt) || status=$$?; \
+	grep -E '^(chain|SCAN|ERROR)|shifts at' $(1)/sim.log || true; \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $(1)/sim.log
+endef
+
+scan-shift: final
+	$(call scan_shift,$(SCAN_OUT)/final,$(FINAL_NETLIST))
+
+# A copy with one scan input rewired must fail that chain alone.
+scan-selftest: final
+	mkdir -p $(SCAN_OUT)/broken
+	python3 scripts/rewire_netlist.py $(FINAL_NETLIST) tests/cases/scan_broken/rewire.txt $(SCAN_OUT)/broken/net.v
+	if $(MAKE) --no-print-directory scan-run SCAN_RUN=$(SCAN_OUT)/broken SCAN_NETLIST=$(SCAN_OUT)/broken/net.v \
+	     > $(SCAN_OUT)/broken/make.log 2>&1; then \
+	  echo "the scan shift passed a broken chain"; exit 1; fi
+	grep -q '^SCAN FAIL: 1 of 16 chains' $(SCAN_OUT)/broken/sim.log
+	grep -q '^ERROR.*chain 3: .* bits wrong' $(SCAN_OUT)/broken/sim.log
+	echo "the scan shift fails chain 3 of the rewired netlist and no other"
+
+scan-run:
+	$(call scan_shift,$(SCAN_RUN),$(SCAN_NETLIST))
+
+# ============================================================================
+# Four-state simulation of the RTL
+# ============================================================================
+
+XCHECK_OUT      := $(BUILD)/xcheck
+XCHECK_MODELS   := tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
+XCHECK_SEEDS    := 1 2 3
+
+# Runs the four-state test on one copy of the RTL: once from unknown values,
+# then from random ones, where the RTL's own checks must stay quiet too.
+#   $(1) folder, $(2) RTL files
+define xcheck_run
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(XCHECK_MODELS) tb/xcheck/gd_xcheck_tb.sv > $(1)/files.f
+	status=0; \
+	$(call sim_run,$(1)/files.f,gd_xcheck_tb,$(1)/unknown.log,) || status=$$?; \
+	grep -E '^(ERROR|XCHECK)|cycles,' $(1)/unknown.log | head -20 || true; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(1)/unknown.log
+	for seed in $(XCHECK_SEEDS); do \
+	  status=0; \
+	  $(call sim_run,$(1)/files.f,gd_xcheck_tb,$(1)/random$$seed.log,$(call sim_random_start,$$seed)) || status=$$?; \
+	  echo "random start $$seed: $$(grep -c '^ERROR' $(1)/random$$seed.log) errors, $$(grep '^XCHECK' $(1)/random$$seed.log)"; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(1)/random$$seed.log || exit 1; \
+	done
+endef
+
+xcheck:
+	$(call xcheck_run,$(XCHECK_OUT)/rtl,$(RTL_FILES))
+
+# A copy of the RTL whose skid buffer occupancy has no reset must leave a
+# control output unknown.
+xcheck-selftest:
+	rm -rf $(XCHECK_OUT)/unreset
+	mkdir -p $(XCHECK_OUT)/unreset
+	cp -r rtl $(XCHECK_OUT)/unreset/rtl
+	patch -s -d $(XCHECK_OUT)/unreset -p1 --no-backup-if-mismatch < tests/cases/xcheck_unreset/unreset.patch
+	if $(MAKE) --no-print-directory xcheck-run XCHECK_RUN=$(XCHECK_OUT)/unreset \
+	     XCHECK_RTL="$(addprefix $(XCHECK_OUT)/unreset/,$(RTL_FILES))" > $(XCHECK_OUT)/unreset/make.log 2>&1; then \
+	  echo "the four-state test passed an unreset control flop"; exit 1; fi
+	grep -q '^ERROR.* is x at ' $(XCHECK_OUT)/unreset/unknown.log
+	grep -h 'unknown control outputs' $(XCHECK_OUT)/unreset/unknown.log
+	echo "the four-state test finds the unreset control flop"
+
+xcheck-run:
+	$(call xcheck_run,$(XCHECK_RUN),$(XCHECK_RTL))
