@@ -14,7 +14,7 @@ FLOORPLAN_DEF   := $(RESULTS)/2_floorplan.def
 PLACED_DEF      := $(RESULTS)/3_place.def
 ROUTED_DEF      := $(RESULTS)/5_route.def
 FINAL_DEF       := $(BUILD)/gonzalesa_det/final.def
-FINAL_SPEF      := $(RESULTS)/6_final.spef
+FINAL_SPEF      := $(BUILD)/gonzalesa_det/final.spef
 
 # Flow targets that CI runs after routing: slack and router violations
 # against signoff/pending, equivalence of the routed netlist, the scan
@@ -36,7 +36,7 @@ ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt
 # ============================================================================
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
 
 # The floorplan check must fail on a layout that misses every target.
 ci-selftest:
@@ -86,7 +86,7 @@ ci-slvt: route
 # Own checks of a finished layout, beside the sign-off command
 # ============================================================================
 
-own-checks: final
+own-checks: eco
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 	python3 scripts/check_slvt.py $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG)
@@ -236,3 +236,15 @@ xcheck-selftest:
 
 xcheck-run:
 	$(call xcheck_run,$(XCHECK_RUN),$(XCHECK_RTL))
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# From a clean checkout this builds the layout, runs the ECO round on it,
+# the project's own checks and then the sign-off command on the result.
+SIGNOFF_THREADS ?= 6
+
+.PHONY: signoff
+signoff: own-checks check-route eqcheck scan-shift xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det
