@@ -20,4 +20,4 @@ set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 900 $::env(PNG)
+save_image -area $area -width 720 $::env(PNG)
