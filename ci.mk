@@ -89,7 +89,9 @@ ci-slvt: route
 own-checks: eco
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 	python3 scripts/check_slvt.py $(FINAL_DEF)
-	python3 scripts/power_sources.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG)
+	python3 scripts/power_sources.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG) --rst $(BUILD)/bump_map.rst
+	@cmp -s $(BUILD)/bump_map.rst doc/bump_map.rst || \
+	  { echo "FAIL  bump_map  doc/bump_map.rst differs from the bump map of $(FINAL_DEF)"; exit 1; }
 	tclsh scripts/check_clock.tcl -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(BUILD)/clock \
 	  -mode func=constraints/gonzalesa_det_func.sdc -mode shift=constraints/gonzalesa_det_shift.sdc
 

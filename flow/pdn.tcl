@@ -30,10 +30,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.350
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 2.700
 
-# M7 straps, in pairs about 13.5 um apart across each column that the
+# M7 straps, in pairs about 6.75 um apart across each column that the
 # reserved bands leave free, the columns at the die edges included. Each
 # pair feeds the M6 straps on both sides, so no M6 strap carries current
-# further than half that spacing.
+# further than half that spacing. The thin M6 straps over the SRAMs set the
+# drop, and pairs 13.5 um apart left the worst SRAM 12.6 mV below its bump.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set core_left  [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -46,7 +47,7 @@ set column_left $core_left
 foreach band [concat $::m7_bands [list [list $core_right $core_right]]] {
   set column_right [lindex $band 0]
   set width [expr {$column_right - $column_left - 1.0}]
-  set pairs [expr {max(1, round($width / 13.5))}]
+  set pairs [expr {max(1, round($width / 6.75))}]
   set pitch [expr {$width / $pairs}]
   set first [expr {$column_left + 0.5 + ($pitch - $m7_pair) / 2}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \

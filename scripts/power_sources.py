@@ -13,8 +13,9 @@ BUMP_PITCH_UM = 40.0
 PAD_UM = 16.0
 POINT_STEP_UM = 4.0
 LAYER = "M9"
-# Each rail's bumps sit on its own 40 um grid. The ground grid is offset by
-# half a pitch both ways, and the two together are centred on the die.
+# Both rails share four rows of bumps 40 um apart. Along a row the rails
+# alternate every 20 um, so each rail has its own 40 um grid and the ground
+# grid is offset by half a pitch in x. The bumps are centred on the die.
 RAIL_PHASES = {"VDD": 0, "VSS": 1}
 
 
@@ -50,22 +51,48 @@ def read_def(path):
     return box, straps
 
 
-def bump_sites(low, high):
-    """Bump centres along one axis, half a pitch apart and centred, each pad inside."""
-    step = BUMP_PITCH_UM / 2
+def bump_sites(low, high, step):
+    """Bump centres along one axis, step apart and centred, each pad inside."""
     count = int((high - low - PAD_UM) // step) + 1
     start = low + (high - low - step * (count - 1)) / 2
     return [start + step * index for index in range(count)]
+
+
+def bump_map(box):
+    """Bump columns, alternating between the rails, and rows shared by both."""
+    return bump_sites(box[0], box[2], BUMP_PITCH_UM / 2), bump_sites(box[1], box[3], BUMP_PITCH_UM)
+
+
+def rst_table(box, found):
+    """The bump map as a table for the documents."""
+    columns, rows = bump_map(box)
+    lines = [f".. Written by scripts/power_sources.py from the final layout; do not edit.",
+             "",
+             f"Each rail has {len(rows)} rows of {len(columns) // 2} bumps, {BUMP_PITCH_UM:.0f} um apart in x and y.",
+             f"Every pad is {PAD_UM:.0f} um square, and the sign-off model feeds it as points {POINT_STEP_UM:.0f} um apart",
+             f"along the rail's {LAYER} strap that passes under it.",
+             "",
+             "======  ============================  ===========================  =====  ============",
+             "Rail    Bump columns x (um)           Bump rows y (um)             Bumps  Feed points",
+             "======  ============================  ===========================  =====  ============"]
+    for rail, phase in RAIL_PHASES.items():
+        xs = columns[phase::2]
+        step = xs[1] - xs[0]
+        lines.append(f"{rail:<6}  {xs[0]:.2f} + {step:.0f} i, i = 0 to {len(xs) - 1:<5}  "
+                     f"{rows[0]:.2f} + {rows[1] - rows[0]:.0f} j, j = 0 to {len(rows) - 1:<4}  "
+                     f"{len(found[rail]):<5}  {sum(map(len, found[rail])):<12}".rstrip())
+    lines.append("======  ============================  ===========================  =====  ============")
+    return "\n".join(lines) + "\n"
 
 
 def feed_points(box, straps):
     """{rail: [[(layer, x, y)] for each bump]}, and the bumps that no strap passes under."""
     found, missed = {}, []
     half = PAD_UM / 2
-    columns, rows = bump_sites(box[0], box[2]), bump_sites(box[1], box[3])
+    columns, rows = bump_map(box)
     for rail, phase in RAIL_PHASES.items():
         bumps = []
-        for bump_y in rows[phase::2]:
+        for bump_y in rows:
             for bump_x in columns[phase::2]:
                 points = set()
                 for x1, y1, x2, y2, _ in straps.get(rail, []):
@@ -111,6 +138,7 @@ def main():
     parser.add_argument("--toml", help="sign-off configuration whose [power] sources are checked or written")
     parser.add_argument("--write", action="store_true", help="replace the sources in --toml")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' for none")
+    parser.add_argument("--rst", help="also write the bump map as a table to this file")
     options = parser.parse_args()
 
     try:
@@ -122,6 +150,9 @@ def main():
     for bump in missed:
         print(f"note: no {LAYER} strap under the {bump}")
     block = toml_block(found)
+    if options.rst:
+        with open(options.rst, "w") as text:
+            text.write(rst_table(box, found))
     counts = ", ".join(f"{len(bumps)} bumps and {sum(map(len, bumps))} points on {rail}" for rail, bumps in found.items())
     if not options.toml:
         sys.stdout.write(block)

@@ -146,25 +146,32 @@ sources.VDD = [
   ["M9", 265.080, 125.980], ["M9", 265.080, 129.980], ["M9", 265.080, 133.980], ["M9", 265.080, 137.980], ["M9", 265.080, 141.980],
 ]
 sources.VSS = [
-  ["M9", 35.080, 25.980], ["M9", 35.080, 29.980], ["M9", 35.080, 33.980], ["M9", 35.080, 37.980], ["M9", 35.080, 41.980],
-  ["M9", 75.080, 25.980], ["M9", 75.080, 29.980], ["M9", 75.080, 33.980], ["M9", 75.080, 37.980], ["M9", 75.080, 41.980],
-  ["M9", 115.080, 25.980], ["M9", 115.080, 29.980], ["M9", 115.080, 33.980], ["M9", 115.080, 37.980], ["M9", 115.080, 41.980],
-  ["M9", 155.080, 25.980], ["M9", 155.080, 29.980], ["M9", 155.080, 33.980], ["M9", 155.080, 37.980], ["M9", 155.080, 41.980],
-  ["M9", 195.080, 25.980], ["M9", 195.080, 29.980], ["M9", 195.080, 33.980], ["M9", 195.080, 37.980], ["M9", 195.080, 41.980],
-  ["M9", 235.080, 25.980], ["M9", 235.080, 29.980], ["M9", 235.080, 33.980], ["M9", 235.080, 37.980], ["M9", 235.080, 41.980],
-  ["M9", 275.080, 25.980], ["M9", 275.080, 29.980], ["M9", 275.080, 33.980], ["M9", 275.080, 37.980], ["M9", 275.080, 41.980],
-  ["M9", 35.080, 65.980], ["M9", 35.080, 69.980], ["M9", 35.080, 73.980], ["M9", 35.080, 77.980], ["M9", 35.080, 81.980],
-  ["M9", 75.080, 65.980], ["M9", 75.080, 69.980], ["M9", 75.080, 73.980], ["M9", 75.080, 77.980], ["M9", 75.080, 81.980],
-  ["M9", 115.080, 65.980], ["M9", 115.080, 69.980], ["M9", 115.080, 73.980], ["M9", 115.080, 77.980], ["M9", 115.080, 81.980],
-  ["M9", 155.080, 65.980], ["M9", 155.080, 69.980], ["M9", 155.080, 73.980], ["M9", 155.080, 77.980], ["M9", 155.080, 81.980],
-  ["M9", 195.080, 65.980], ["M9", 195.080, 69.980], ["M9", 195.080, 73.980], ["M9", 195.080, 77.980], ["M9", 195.080, 81.980],
-  ["M9", 235.080, 65.980], ["M9", 235.080, 69.980], ["M9", 235.080, 73.980], ["M9", 235.080, 77.980], ["M9", 235.080, 81.980],
-  ["M9", 275.080, 65.980], ["M9", 275.080, 69.980], ["M9", 275.080, 73.980], ["M9", 275.080, 77.980], ["M9", 275.080, 81.980],
-  ["M9", 35.080, 105.980], ["M9", 35.080, 109.980], ["M9", 35.080, 113.980], ["M9", 35.080, 117.980], ["M9", 35.080, 121.980],
-  ["M9", 75.080, 105.980], ["M9", 75.080, 109.980], ["M9", 75.080, 113.980], ["M9", 75.080, 117.980], ["M9", 75.080, 121.980],
-  ["M9", 115.080, 105.980], ["M9", 115.080, 109.980], ["M9", 115.080, 113.980], ["M9", 115.080, 117.980], ["M9", 115.080, 121.980],
-  ["M9", 155.080, 105.980], ["M9", 155.080, 109.980], ["M9", 155.080, 113.980], ["M9", 155.080, 117.980], ["M9", 155.080, 121.980],
-  ["M9", 195.080, 105.980], ["M9", 195.080, 109.980], ["M9", 195.080, 113.980], ["M9", 195.080, 117.980], ["M9", 195.080, 121.980],
-  ["M9", 235.080, 105.980], ["M9", 235.080, 109.980], ["M9", 235.080, 113.980], ["M9", 235.080, 117.980], ["M9", 235.080, 121.980],
-  ["M9", 275.080, 105.980], ["M9", 275.080, 109.980], ["M9", 275.080, 113.980], ["M9", 275.080, 117.980], ["M9", 275.080, 121.980],
+  ["M9", 35.080, 5.980], ["M9", 35.080, 9.980], ["M9", 35.080, 13.980], ["M9", 35.080, 17.980], ["M9", 35.080, 21.980],
+  ["M9", 75.080, 5.980], ["M9", 75.080, 9.980], ["M9", 75.080, 13.980], ["M9", 75.080, 17.980], ["M9", 75.080, 21.980],
+  ["M9", 115.080, 5.980], ["M9", 115.080, 9.980], ["M9", 115.080, 13.980], ["M9", 115.080, 17.980], ["M9", 115.080, 21.980],
+  ["M9", 155.080, 5.980], ["M9", 155.080, 9.980], ["M9", 155.080, 13.980], ["M9", 155.080, 17.980], ["M9", 155.080, 21.980],
+  ["M9", 195.080, 5.980], ["M9", 195.080, 9.980], ["M9", 195.080, 13.980], ["M9", 195.080, 17.980], ["M9", 195.080, 21.980],
+  ["M9", 235.080, 5.980], ["M9", 235.080, 9.980], ["M9", 235.080, 13.980], ["M9", 235.080, 17.980], ["M9", 235.080, 21.980],
+  ["M9", 275.080, 5.980], ["M9", 275.080, 9.980], ["M9", 275.080, 13.980], ["M9", 275.080, 17.980], ["M9", 275.080, 21.980],
+  ["M9", 35.080, 45.980], ["M9", 35.080, 49.980], ["M9", 35.080, 53.980], ["M9", 35.080, 57.980], ["M9", 35.080, 61.980],
+  ["M9", 75.080, 45.980], ["M9", 75.080, 49.980], ["M9", 75.080, 53.980], ["M9", 75.080, 57.980], ["M9", 75.080, 61.980],
+  ["M9", 115.080, 45.980], ["M9", 115.080, 49.980], ["M9", 115.080, 53.980], ["M9", 115.080, 57.980], ["M9", 115.080, 61.980],
+  ["M9", 155.080, 45.980], ["M9", 155.080, 49.980], ["M9", 155.080, 53.980], ["M9", 155.080, 57.980], ["M9", 155.080, 61.980],
+  ["M9", 195.080, 45.980], ["M9", 195.080, 49.980], ["M9", 195.080, 53.980], ["M9", 195.080, 57.980], ["M9", 195.080, 61.980],
+  ["M9", 235.080, 45.980], ["M9", 235.080, 49.980], ["M9", 235.080, 53.980], ["M9", 235.080, 57.980], ["M9", 235.080, 61.980],
+  ["M9", 275.080, 45.980], ["M9", 275.080, 49.980], ["M9", 275.080, 53.980], ["M9", 275.080, 57.980], ["M9", 275.080, 61.980],
+  ["M9", 35.080, 85.980], ["M9", 35.080, 89.980], ["M9", 35.080, 93.980], ["M9", 35.080, 97.980], ["M9", 35.080, 101.980],
+  ["M9", 75.080, 85.980], ["M9", 75.080, 89.980], ["M9", 75.080, 93.980], ["M9", 75.080, 97.980], ["M9", 75.080, 101.980],
+  ["M9", 115.080, 85.980], ["M9", 115.080, 89.980], ["M9", 115.080, 93.980], ["M9", 115.080, 97.980], ["M9", 115.080, 101.980],
+  ["M9", 155.080, 85.980], ["M9", 155.080, 89.980], ["M9", 155.080, 93.980], ["M9", 155.080, 97.980], ["M9", 155.080, 101.980],
+  ["M9", 195.080, 85.980], ["M9", 195.080, 89.980], ["M9", 195.080, 93.980], ["M9", 195.080, 97.980], ["M9", 195.080, 101.980],
+  ["M9", 235.080, 85.980], ["M9", 235.080, 89.980], ["M9", 235.080, 93.980], ["M9", 235.080, 97.980], ["M9", 235.080, 101.980],
+  ["M9", 275.080, 85.980], ["M9", 275.080, 89.980], ["M9", 275.080, 93.980], ["M9", 275.080, 97.980], ["M9", 275.080, 101.980],
+  ["M9", 35.080, 125.980], ["M9", 35.080, 129.980], ["M9", 35.080, 133.980], ["M9", 35.080, 137.980], ["M9", 35.080, 141.980],
+  ["M9", 75.080, 125.980], ["M9", 75.080, 129.980], ["M9", 75.080, 133.980], ["M9", 75.080, 137.980], ["M9", 75.080, 141.980],
+  ["M9", 115.080, 125.980], ["M9", 115.080, 129.980], ["M9", 115.080, 133.980], ["M9", 115.080, 137.980], ["M9", 115.080, 141.980],
+  ["M9", 155.080, 125.980], ["M9", 155.080, 129.980], ["M9", 155.080, 133.980], ["M9", 155.080, 137.980], ["M9", 155.080, 141.980],
+  ["M9", 195.080, 125.980], ["M9", 195.080, 129.980], ["M9", 195.080, 133.980], ["M9", 195.080, 137.980], ["M9", 195.080, 141.980],
+  ["M9", 235.080, 125.980], ["M9", 235.080, 129.980], ["M9", 235.080, 133.980], ["M9", 235.080, 137.980], ["M9", 235.080, 141.980],
+  ["M9", 275.080, 125.980], ["M9", 275.080, 129.980], ["M9", 275.080, 133.980], ["M9", 275.080, 137.980], ["M9", 275.080, 141.980],
 ]
