@@ -29,6 +29,33 @@ proc scan::driver {net} {
   return ""
 }
 
+# Removes the cells that drove a net which no longer has a load, and then
+# those behind them, such as the buffer and tie cell of a tied-off port.
+proc scan::remove_unloaded {net} {
+  while {[$net getBTermCount] == 0 && [$net getITermCount] == 1} {
+    set drive [driver $net]
+    if {$drive eq ""} {
+      break
+    }
+    set inst [$drive getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [net_of $iterm] ne ""} {
+        lappend inputs [net_of $iterm]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {[llength $inputs] != 1} {
+      return
+    }
+    set net [lindex $inputs 0]
+  }
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 # Follows a pin back through buffers and inverters (and clock gates, for a
 # clock pin) to a port or a flop output: returns {port NAME}, {flop INST}
 # or {logic INST}.
@@ -322,13 +349,7 @@ proc scan::link_chain {number insts follower} {
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {
-    set drive [driver $tied]
-    if {$drive ne "" && [$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
-      odb::dbInst_destroy [$drive getInst]
-    }
-    if {[$tied getITermCount] == 0 && [$tied getBTermCount] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    remove_unloaded $tied
   }
   $scan_out connect $net
   puts "Scan: chain $number has [llength $chain] flops"
