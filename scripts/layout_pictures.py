@@ -1,0 +1,600 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# layout_pictures.py
+# Placement, routing and IR-drop pictures of the layout
+# ----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+import tomllib
+from collections import deque
+
+import numpy as np
+
+# ============================================================================
+# Page
+# ============================================================================
+
+WIDTH      = 1000
+MARGIN     = 20
+SUPPLY_MV  = 700.0
+FONT       = "DejaVu-Sans"
+BOLD       = "DejaVu-Sans-Bold"
+
+# ============================================================================
+# Units and colours
+# ============================================================================
+
+# Engine parts are drawn light for engine 0 and dark for engine 1.
+ENGINE_PARTS = [
+    ("forward_bm",   "forward branch metrics",  "#fdae6b", "#d94801"),
+    ("backward_bm",  "backward branch metrics", "#f2d160", "#9a7500"),
+    ("forward_acs",  "forward recursion",       "#9ecae1", "#2171b5"),
+    ("backward_acs", "backward recursion",      "#c6b8e6", "#6a51a3"),
+    ("reversal",     "reversal buffer",         "#a1d99b", "#238b45"),
+    ("llr",          "LLR unit",                "#fa9fb5", "#c51b8a"),
+    ("control",      "alpha store, control",    "#d9b38c", "#7f5430"),
+]
+TOP_UNITS = [
+    ("samples",   "sample buffer",               "#17becf"),
+    ("store",     "reliability store",           "#d62728"),
+    ("output",    "output unit, drain",          "#a6a600"),
+    ("writer",    "input writer",                "#253494"),
+    ("sequencer", "sequencer",                   "#ff00ff"),
+    ("regs",      "registers",                   "#7a0177"),
+    ("apb",       "APB slave",                   "#67000d"),
+    ("clock",     "clock tree",                  "#000000"),
+    ("buffers",   "repair, scan-enable buffers", "#8c8c8c"),
+    ("fill",      "fill, tap, end cells",        "#e3e3e3"),
+    ("other",     "unattributed",                "#00ff00"),
+]
+ENGINE_KEYS  = {key for key, *_ in ENGINE_PARTS}
+UNIT_CLASSES = {"samples", "store", "writer", "sequencer", "regs", "apb", "output"}
+BUFFER_NAME  = re.compile(r"(hold|rebuffer|remap|load_slew|input|output)\d+$|scan_en_buffer_")
+ENGINE_NAME  = re.compile(r"g_engine\[(\d+)\]\.u_engine\.(?:u_(\w+?)[.\[])?")
+
+VIRIDIS = ["#440154", "#3b528b", "#21918c", "#5ec962", "#fde725"]
+YLORRD  = ["#ffffcc", "#fed976", "#fd8d3c", "#e31a1c", "#800026"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def rgb(colour):
+    return tuple(int(colour[index:index + 2], 16) for index in (1, 3, 5))
+
+
+def shade(values, anchors):
+    """Colours of values in 0..1 along a ramp through the anchor colours."""
+    ramp = np.array([rgb(colour) for colour in anchors], float)
+    where = np.clip(np.nan_to_num(values), 0, 1) * (len(anchors) - 1)
+    low = np.minimum(where.astype(int), len(anchors) - 2)
+    part = (where - low)[..., None]
+    return (ramp[low] * (1 - part) + ramp[low + 1] * part).astype(np.uint8)
+
+
+def name_class(name):
+    """Drawing class from an instance name, None for a name that carries none."""
+    if name.startswith(("FILLER", "TAP_", "PHY_EDGE")):
+        return "fill"
+    if name.startswith("clkbuf"):
+        return "clock"
+    if BUFFER_NAME.match(name):
+        return "buffers"
+    engine = ENGINE_NAME.match(name)
+    if engine:
+        part = engine[2] if engine[2] in ENGINE_KEYS else "control"
+        return f"e{engine[1]}.{part}"
+    if name.startswith("u_store.u_drain"):
+        return "output"
+    top = re.match(r"u_([a-z]+)\b", name)
+    if top and top[1] in UNIT_CLASSES:
+        return top[1]
+    return None
+
+
+def macro_label(name):
+    index = re.search(r"g_macro\[(\d+)\]", name)[1]
+    if name.startswith("u_samples"):
+        return f"sample {index}"
+    if name.startswith("u_store"):
+        return f"reliability {index}"
+    return f"alpha e{ENGINE_NAME.match(name)[1]}/{index}"
+
+
+# ============================================================================
+# LEF and DEF
+# ============================================================================
+
+def read_lefs(paths):
+    """{master: (width, height)}, {master: output pins} and {layer: [pitch, vertical]}."""
+    sizes, outputs, layers = {}, {}, {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, outputs[words[1]] = words[1], set()
+                elif words[0] == "LAYER" and not macro and len(words) == 2:
+                    layer, layers[words[1]] = words[1], [None, None]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif words[0] == "DIRECTION" and layer:
+                    layers[layer][1] = words[1] == "VERTICAL"
+                elif words[0] == "PITCH" and layer:
+                    layers[layer][0] = float(words[1])
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] in (macro, layer):
+                        macro = layer = None
+    return sizes, outputs, layers
+
+
+COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+WIRE = re.compile(r"(?:ROUTED|NEW)\s+(M5|M6)\s+(?:(\d+)\s+)?(.*)")
+
+
+def path_points(body):
+    points, x, y = [], None, None
+    for px, py in POINT.findall(body):
+        x = x if px == "*" else int(px)
+        y = y if py == "*" else int(py)
+        points.append((x, y))
+    return points
+
+
+def read_def(path, sizes, nets=False):
+    """Die, cells [(name, master, x0, y0, x1, y1)] in um, and with nets also
+    connections, M5 and M6 wires and power straps."""
+    layout = {"cells": [], "nets": [], "wires": {"M5": [], "M6": []}, "straps": {"M5": [], "M6": []}}
+    section, scale, net, joining, announced = None, None, None, False, 0
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                if not nets and words[1] == "COMPONENTS":
+                    break
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    scale = float(words[3])
+                elif words[0] == "DIEAREA":
+                    layout["die"] = [int(value) / scale for value in re.findall(r"-?\d+", line)]
+                elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                    announced += words[0] == "COMPONENTS" and int(words[1])
+            elif section == "COMPONENTS":
+                placed = COMPONENT.match(line)
+                if not placed:
+                    raise Unreadable(f"{path}: unplaced or unread component: {line.strip()[:100]}")
+                name, master, x, y, orient = placed.groups()
+                if master not in sizes:
+                    raise Unreadable(f"{path}: no LEF size for {master}")
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = int(x) / scale, int(y) / scale
+                layout["cells"].append((name.replace("\\", ""), master, x, y, x + width, y + height))
+            elif section == "SPECIALNETS":
+                wire = WIRE.search(line)
+                points = path_points(wire[3]) if wire and "SHAPE STRIPE" in line else []
+                if len(points) == 2 and wire[2] and int(wire[2]) > 0:
+                    layout["straps"][wire[1]].append([value / scale for point in points for value in point]
+                                                     + [int(wire[2]) / scale])
+            elif section == "NETS":
+                if words[0] == "-":
+                    net, joining = [], True
+                    layout["nets"].append(net)
+                if joining:
+                    head = line.split("+")[0]
+                    net += [(inst.replace("\\", ""), pin) for inst, pin in CONNECTION.findall(head)]
+                    joining = "+" not in line and ";" not in line
+                    continue
+                wire = WIRE.search(line)
+                if wire and "RECT" not in wire[3]:
+                    points = path_points(wire[3])
+                    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                        layout["wires"][wire[1]].append((x1 / scale, y1 / scale, x2 / scale, y2 / scale))
+    if "die" not in layout or len(layout["cells"]) != announced or not announced:
+        raise Unreadable(f"{path}: no DIEAREA, or COMPONENTS announces {announced} and holds {len(layout['cells'])}")
+    if nets and not layout["nets"]:
+        raise Unreadable(f"{path}: no NETS section")
+    return layout
+
+
+# ============================================================================
+# Drawing
+# ============================================================================
+
+class Page:
+    """An MVG drawing, with rasters kept as PPM files beside it."""
+
+    def __init__(self, stem):
+        self.stem, self.lines, self.rasters = stem, [], 0
+
+    def raster(self, pixels, left, top):
+        self.rasters += 1
+        path = os.path.abspath(f"{self.stem}.{self.rasters}.ppm")
+        height, width = pixels.shape[:2]
+        with open(path, "wb") as out:
+            out.write(b"P6 %d %d 255\n" % (width, height) + np.ascontiguousarray(pixels).tobytes())
+        self.lines.append(f"image over {left},{top} {width},{height} '{path}'")
+
+    def box(self, x0, y0, x1, y1, stroke="black", fill="none", width=1.0):
+        self.lines.append(f"fill {fill} stroke {stroke} stroke-width {width} "
+                          f"rectangle {x0:.1f},{y0:.1f} {x1:.1f},{y1:.1f}")
+
+    def text(self, x, y, words, size=16, colour="black", anchor="start", font=FONT, turn=0):
+        self.lines.append(f"push graphic-context font {font} font-size {size} fill {colour} stroke none "
+                          f"text-anchor {anchor} translate {x:.1f},{y:.1f} rotate {turn} text 0,0 '{words}' "
+                          "pop graphic-context")
+
+    def write(self, height):
+        with open(f"{self.stem}.mvg", "w") as out:
+            out.write(f"viewbox 0 0 {WIDTH} {height}\nfill white rectangle 0,0 {WIDTH},{height}\n")
+            out.write("\n".join(self.lines) + "\n")
+
+
+class Die:
+    """Maps um on the die to pixels of a panel whose top left is at (left, top)."""
+
+    def __init__(self, die, left, top, width):
+        self.x0, self.y0, self.x1, self.y1 = die
+        self.left, self.top = left, top
+        self.scale = width / (self.x1 - self.x0)
+        self.width, self.height = width, round((self.y1 - self.y0) * self.scale)
+
+    def at(self, x, y):
+        return self.left + (x - self.x0) * self.scale, self.top + (self.y1 - y) * self.scale
+
+    def outline(self, page, cells, stroke, labels=False):
+        for name, master, x0, y0, x1, y1 in cells:
+            left, bottom = self.at(x0, y0)
+            right, top = self.at(x1, y1)
+            page.box(left, top, right, bottom, stroke, width=1.5)
+            if labels:
+                page.text((left + right) / 2 + 6, (top + bottom) / 2, macro_label(name), 16, anchor="middle", turn=-90)
+
+    def tiles(self, size):
+        """Tile counts and each tile's width and height; the last column and row may be narrower."""
+        spans = []
+        for extent in (self.x1 - self.x0, self.y1 - self.y0):
+            starts = np.arange(int(np.ceil(extent / size - 1e-6))) * size
+            spans.append(np.minimum(size, extent - starts))
+        return len(spans[0]), len(spans[1]), spans[0], spans[1]
+
+    def panel(self, page, values, size, anchors, low, high, blank="#dddddd"):
+        """Draws a map of tiles of the given size, rows counted from the south."""
+        rows, columns = values.shape
+        colours = shade((values - low) / (high - low), anchors)
+        colours[np.isnan(values)] = rgb(blank)
+        pick_x = np.minimum(((np.arange(self.width) + 0.5) / self.scale / size).astype(int), columns - 1)
+        pick_y = np.minimum(((self.height - np.arange(self.height) - 0.5) / self.scale / size).astype(int), rows - 1)
+        page.raster(colours[pick_y][:, pick_x], self.left, self.top)
+        page.box(self.left, self.top, self.left + self.width, self.top + self.height)
+
+
+def colour_bar(page, top, anchors, low, high, ticks, upper, lower=None):
+    """Horizontal colour scale with tick labels above and, given lower, below.
+    upper and lower are (title, format) pairs."""
+    left, width = 200, WIDTH - 400
+    page.raster(np.repeat(shade(np.linspace(0, 1, width), anchors)[None], 18, axis=0), left, top)
+    page.box(left, top, left + width, top + 18)
+    rows = [(upper, top - 6)] + ([(lower, top + 37)] if lower else [])
+    for (title, form), y in rows:
+        page.text(left - 30, y, title, 14, anchor="end")
+        for tick in ticks:
+            page.text(left + (tick - low) / (high - low) * width, y, form(tick), 14, anchor="middle")
+    for tick in ticks:
+        x = left + (tick - low) / (high - low) * width
+        page.lines.append(f"stroke black stroke-width 1 line {x:.1f},{top - 3} {x:.1f},{top + 21}")
+
+
+def caption(page, y, words):
+    page.text(MARGIN, y, words, 14, colour="#555555")
+
+
+def macros_of(cells):
+    return [cell for cell in cells if cell[1].startswith("fakeram")]
+
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+def attribute(layout, outputs):
+    """Drawing class of every cell. A cell whose name carries no unit takes the
+    unit of the nearest register or macro that its output reaches."""
+    cells = layout["cells"]
+    index = {cell[0]: number for number, cell in enumerate(cells)}
+    named = [name_class(cell[0]) for cell in cells]
+    unit = [None if kind in (None, "clock", "buffers", "fill") else kind for kind in named]
+    inputs = [[] for _ in cells]
+    drivers = []
+    for net in layout["nets"]:
+        driver = None
+        for inst, pin in net:
+            if inst == "PIN":
+                continue
+            number = index[inst]
+            if pin in outputs.get(cells[number][1], ()):
+                driver = number
+            else:
+                inputs[number].append(len(drivers))
+        drivers.append(driver)
+
+    queue = deque(number for number, kind in enumerate(unit) if kind)
+    while queue:
+        number = queue.popleft()
+        for net in inputs[number]:
+            driver = drivers[net]
+            if driver is not None and unit[driver] is None:
+                unit[driver] = unit[number]
+                queue.append(driver)
+
+    # Cells that reach no register take the unit of what drives them, a few
+    # levels deep.
+    for _ in range(8):
+        for number in range(len(cells)):
+            if unit[number] is None:
+                found = [unit[drivers[net]] for net in inputs[number] if drivers[net] is not None]
+                unit[number] = next((kind for kind in found if kind), None)
+    return [kind if kind in ("clock", "buffers", "fill") else unit[number] or "other"
+            for number, kind in enumerate(named)]
+
+
+def placement(options):
+    sizes, outputs, _ = read_lefs(options.lef)
+    layout = read_def(options.def_file, sizes, nets=True)
+    kinds = attribute(layout, outputs)
+    palette = {key: colour for key, _, colour in TOP_UNITS}
+    for key, _, light, dark in ENGINE_PARTS:
+        palette[f"e0.{key}"], palette[f"e1.{key}"] = light, dark
+    order = ["empty", "macro"] + list(palette)
+    weights = np.full(len(order), 2.0)
+    weights[order.index("empty")] = weights[order.index("fill")] = 1
+    colours = np.array([rgb("#ffffff"), rgb("#ffffff")] + [rgb(palette[key]) for key in order[2:]], np.uint8)
+
+    page = Page(options.out)
+    page.text(WIDTH / 2, 28, "Placement by unit", 20, anchor="middle", font=BOLD)
+    die = Die(layout["die"], MARGIN, 44, WIDTH - 2 * MARGIN)
+
+    # Four samples a pixel each way; the class that covers most of a pixel wins.
+    fine = 4
+    grid = np.zeros((die.height * fine, die.width * fine), np.uint8)
+    ranked = sorted(zip(kinds, layout["cells"]), key=lambda pair: pair[0] != "fill")
+    for kind, (name, master, x0, y0, x1, y1) in ranked:
+        left, bottom = die.at(x0, y0)
+        right, top = die.at(x1, y1)
+        left, right = int((left - die.left) * fine), int((right - die.left) * fine)
+        top, bottom = int((top - die.top) * fine), int((bottom - die.top) * fine)
+        code = order.index("macro") if master.startswith("fakeram") else order.index(kind)
+        grid[top:max(bottom, top + 1), left:max(right, left + 1)] = code
+    blocks = grid.reshape(die.height, fine, die.width, fine)
+    votes = np.stack([(blocks == code).sum(axis=(1, 3)) * weights[code] for code in range(len(order))])
+    page.raster(colours[votes.argmax(axis=0)], die.left, die.top)
+    page.box(die.left, die.top, die.left + die.width, die.top + die.height)
+    die.outline(page, macros_of(layout["cells"]), "black", labels=True)
+
+    # Legend: engine parts in two swatch columns, the rest in two columns
+    top = die.top + die.height + 34
+    counts = {key: kinds.count(key) for key in palette}
+    page.text(MARGIN, top, "engine", 16, font=BOLD)
+    for column, number in enumerate("01"):
+        page.text(MARGIN + 82 + column * 24, top, number, 16, anchor="middle", font=BOLD)
+    for row, (key, label, light, dark) in enumerate(ENGINE_PARTS):
+        y = top + 10 + row * 23
+        page.box(MARGIN + 74, y, MARGIN + 90, y + 16, fill=light)
+        page.box(MARGIN + 98, y, MARGIN + 114, y + 16, fill=dark)
+        page.text(MARGIN + 126, y + 15, label, 16)
+    rest = [(key, label) for key, label, _ in TOP_UNITS if key != "other" or counts["other"]]
+    for number, (key, label) in enumerate(rest):
+        column, row = divmod(number, 6)
+        x, y = MARGIN + 350 + column * 310, top + 10 + row * 23
+        page.box(x, y, x + 16, y + 16, fill=palette[key])
+        page.text(x + 26, y + 15, f"{label} ({counts[key]})", 16)
+    height = top + 10 + 7 * 23 + 24
+    caption(page, height - 8, f"{options.def_file}, commit {options.commit}. Cells without a unit in their "
+                              "name take the unit of the register they drive.")
+    page.write(height)
+    print(f"placement: {len(kinds)} cells, " + ", ".join(f"{key} {count}" for key, count in counts.items()))
+
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+def routing(options):
+    sizes, _, layers = read_lefs(options.lef)
+    layout = read_def(options.def_file, sizes, nets=True)
+    page = Page(options.out)
+    page.text(WIDTH / 2, 28, "Signal routing on M5 and M6", 20, anchor="middle", font=BOLD)
+    top, worst = 64, {}
+    for layer in ("M5", "M6"):
+        die = Die(layout["die"], MARGIN, top, WIDTH - 2 * MARGIN)
+        columns, rows, widths, heights = die.tiles(options.tile)
+        used = np.zeros((rows, columns))
+        pitch, vertical = layers[layer]
+        capacity = heights[:, None] * widths[None, :] / pitch
+        size = options.tile
+
+        for x1, y1, x2, y2 in layout["wires"][layer]:
+            x1, x2, y1, y2 = x1 - die.x0, x2 - die.x0, y1 - die.y0, y2 - die.y0
+            upright = x1 == x2
+            low, high = (min(y1, y2), max(y1, y2)) if upright else (min(x1, x2), max(x1, x2))
+            fixed = min(int((x1 if upright else y1) / size), (columns if upright else rows) - 1)
+            for tile in range(int(low / size), min(int(high / size), (rows if upright else columns) - 1) + 1):
+                length = min(high, (tile + 1) * size) - max(low, tile * size)
+                used[(tile, fixed) if upright else (fixed, tile)] += length
+        usage = 100 * used / capacity
+        worst[layer] = (usage.max(), usage.mean(), used.sum())
+
+        # A strap takes its width and one spacing of tracks along its length.
+        taken = sum(np.hypot(x2 - x1, y2 - y1) * (np.ceil(width / pitch) + 1)
+                    for x1, y1, x2, y2, width in layout["straps"][layer])
+        straps = 100 * taken * pitch / ((die.x1 - die.x0) * (die.y1 - die.y0))
+
+        direction = "vertical" if vertical else "horizontal"
+        page.text(MARGIN, top - 8, f"{layer}, {direction}, {pitch * 1000:.0f} nm pitch: "
+                  f"{used.sum() / 1000:.1f} mm, tile mean {usage.mean():.1f}%, peak {usage.max():.1f}%, "
+                  f"power straps {straps:.1f}%", 16)
+        die.panel(page, usage, size, VIRIDIS, 0, 100)
+        die.outline(page, macros_of(layout["cells"]), "white")
+        top += die.height + 40
+    colour_bar(page, top + 8, VIRIDIS, 0, 100, range(0, 101, 20), ("track usage", lambda tick: f"{tick}%"))
+    height = top + 60
+    caption(page, height - 8, f"{options.def_file}, commit {options.commit}. Usage is the signal wire "
+            f"length in each {options.tile:g} um tile over the length of all its tracks.")
+    page.write(height)
+    print("routing: " + ", ".join(f"{layer} peak {peak:.1f}% mean {mean:.1f}% {length / 1000:.1f} mm"
+                                  for layer, (peak, mean, length) in worst.items()))
+
+
+# ============================================================================
+# IR drop
+# ============================================================================
+
+def read_voltages(path):
+    """x, y (um) and voltage of every cell terminal in a voltage file."""
+    with open(path) as text:
+        head = text.readline().strip().split(",")
+        if head != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise Unreadable(f"{path}: unexpected header {head}")
+        rows = []
+        for number, line in enumerate(text, 2):
+            fields = line.strip().split(",")
+            try:
+                rows.append((float(fields[3]), float(fields[4]), float(fields[5])))
+            except (IndexError, ValueError):
+                raise Unreadable(f"{path}:{number}: unread line: {line.strip()[:80]}") from None
+    if not rows:
+        raise Unreadable(f"{path}: no voltages")
+    return np.array(rows)
+
+
+def bumps_of(points):
+    """Feed points grouped into bumps: neighbours on one strap 4 um apart or less."""
+    bumps = []
+    for _, x, y in points:
+        if bumps and bumps[-1][-1][0] == x and abs(bumps[-1][-1][1] - y) <= 4.01:
+            bumps[-1].append((x, y))
+        else:
+            bumps.append([(x, y)])
+    return bumps
+
+
+def ir_drop(options):
+    folder = options.signoff
+    report_path = os.path.join(folder, "report.json")
+    with open(report_path) as text:
+        recorded = json.load(text)["inputs"]
+    with open(options.toml, "rb") as text:
+        sources = tomllib.load(text)["power"]["sources"]
+    sizes, _, _ = read_lefs(options.lef)
+    layout = read_def(os.path.join(folder, "layout", "final.def"), sizes)
+    rails = {rail: read_voltages(os.path.join(folder, "ir", f"{rail}.voltage.csv")) for rail in ("VDD", "VSS")}
+
+    # Named by the layout that the run read, and by commit when that is the hand-off now.
+    signed = next((digest for path, digest in recorded.items() if path.endswith("final.def")), None)
+    if signed is None:
+        raise Unreadable(f"{report_path}: no final.def among the inputs")
+    with open(options.def_file, "rb") as text:
+        current = hashlib.file_digest(text, "sha256").hexdigest()
+    named = f"sign-off run {folder.rstrip('/')} on final.def {signed[:8]}"
+    named += f", commit {options.commit}" if current == signed else f" (not the current {options.def_file})"
+
+    drops = {"VDD": SUPPLY_MV - rails["VDD"][:, 2] * 1000, "VSS": rails["VSS"][:, 2] * 1000}
+    high = max(1.0, np.ceil(max(drop.max() for drop in drops.values())))
+    page = Page(options.out)
+    page.text(WIDTH / 2, 28, "Static IR drop from bump to cell rail", 20, anchor="middle", font=BOLD)
+    top = 64
+    for rail, drop in drops.items():
+        die = Die(layout["die"], MARGIN, top, WIDTH - 2 * MARGIN)
+        columns, rows, _, _ = die.tiles(options.tile)
+        column = np.clip(((rails[rail][:, 0] - die.x0) / options.tile).astype(int), 0, columns - 1)
+        row = np.clip(((rails[rail][:, 1] - die.y0) / options.tile).astype(int), 0, rows - 1)
+        tiles = np.full(rows * columns, -np.inf)
+        np.maximum.at(tiles, row * columns + column, drop)
+        tiles = tiles.reshape(rows, columns)
+        tiles[np.isinf(tiles)] = np.nan
+
+        kind = "drop below 0.7 V" if rail == "VDD" else "rise above 0 V"
+        page.text(MARGIN, top - 8, f"{rail}, {kind}: worst {drop.max():.1f} mV ({drop.max() / SUPPLY_MV * 100:.2f}%), "
+                  f"mean {drop.mean():.1f} mV, {len(bumps_of(sources[rail]))} bumps", 16)
+        die.panel(page, tiles, options.tile, YLORRD, 0, high)
+        die.outline(page, macros_of(layout["cells"]), "#333333")
+        for bump in bumps_of(sources[rail]):
+            xs, ys = [x for x, _ in bump], [y for _, y in bump]
+            left, bottom = die.at(min(xs) - 2, min(ys) - 2)
+            right, upper = die.at(max(xs) + 2, max(ys) + 2)
+            page.box(left, upper, right, bottom, stroke="#0050ff", width=2)
+            for x, y in bump:
+                px, py = die.at(x, y)
+                page.lines.append(f"fill #0050ff stroke none circle {px:.1f},{py:.1f} {px + 2:.1f},{py:.1f}")
+        worst = drop.argmax()
+        px, py = die.at(rails[rail][worst, 0], rails[rail][worst, 1])
+        page.lines.append(f"fill none stroke black stroke-width 2 circle {px:.1f},{py:.1f} {px + 7:.1f},{py:.1f}")
+        top += die.height + 40
+
+    ticks = np.arange(0, high + 0.01, 2 if high <= 16 else 5)
+    colour_bar(page, top + 14, YLORRD, 0, high, ticks, ("drop, mV", lambda tick: f"{tick:g}"),
+               ("% of 0.7 V", lambda tick: f"{tick / SUPPLY_MV * 100:.2f}"))
+    legend = WIDTH - 170
+    page.box(legend, top + 4, legend + 14, top + 20, stroke="#0050ff", width=2)
+    page.text(legend + 24, top + 18, "bump feed points", 14)
+    page.lines.append(f"fill none stroke black stroke-width 2 circle {legend + 7},{top + 38} {legend + 14},{top + 38}")
+    page.text(legend + 24, top + 43, "worst terminal", 14)
+    height = top + 88
+    caption(page, height - 8, f"{named}. Each {options.tile:g} um tile shows its worst cell terminal, "
+            "each macro its one terminal.")
+    page.write(height)
+    print("ir: " + ", ".join(f"{rail} worst {drop.max():.2f} mV" for rail, drop in drops.items()))
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Pictures of the final layout, written as MVG drawings.")
+    parser.add_argument("picture", choices=["placement", "routing", "ir"])
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the hand-off")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--commit", required=True, help="commit of the layout, for the caption")
+    parser.add_argument("--out", required=True, help="file name without extension")
+    parser.add_argument("--signoff", help="sign-off run folder (ir)")
+    parser.add_argument("--toml", help="sign-off configuration with the power sources (ir)")
+    parser.add_argument("--tile", type=float, default=2.0, help="tile size in um")
+    options = parser.parse_args()
+    if options.picture == "ir" and not (options.signoff and options.toml):
+        parser.error("ir needs --signoff and --toml")
+
+    draw = {"placement": placement, "routing": routing, "ir": ir_drop}[options.picture]
+    try:
+        draw(options)
+    except (Unreadable, OSError, KeyError) as error:
+        print(f"FAIL  layout_pictures  {options.picture}: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
