@@ -91,7 +91,7 @@ $(eval $(call fingerprint,eco,final,$(ECO_INPUTS),))
 # Stages
 # ============================================================================
 
-.PHONY: all synth synth-units floorplan place cts route final gds eco views picture clean FORCE
+.PHONY: all synth synth-units floorplan place cts route final gds eco picture clean FORCE
 
 all: final
 
@@ -103,7 +103,6 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done $(HANDOFF_FILES)
 gds: $(STAMPS)/gds.done
 eco: $(STAMPS)/eco.done
-views: $(STAMPS)/views.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	@test -f $(SDC) || { echo "Missing constraints $(FLOW_SDC)"; exit 1; }
@@ -202,30 +201,6 @@ synth-units: | $(STAMPS)
 	  $(call synthesize,$(SYNTH)/units/synth.log)
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Each corner's timing view is written in a session of its own, so the fast
-# view keeps the fast clock-to-output times. The written constraints name
-# the slow library in set_driving_cell, which the fast session lacks, so the
-# views are made from a copy of the final stage without that name.
-$(STAMPS)/views.done: $(STAMPS)/gds.done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.odb  $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	sed 's/ -library [^ ]*//' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner ABSTRACT_SOURCE=6_views do-generate_abstract; \
-	  cp $(RESULTS)/gonzalesa_det_$$corner.lib $(VIEWS)/gonzalesa_det_$$corner.lib; \
-	done
-	cp $(RESULTS)/gonzalesa_det.lef $(VIEWS)/gonzalesa_det.lef
-	cp $(RESULTS)/6_final.gds       $(VIEWS)/gonzalesa_det.gds
-	cp $(RESULTS)/6_final.v         $(VIEWS)/gonzalesa_det.v
-	cp $(RESULTS)/6_final.spef      $(VIEWS)/gonzalesa_det.spef
-	cp $(SDC)                       $(VIEWS)/gonzalesa_det.sdc
-	touch $@
-
-# ============================================================================
 # Pictures
 # ============================================================================
 
@@ -271,3 +246,9 @@ clean:
 # ============================================================================
 
 -include ci.mk
+
+# ============================================================================
+# Reports, views and pictures
+# ============================================================================
+
+-include $(sort $(wildcard mk/*.mk))

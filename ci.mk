@@ -246,7 +246,8 @@ xcheck-run:
 # From a clean checkout this builds the layout, runs the ECO round on it,
 # the project's own checks and then the sign-off command on the result.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: own-checks check-route eqcheck scan-shift xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det
+signoff: own-checks check-route eqcheck scan-shift xcheck views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS)

@@ -175,3 +175,17 @@ sources.VSS = [
   ["M9", 235.080, 125.980], ["M9", 235.080, 129.980], ["M9", 235.080, 133.980], ["M9", 235.080, 137.980], ["M9", 235.080, 141.980],
   ["M9", 275.080, 125.980], ["M9", 275.080, 129.980], ["M9", 275.080, 133.980], ["M9", 275.080, 137.980], ["M9", 275.080, 141.980],
 ]
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed LEF and Liberty equal those that make views builds
+# from the ECO layout.
+[[rebuilt]]
+committed = "views/gonzalesa_det.lef"
+built     = "build/views/gonzalesa_det.lef"
+
+[[rebuilt]]
+committed = "views/gonzalesa_det_*.lib"
+built     = "build/views/gonzalesa_det_*.lib"
