@@ -7,27 +7,35 @@ passes over each 768-step band block, and hands 5-bit LLRs to the LDPC
 decoder. It is one flat ASAP7 block at 1.11 GHz with two detector engines and
 eighteen fakeram_256x64 SRAMs.
 
-![Routed layout](runs/layout.png)
+![Placement by unit, with the macros labelled by store and engine](runs/layout_placement.png)
 
 ## Targets and results
 
-The figures below come from the sign-off run recorded in
-[runs/r04_second_signoff.rst](runs/r04_second_signoff.rst) (layout of commit 93604fa).
-The design is **not signed off**: the open items are listed under Status.
+The figures below come from the sign-off run R05, recorded in
+[runs/r05_closure_signoff.rst](runs/r05_closure_signoff.rst) (layout of
+commit e33b65b), which ended in **SIGNOFF PASS**. The block is signed off at
+that layout. The open items are listed under Status.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (R05) |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.9009 ns (1.11 GHz) | +91.1 ps setup slack at SS (func); shift +723 ps |
-| Hold, all corners and modes | >= 0 ns | +7.2 ps worst (FF) |
+| Core clock, SS 0.63 V 100 C | 0.9009 ns (1.11 GHz) | +84.6 ps setup slack at SS (func); shift +710.6 ps |
+| Hold, all corners and modes | >= 0 ns | +5.4 ps worst (FF) |
 | Cells (estimate 84,000) | one engine count, nearest the estimate | 82,688 synthesized with two engines (119,541 with three) |
-| Throughput, ready held high | >= 99% of 1.5 bits/cycle/engine | 100% (bench workload) |
-| LLRs with 30% stalls on both streams | identical to the unstalled run | bit-exact in 2 stall runs |
-| Outline | 2:1, 62% starting utilization | 295.92 x 147.96 um, 62.00% at the floorplan |
-| SLVT share | <= 32% of cells | 0.6% |
-| Static IR drop per rail | <= 2% at 3.5 mW per SRAM | 1.68% VDD, 1.98% VSS at 119.5 mW (estimate, SRAMs at 3.5 mW) |
+| Outline | 2:1, 62% starting utilization, frozen at RTL freeze | 295.92 x 147.96 um (43,784 um2), 62.00% at the floorplan |
+| SLVT share | <= 32% of cells | 0.5% |
+| Static IR drop per rail | <= 2% at 3.5 mW per SRAM | 1.41% VDD, 1.33% VSS at 119.9 mW (estimate, SRAM views abstract) |
+| M7 reserved for SoC buses | a third of the tracks | 1,547 of 4,624 tracks (33.5%), no wire in the bands |
 | Router and DRC violations | 0 | 0 router, 0 judged DRC markers |
 | Coverage, lines / branches | >= 90% / 90% | 98.7% / 96.9% |
 | Mutants, all / control | >= 85% / 70% | 93.3% / 90% |
+
+The two acceptance items of the statement of work are shown as follows.
+
+| Acceptance item | Shown by | Result |
+|---|---|---|
+| 1. LLRs with random stalls of about 30% on both streams equal an unstalled run | bench runs `stalls` (seeds 1 and 2) and `lazy_ready`, checked bit-exact against the model | pass in R05's bench check |
+| 1. With ready held high, at least 99% of 1.5 bits per cycle per engine | bench run `workload`, `FIGURE throughput_pct` | 100% |
+| 2. Stall and branch-metric paths meet single-cycle timing at SS and FF, the level-table multicycle aside | [runs/acceptance_paths.txt](runs/acceptance_paths.txt) (`make acceptance`, R05 netlist and parasitics) | worst setup +81.1 ps (stall from `llr_ready`, SS), worst hold +13.2 ps (stall into SRAM pins, FF); no exception but the level-table multicycle touches them |
 
 ## Status
 
@@ -36,20 +44,18 @@ is frozen at 295.92 x 147.96 um (43,784 um2, 2:1), the figure that 62%
 starting utilization gives for the frozen netlist.
 
 Closed: the full-size RTL, reference model and testbench (11 runs, bit-exact
-with and without stalls), the flow to GDS with scan, clock tree and routing,
-and in the sign-off run R04 every check but one passed (timing in both modes
-at SS, TT and FF, clocks, electrical, routing, DRC, LVS, power, IR drop,
-equivalence, RTL match, crossings, gate-level simulation, coverage, mutants,
-throughput goal). The project's own checks (floorplan, SLVT, clock-pin slew,
-routing reports, equivalence, scan shift, four-state start) pass on the same
-layout.
+with and without stalls), the flow to GDS with scan, clock tree, routing and
+an ECO stage, and the sign-off run R05 with SIGNOFF PASS (every check in
+both modes at SS, TT and FF). The project's own checks (floorplan, SLVT, bump
+sources and table, clock-pin slew, routing reports, equivalence, scan shift,
+four-state start, hand-off views) pass on the same layout. The static drop
+is within the 1.8% design margin that the estimated SRAM power calls for.
 
-Open: run R04 failed the structure check on the unread inputs `penable` and
-`pwdata[31:6]`. They are now listed under `[[allow]]` with their reason, and
-the structure check alone then passed, but no whole sign-off run has been
-made since, so the block has no SIGNOFF PASS yet. The VSS drop leaves 0.02
-points to its limit. Four mutants survive that change nothing at the ports
-(runs/ and the testbench record why).
+Open: four mutants of the draw survive in R05; capture with `test_mode` at 1
+is neither proved nor simulated; hold at FF has 5.4 ps of margin; the SRAM
+power and timing rest on abstract, typical-only views, so power and drop are
+estimates; the engines are not kept in columns of their own (the placer
+splits forward and backward recursions west and east instead).
 
 ## Building and testing
 
@@ -61,9 +67,13 @@ It runs the sign-off command on the sources (lock, design, bench, mutants),
 the flow at full size through detailed routing, the early sign-off on the
 placed layout, the project's own floorplan, SLVT, routing and equivalence
 checks. `make signoff` rebuilds everything from a clean checkout to GDS and
-runs the whole sign-off and the project's own checks; `make final`, `make gds`
-and `make views` build the layout and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) under `build/`.
+runs the whole sign-off and the project's own checks (`SIGNOFF_ARGS=--record`
+records the figures in runs/signoff.csv); `make final`, `make gds` and
+`make views` build the layout and the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF, SDC) under `build/`, and `make views-update` copies the LEF
+and Liberty into `views/`. `make acceptance`, `make risks`, `make
+scan-report`, `make power-report` and `make pictures` write the reports and
+pictures in `runs/` from a layout and a sign-off run.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, OpenROAD and
@@ -82,6 +92,8 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, flow settings |
 | `tools/` | tool commands, synthesis and equivalence scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | the project's own checks |
-| `doc/` | specification, interface, integration guide, design review |
+| `scripts/` | the project's own checks, reports and pictures |
+| `mk/` | make rules of the reports, views and pictures |
+| `views/` | committed hand-off LEF and Liberty, and the manifest of the other views |
+| `doc/` | specification, interface, integration guide, design review, release notes |
 | `runs/` | run table and run records |
