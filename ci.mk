@@ -18,8 +18,12 @@ FINAL_SPEF      := $(BUILD)/gonzalesa_det/final.spef
 
 # Flow targets that CI runs after routing: slack and router violations
 # against signoff/pending, equivalence of the routed netlist, the scan
-# shift through every chain, and the tests of these checks on bad inputs.
-CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest
+# shift through every chain, the stall and branch-metric path report, the
+# scan report, and the tests of these checks and of the view check on bad
+# inputs.
+CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest \
+                   acceptance acceptance-selftest risks-selftest scan-report scan-report-selftest \
+                   check-views-selftest
 
 # Threads of the own checks' tools
 CHECK_THREADS   ?= 4
