@@ -100,7 +100,34 @@ branch-metric paths, 104 items passed at SS and FF), ``risk_metrics.txt``,
 ``scan_report.txt``, ``power_report.txt`` and the pictures
 ``layout_placement.png``, ``layout_routing_m5_m6.png`` and ``ir_drop.png``.
 
-3 Unchecked and thin
+3 Known risks, measured
+=======================
+
+The plan names three risks: the branch metrics fanning out to all eight
+state units, the level table fanning out to every lane, and the stall
+reaching every enable, all competing for M5 and M6. ``risk_metrics.txt``
+measures them on this layout, and ``acceptance_paths.txt`` times them.
+
+==============================================  =========================================
+Figure (R05, SS, func)                          Value
+==============================================  =========================================
+M5 / M6 use between the macro rows              56.7% / 76.3% of tracks, 4 M6 overflows
+M5 / M6 use over the north and south rows       44.2% / 55.6% and 49.9% / 60.5%
+M6 use over the forward / backward recursions   83.6% / 79.6% between the rows
+Branch-metric outputs into the state units      449 to 451 per lane, 1 to 14 loads, at
+                                                most 2 buffers deep, slack +144.2 ps
+Level table into the lanes                      384 outputs, 84 lane registers each,
+                                                1 to 7 buffers deep, slack +871.1 ps
+                                                with its multicycle
+Stall tree from its flop                        33 loads, 10 buffers, depth up to 8,
+                                                arrival spread 320.1 ps, latest enable
+                                                +193.5 ps
+==============================================  =========================================
+
+M6 between the rows is the busiest layer, at the recursions' state units,
+where the metrics meet. Detailed routing closed it without violations.
+
+4 Unchecked and thin
 ====================
 
 Hold at FF is +5.4 ps. It passes, but flat timing of a block inside a top
