@@ -74,8 +74,10 @@ export CTS_CLOCK_LAYERS       = M4 M5
 export CTS_SRAM_GATE          = ICGx8DC_ASAP7_75t_L
 
 # Skew is bounded so that registers at the ports stay near the mean arrival,
-# and the sink slew stays under the 60 ps clock-pin limit.
-export CTS_ARGS               = -repair_clock_nets -max_skew 40 -max_sink_slew 55 \
+# and the sink slew stays under the 60 ps clock-pin limit. A trunk wire of
+# about 140 um from one buffer to two others came out at 65 ps once routed,
+# so no wire of the tree runs further than 60 um between its cells.
+export CTS_ARGS               = -repair_clock_nets -max_skew 40 -max_sink_slew 55 -distance_between_buffers 60 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 export HOLD_SLACK_MARGIN      = 10

@@ -51,7 +51,7 @@ foreach band [concat $::m7_bands [list [list $core_right $core_right]]] {
   set pitch [expr {$width / $pairs}]
   set first [expr {$column_left + 0.5 + ($pitch - $m7_pair) / 2}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch $pitch -offset [expr {$first - $core_left}] -number_of_straps [expr {2 * $pairs}]
+    -pitch $pitch -offset [expr {$first - $core_left}] -number_of_straps $pairs
 
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set left  [expr {$first + $pair * $pitch}]
