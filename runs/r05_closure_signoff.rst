@@ -135,9 +135,15 @@ can read a few picoseconds worse than the block alone, so the SoC's own
 hold check at this block's boundary must be made with its views. The ECO
 stage found nothing to repair. The SRAM power and the paths that touch the
 macros rest on the abstract, typical-only fakeram views, so power and drop
-are estimates. The placement does not keep each engine in its own column
-(section 9 of the specification plans columns): the placer set the forward
-recursions of both engines to the west and the backward ones to the east,
-which ``risk_metrics.txt`` measures by recursion instead. Global route ended
-with 129 tracks of overflow, which detailed routing cleared. The four
-surviving mutants of the draw are the same as in R04.
+are estimates. The engines do not occupy columns of their own: the placer has no fences (Gonzalesa-DET Specification, section
+9.2) and set the forward lanes and recursions of both engines to the west
+and the backward ones to the east, so ``risk_metrics.txt`` also measures the
+recursions' regions. Global route ended with 129 tracks of overflow, which
+detailed routing cleared. The four surviving mutants of the draw are the
+same as in R04.
+
+After this run the M7 straps were found not to be as the grid script
+meant. It asked for twice the pairs of each column, so each column's
+pattern ran on past the next band, beside the next column's own straps (28
+VDD and 39 VSS straps on M7 where 28 of each were meant). The drop above
+was measured on that grid. Run R06 has the corrected grid.
