@@ -24,17 +24,18 @@ R02b   91dbfac    final, 2 engines             +65.6      0        +26.9      10
 R03    26b7a48    sign-off, 2 engines          +91.1      0        +8.5       104        0      15,061      r03_first_signoff
 R04    93604fa    sign-off, 2 engines          +91.1      0        +7.2       44         0      14,950      r04_second_signoff
 R05    e33b65b    sign-off, 2 engines, PASS    +84.6      0        +5.4       129        0      14,976      r05_closure_signoff
+R06    88347f2    sign-off, 2 engines, PASS    +84.5      0        +6.1       84         0      14,972      r06_grid_fix_signoff
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
-The reports and pictures below are made from run R05 by make targets and
+The reports and pictures below are made from run R06 by make targets and
 say so in their first line or caption. ``signoff.csv`` holds the figures
-that the sign-off command recorded in run R05, against which later runs are
+that the sign-off command recorded in run R06, against which later runs are
 compared.
 
 ============================  ====================  ===================================================
 File                          Target                Contents
 ============================  ====================  ===================================================
-r05_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R05
+r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R06
 acceptance_paths.txt          make acceptance       stall and branch-metric paths at SS and FF
 risk_metrics.txt              make risks            M5 and M6 use, metric and level-table nets, stall tree
 scan_report.txt               make scan-report      flops on and off the chains, chain lengths

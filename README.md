@@ -11,19 +11,19 @@ eighteen fakeram_256x64 SRAMs.
 
 ## Targets and results
 
-The figures below come from the sign-off run R05, recorded in
-[runs/r05_closure_signoff.rst](runs/r05_closure_signoff.rst) (layout of
-commit e33b65b), which ended in **SIGNOFF PASS**. The block is signed off at
+The figures below come from the sign-off run R06, recorded in
+[runs/r06_grid_fix_signoff.rst](runs/r06_grid_fix_signoff.rst) (layout of
+commit 88347f2), which ended in **SIGNOFF PASS**. The block is signed off at
 that layout. The open items are listed under Status.
 
-| Target | Specification | Measured (R05) |
+| Target | Specification | Measured (R06) |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.9009 ns (1.11 GHz) | +84.6 ps setup slack at SS (func); shift +710.6 ps |
-| Hold, all corners and modes | >= 0 ns | +5.4 ps worst (FF) |
+| Core clock, SS 0.63 V 100 C | 0.9009 ns (1.11 GHz) | +84.5 ps setup slack at SS (func); shift +711.7 ps |
+| Hold, all corners and modes | >= 0 ns | +6.1 ps worst (FF) |
 | Cells (estimate 84,000) | one engine count, nearest the estimate | 82,688 synthesized with two engines (119,541 with three) |
 | Outline | 2:1, 62% starting utilization, frozen at RTL freeze | 295.92 x 147.96 um (43,784 um2), 62.00% at the floorplan |
-| SLVT share | <= 32% of cells | 0.5% |
-| Static IR drop per rail | <= 2% at 3.5 mW per SRAM | 1.41% VDD, 1.33% VSS at 119.9 mW (estimate, SRAM views abstract) |
+| SLVT share | <= 32% of cells | 0.3% |
+| Static IR drop per rail | <= 2% at 3.5 mW per SRAM | 1.35% VDD, 1.46% VSS at 119.6 mW (estimate, SRAM views abstract) |
 | M7 reserved for SoC buses | a third of the tracks | 1,547 of 4,624 tracks (33.5%), no wire in the bands |
 | Router and DRC violations | 0 | 0 router, 0 judged DRC markers |
 | Coverage, lines / branches | >= 90% / 90% | 98.7% / 96.9% |
@@ -33,9 +33,9 @@ The two acceptance items of the statement of work are shown as follows.
 
 | Acceptance item | Shown by | Result |
 |---|---|---|
-| 1. LLRs with random stalls of about 30% on both streams equal an unstalled run | bench runs `stalls` (seeds 1 and 2) and `lazy_ready`, checked bit-exact against the model | pass in R05's bench check |
+| 1. LLRs with random stalls of about 30% on both streams equal an unstalled run | bench runs `stalls` (seeds 1 and 2) and `lazy_ready`, checked bit-exact against the model | pass in R06's bench check |
 | 1. With ready held high, at least 99% of 1.5 bits per cycle per engine | bench run `workload`, `FIGURE throughput_pct` | 100% |
-| 2. Stall and branch-metric paths meet single-cycle timing at SS and FF, the level-table multicycle aside | [runs/acceptance_paths.txt](runs/acceptance_paths.txt) (`make acceptance`, R05 netlist and parasitics) | worst setup +81.1 ps (stall from `llr_ready`, SS), worst hold +13.2 ps (stall into SRAM pins, FF); no exception but the level-table multicycle touches them |
+| 2. Stall and branch-metric paths meet single-cycle timing at SS and FF, the level-table multicycle aside | [runs/acceptance_paths.txt](runs/acceptance_paths.txt) (`make acceptance`, R06 netlist and parasitics) | worst setup +81.5 ps (stall from `llr_ready`, SS), worst hold +12.5 ps (stall into SRAM pins, FF); no exception but the level-table multicycle touches them |
 
 ## Status
 
@@ -45,14 +45,14 @@ starting utilization gives for the frozen netlist.
 
 Closed: the full-size RTL, reference model and testbench (11 runs, bit-exact
 with and without stalls), the flow to GDS with scan, clock tree, routing and
-an ECO stage, and the sign-off run R05 with SIGNOFF PASS (every check in
+an ECO stage, and the sign-off run R06 with SIGNOFF PASS (every check in
 both modes at SS, TT and FF). The project's own checks (floorplan, SLVT, bump
 sources and table, clock-pin slew, routing reports, equivalence, scan shift,
 four-state start, hand-off views) pass on the same layout. The static drop
 is within the 1.8% design margin that the estimated SRAM power calls for.
 
-Open: four mutants of the draw survive in R05; capture with `test_mode` at 1
-is neither proved nor simulated; hold at FF has 5.4 ps of margin; the SRAM
+Open: four mutants of the draw survive in R06; capture with `test_mode` at 1
+is neither proved nor simulated; hold at FF has 6.1 ps of margin; the SRAM
 power and timing rest on abstract, typical-only views, so power and drop are
 estimates; the engines are not kept in columns of their own (the placer
 splits forward and backward recursions west and east instead).
