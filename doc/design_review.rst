@@ -84,13 +84,14 @@ compares each LLR with the reference model bit for bit.
        1.3% with 50 um bumps, the static drop scales to about 2.8%, or 5.4%
        with point sources. No feed geometry was given.
      - Serious
-     - The feed is fixed as bumps at a 40 um pitch, each modeled as sources
-       along its rail's M9 strap under a 16 um pad. The mesh is derived from
-       the first placed power figure before the outline freezes.
-     - Open. The flow's estimate on the first layout (commit 91dbfac), with
-       every M9 strap as a source, is 2.74% on VDD and 2.50% on VSS at
-       176 mW. The sign-off IR check with the bump feed model is still to
-       run on a routed layout.
+     - The feed is fixed as bumps at a 40 um pitch per rail, each modeled as
+       sources along its rail's M9 strap under a 16 um pad. Both rails share
+       four bump rows and alternate every 20 um along a row, and the M7
+       strap pairs stand about 6.75 um apart between the reserved bands.
+     - sign-off IR check of run R06 (layout of commit 88347f2): 1.35% on VDD
+       and 1.46% on VSS at 119.6 mW, within the 2% limit. The SRAMs count at
+       3.5 mW each on top of their abstract view, so the figures are
+       estimates.
    * - R8
      - With both macro rows flush and the pin channels blocked, the band
        between the rows was 66 um tall, an engine between its alpha macros
@@ -101,9 +102,9 @@ compares each LLR with the reference model bit for bit.
        edges facing across five channels of 28.6 um that hold logic. Only a
        3 um strip in front of each pin edge is blocked, the band between the
        rows is 52 um tall, and the placement density target is 60%.
-     - density map and congestion of the first layout (commit 91dbfac).
-       Global routing left an overflow of 104 tracks, and detailed routing
-       ended with 0 violations.
+     - congestion of every layout since the first. In run R06 (layout of
+       commit 88347f2) global routing left an overflow of 84 tracks, and
+       detailed routing ended with 0 violations.
    * - R9
      - The unit table added up to about 91,000 cells, not 89,000, and left
        out about 7,000 hold buffers at the SRAM inputs.
@@ -203,9 +204,8 @@ compares each LLR with the reference model bit for bit.
      - The bypass is built as an OR of the synchronizer output and the pin
        gated by ``test_mode``, so that no term passes the pin with
        ``test_mode`` at 0.
-     - sign-off crossing check of ``rst_n`` on the synthesized netlist,
-       which found the fault before the fix and is to pass on the next
-       netlist
+     - sign-off crossing check of ``rst_n``, which found the fault before
+       the fix and passed in runs R04 to R06
    * - R18
      - Just after a core reset the pclk side still acts on synchronizer
        values from before it. It could sample the answer registers while

@@ -19,4 +19,6 @@ Gonzalesa-DET Integration Guide        pins, routing over the block, power feed,
                                        clocks and resets, hand-off views
 Gonzalesa-DET Design Review            faults found in the architecture, their
                                        fixes and the runs that cover them
+Gonzalesa-DET Release Notes            release 1.0, its sign-off run, acceptance,
+                                       views and open items
 =====================================  ==============================================

@@ -8,32 +8,40 @@ Gonzalesa-DET Integration Guide
 
 Gonzalesa-DET is delivered as one flat hard block, ``gonzalesa_det``, with
 its own power mesh on M8 and M9. The SoC connects its stream, APB, clock,
-reset and test pins at the die edges, feeds its supplies from bumps, and may
-route its own buses over the block in the reserved bands of M7. The main
-figures are given below. They are those of the first layout (commit 91dbfac),
-which is built with two engines.
+reset and test pins at the die edges, feeds both supplies from bumps, and may
+route its own buses over the block in the reserved bands of M7. The outline
+was frozen with the RTL at commit 93604fa. Figures that depend on the layout
+are those of sign-off run R06, made on the layout of commit 88347f2, and are
+given below.
 
 ==============================  ===============================================
 Item                            Value
 ==============================  ===============================================
-Signal layers                   M2 to M7, with a third of M7 left to the SoC
-Power layers                    M8 and M9 mesh, M5, M6 and M7 straps
 Die                             295.92 x 147.96 um (43,784 um2), 2:1
 Core                            293.76 x 145.80 um, 1.08 um inside the die
+Signal layers                   M2 to M7, with a third of M7 left to the SoC
+Power layers                    M8 and M9 mesh, M5, M6 and M7 straps
 SRAM macros                     18 fakeram_256x64
+Engines                         2 (``NUM_ENGINES`` = 2)
 Supplies                        VDD and VSS, 0.7 V nominal
-Power                           176 mW (flow estimate)
+Power, sustained workload       119.6 mW at TT (estimate, section 7.3)
+Static IR drop                  1.35% VDD, 1.46% VSS (estimate,
+                                section 7.4)
+Sign-off verdict, run R06       SIGNOFF PASS, 29 checks passed
 ==============================  ===============================================
 
-The outline will be frozen at RTL freeze, which has not been declared, and the
-frozen die width, height and area will replace these figures. The derivation
-of the outline is given in Gonzalesa-DET Specification, section 9.1.
+The derivation of the outline is given in Gonzalesa-DET Specification,
+section 9.1.
 
 ----------------
-2 Pins by edge
+2 Pins
 ----------------
 
-Pins lie on three edges, as given below. The north edge has none.
+2.1 Pins by edge
+================
+
+The 255 signal pins lie on three edges, as given below. The north edge has
+none. The supply pins are described in section 7.1.
 
 ======  ==================================================  =====  =====
 Edge    Pins                                                Count  Layer
@@ -41,31 +49,58 @@ Edge    Pins                                                Count  Layer
 west    smp_valid, smp_ready, smp_data[71:0]                74     M4
 east    llr_valid, llr_ready, llr_data[59:0]                62     M4
 south   clk, rst_n, pclk, presetn                           4      M5
-south   psel, penable, pwrite, paddr[11:0], pwdata[31:0],   81     M5
-        prdata[31:0], pready, pslverr
-south   scan_en, test_mode, scan_in[15:0], scan_out[15:0]   34     M5
+south   psel, penable, pwrite, paddr[11:0], pwdata[31:0],   83     M5
+        prdata[31:0], pready, pslverr, scan_en, test_mode
+south   scan_in[15:0], scan_out[15:0]                       32     M5
 ======  ==================================================  =====  =====
 
-The west and east pins lie between the two macro rows, because the macros
-block M1 to M4 near the north and south edges. They follow bit order from
-north to south, valid and ready first, evenly spread from y = 102.76 um down
-to 54.80 um, at a pitch of 0.648 um on the west edge and 0.774 um on the east
-edge. The south pins are reached over the south macro row on M5. Their ranges
-are given below, as x from the west edge of the die.
+2.2 Pin positions
+=================
 
-===============================================  ======================
-Pins                                             x (um)
-===============================================  ======================
-clk, pclk, rst_n, presetn                        136.12 to 159.80
-APB, ``scan_en``, ``test_mode``                  98.64 to 197.28
-``scan_in[7:0]``, ``scan_out[7:0]``              8.88 to 96.64
-``scan_in[15:8]``, ``scan_out[15:8]``            199.28 to 287.04
-===============================================  ======================
+Each pin is a shape 0.024 um wide along the die edge and 0.084 um deep. The
+positions below are pin centers in the final DEF of the layout of commit
+88347f2, as y from the south edge for the west and east pins and as x from the
+west edge for the south pins. The LEF of the hand-off holds every shape.
 
-The exact position of each pin is in the LEF of the hand-off.
+The stream pins lie between the two macro rows, because the macros block M1
+to M4 near the north and south edges. They follow bit order from north to
+south, valid and ready first, and are spread evenly over y = 54.80 to
+102.76 um. Snapping to the M4 track grid makes single steps differ by up
+to 0.042 um from the mean pitch given below.
 
-The port budgets that the SoC side must meet are given below. Each applies to
-the input and output delay alike.
+==========================  ============  ============  ==========
+Pins, north to south        First (um)    Last (um)     Pitch (um)
+==========================  ============  ============  ==========
+smp_valid, smp_ready        102.444       101.772       0.672
+smp_data[0] to [71]         101.148       55.116        0.648
+llr_valid, llr_ready        102.396       101.580       0.816
+llr_data[0] to [59]         100.812       55.164        0.774
+==========================  ============  ============  ==========
+
+The south pins are reached over the south macro row on M5. The pin placer
+orders them freely inside the range of their group, which follows from
+fractions of the die width. The ranges and the pins placed at their ends are
+given below.
+
+===============================  ==================  =====================================
+Pins                             Range x (um)        Placed x (um)
+===============================  ==================  =====================================
+clk, rst_n, presetn, pclk        136.12 to 159.80    clk 136.140, rst_n 159.564,
+                                                     presetn 159.660, pclk 159.756
+APB, ``scan_en``, ``test_mode``  98.64 to 197.28     98.700 (``penable``) to 197.196
+                                                     (``prdata[10]``)
+``scan_in[7:0]``,                8.88 to 96.64       21.612 (``scan_out[0]``) to 96.588
+``scan_out[7:0]``                                    (``scan_out[7]``)
+``scan_in[15:8]``,               199.28 to 287.04    199.308 (``scan_in[8]``) to 285.900
+``scan_out[15:8]``                                   (``scan_in[14]``)
+===============================  ==================  =====================================
+
+2.3 Port budgets
+================
+
+The budgets that the SoC side must meet are given below. Each applies to the
+input and output delay alike, and is timed against the reference pin that the
+hand-off SDC names for its clock (section 9).
 
 =============  ==============  =================  ==================
 Ports          Clock           External delay     Drive and load
@@ -75,13 +110,137 @@ LLR stream     clk             450 ps             BUFx2, 3 fF
 APB            pclk            4.5 ns             BUFx2, 3 fF
 =============  ==============  =================  ==================
 
-The LLR budget assumes a decoder across the die. The sample budget assumes an
-equalizer next to the west edge. The decoder must read a negative LLR as
-bit 1, as defined in Gonzalesa-DET Interface, section 3.
+The sample budget assumes an equalizer next to the west edge, and the LLR
+budget a decoder across the die.
 
------------------------------------
-3 Routing over the block
------------------------------------
+-------------------------
+3 Streams and registers
+-------------------------
+
+3.1 Streams
+===========
+
+Both streams are valid/ready handshakes on clk. A beat is transferred at a
+rising edge at which valid and ready are both 1, and valid with its data is
+held until then. A sample beat carries twelve 6-bit two's-complement samples,
+track t in bits 6t+5 to 6t. An LLR beat carries twelve 5-bit LLRs of -15 to
++15, track t in bits 5t+4 to 5t. Blocks are groups of 768 beats, the first
+beat after a core reset being step 0 of a block, and leave in the order they
+came, each in step order.
+
+The LLR is the best cost with bit 1 minus the best cost with bit 0. A
+negative LLR therefore means that bit 1 is more likely, and zero or positive
+means bit 0. The decoder must read the sign this way.
+
+``llr_valid`` does not depend on ``llr_ready``, so the decoder may wait for
+``llr_valid`` before raising ready. A beat that is offered and refused stalls
+the whole block from the next edge until it is taken, and ``smp_ready`` is 0
+while the stall lasts. A low ``llr_ready`` with no beat offered holds
+nothing. The output skid buffer has three entries. In steady flow it holds
+one beat, and a refusal while the drain delivers fills a second. The third
+entry is never used and is kept for one more register stage on the stall
+path. With ready held high on the LLR stream and detection enabled, the block
+takes and gives one band block per 3,072 clk cycles. The full rules are in
+Gonzalesa-DET Interface, sections 2, 3 and 6.2.
+
+3.2 Registers
+=============
+
+The registers are reached over APB3 with ``pready`` and ``pslverr``. They are
+listed below. Access RW* marks a register whose writes end with SLVERR while
+ENABLE is 1 or the sequencer is busy.
+
+=======================  =========  ======  =========================  ==========================
+Address                  Name       Access  Reset value                Content
+=======================  =========  ======  =========================  ==========================
+0x000                    ID         RO      0x4744_5402                identity, two engines
+0x004                    CTRL       RW      0x0000_0000                ENABLE in bit 0
+0x008                    SHIFT      RW*     0x0000_0000                LLR shift in bits 2:0
+0x00C                    STATUS     RO      0x0000_0000                BUSY, ENABLE, BLOCKS
+0x100 + 4i, i = 0 to 63  LEVEL[i]   RW*     0x0000_0000                level table entry i
+=======================  =========  ======  =========================  ==========================
+
+Every access crosses to clk by a request and acknowledge handshake. An
+isolated access takes 5 pclk cycles from its setup phase to ``pready``, and
+back-to-back accesses take 6. Software should wait for ``pready`` and count
+on neither figure. Every other address, unaligned ones included, ends with
+SLVERR. The fields and access rules are given in Gonzalesa-DET Interface,
+section 4.
+
+---------------------
+4 Clocks
+---------------------
+
+The SoC provides the clocks given below. Both run during reset.
+
+===========  =============  =============  ====================================
+Clock        func           shift          Remark
+===========  =============  =============  ====================================
+clk          0.9009 ns      10 ns          1.11 GHz in func
+pclk         10 ns          10 ns          asynchronous to clk, period at most
+                                           17 ns
+===========  =============  =============  ====================================
+
+The trees are balanced inside the block. Their insertion delay from the
+clock pin to the register clock pins, at the three corners in the func mode
+of the layout of commit 88347f2, is given below (the project's own clock
+check, run with R06).
+
+=========  ======================  ======================  ======================
+Clock      SS, mean (range) ps     TT, mean (range) ps     FF, mean (range) ps
+=========  ======================  ======================  ======================
+clk        267.7 (253.6 to 292.5)  200.8 (188.4 to 218.8)  163.1 (151.8 to 178.7)
+pclk       69.6 (68.7 to 70.2)     51.1 (50.0 to 51.7)     40.3 (39.1 to 40.8)
+=========  ======================  ======================  ======================
+
+The sign-off clock check of run R06 gives a clk skew of 40.6 ps. The 453 clk
+registers at the stream ports lie within 19.3 ps of the mean arrival at SS,
+against the sign-off limit of 45.0 ps, and the 57 pclk registers at the APB
+ports within 0.9 ps. The worst slew at a clock-tree pin is 53.7 ps at SS,
+against the 60 ps limit that the constraints set on clock paths. The port
+budgets of section 2.3 count from the mean arrival of the tree, which the
+hand-off SDC names as a reference pin per clock.
+
+---------------------
+5 Resets
+---------------------
+
+Each domain has an active-low reset pin that may assert and release at any
+time relative to its clock. It passes through a two-flop synchronizer, so
+the domain's internal reset follows its pin by two or three edges. The
+minimum lengths are given below.
+
+===========  ==============================  ==========================================
+Signal       Minimum low                     Ports while the internal reset is asserted
+===========  ==============================  ==========================================
+rst_n        4 clk cycles                    ``smp_ready`` and ``llr_valid`` 0. APB
+                                             accesses end with SLVERR, no effect.
+presetn      4 pclk cycles                   ``pready`` and ``pslverr`` 0. Streams
+                                             unaffected.
+===========  ==============================  ==========================================
+
+Both resets must be asserted together at power-up, each for at least its
+minimum length, with both clocks running. The order of release is free.
+
+A core reset alone returns every clk-domain register to reset. CTRL, SHIFT,
+STATUS and the level table become 0, and every sample and LLR held in the
+block is dropped, whether its band block was complete or not. The equalizer
+must therefore start a new block with its next beat, and the decoder must
+discard the block it was receiving. Resetting the equalizer and the decoder
+with the same reset does both. The APB side keeps running. For 40 clk cycles
+(36 ns) after the core reset ends, every register access ends with SLVERR and
+no effect, so software starts its first access no earlier than 40 ns after
+``rst_n`` rises.
+
+An APB reset alone returns the pclk side to idle. The access in progress is
+abandoned and its ``pready`` never rises, but a write whose request had
+already crossed still lands. Detection, the streams and every register are
+unaffected. The outcome of each overlap of a reset with a transfer is given
+in Gonzalesa-DET Interface, section 6.
+
+---------------------------
+6 Routing over the block
+---------------------------
 
 The block routes its signals on M2 to M7 and its power on M5 to M9. The SoC
 must not route over the block on M1 to M6, M8 or M9. On M7, a third of the
@@ -89,12 +248,12 @@ tracks is kept free for the SoC as evenly spaced vertical bands, which cover
 the full height of the die and hold no wire or via of the block.
 
 The bands follow from the die width and the M7 track grid, whose pitch is
-0.064 um with the first track 0.016 um from the west edge. The first layout
-die holds 4,624 M7 tracks. The number of bands is the die width divided by
-40 um and rounded, which gives 7. Each band holds a third of the tracks
-divided by 7 and rounded up, which gives 221 tracks (14.144 um), and band b
-is centered on track round((b + 0.5) x 4,624 / 7). The bands of the first
-layout are given below, as x from the west edge of the die.
+0.064 um with the first track 0.016 um from the west edge. The die holds
+4,624 M7 tracks. The number of bands is the die width divided by 40 um and
+rounded, which gives 7. Each band holds a third of the tracks divided by 7
+and rounded up, which gives 221 tracks (14.144 um), and band b is centered on
+track round((b + 0.5) x 4,624 / 7). The bands are given below, as x from the
+west edge of the die.
 
 ======  =====================  ===============
 Band    x (um)                 Center (um)
@@ -110,90 +269,224 @@ Band    x (um)                 Center (um)
 
 Together the bands hold 1,547 of the 4,624 tracks (33.5%) and are 99.0 um
 wide. Their centers lie 42.24 to 42.30 um apart. The block's M7 power straps
-and the via stacks from M8 down to M6 lie between the bands. The band
-coordinates are recomputed from the frozen outline at RTL freeze.
+and the via stacks from M8 down to M6 lie between the bands. The LEF leaves
+these seven bands open on M7.
 
 ---------------
-4 Power feed
+7 Power
 ---------------
 
-The SoC feeds VDD and VSS from flip-chip bumps. The block is analyzed with
-each rail's bumps on a 40 um grid of their own, the VSS grid offset from the
-VDD grid by 20 um in x and in y, and the two together centered on the die.
-Each bump is a 16 um pad, modeled as source points every 4 um along each M9
-strap of its own rail that passes under the pad. At the first layout die the
-bump columns lie at x = 17.96 + 20 i um (i = 0 to 13) and the rows at
-y = 13.98 + 20 j um (j = 0 to 6), shared between the rails as given below.
-The SoC's bump map must place its bumps there, or the analysis must be
-repeated with its own map.
+7.1 Grid and supply pins
+========================
 
-======  ===========================  ===========================  =====
-Rail    Columns                      Rows                         Bumps
-======  ===========================  ===========================  =====
-VDD     even i, x = 17.96 to 257.96  even j, y = 13.98 to 133.98  28
-VSS     odd i, x = 37.96 to 277.96   odd j, y = 33.98 to 113.98   21
-======  ===========================  ===========================  =====
+The block's grid runs from the cell rails on M1 and M2 through straps on M5,
+M6 and M7 to a mesh of 2 um straps on M8 and M9, 20 um apart per rail, on
+which VDD and VSS alternate every 10 um. The supply pins are the M9 straps,
+which run the full height of the core (y = 1.07 to 146.89 um). VDD has 15 of
+them at x = 5.08 + 20 k um (k = 0 to 14) and VSS 14 at x = 15.08 + 20 k um
+(k = 0 to 13), given as strap centers. The grid is described by layer in
+Gonzalesa-DET Specification, section 10.
 
-The M9 supply straps are 2 um wide, and VDD and VSS straps alternate every
-10 um. The static IR drop of the block, from bump to cell rail, must be held
-within 2% of the supply per rail. That share is the block's alone. The drop
-in the package and the SoC's bump network adds to it and must be budgeted by
-the SoC. The flow estimates 176 mW for the first layout, of which 63 mW comes
-from the eighteen SRAMs at 3.5 mW each. Its drop estimate, with every M9
-strap as a source, is 2.74% on VDD and 2.50% on VSS. That is over the limit,
-so the grid will be strengthened before the outline freezes. The measured
-power and drop will come from the sign-off power and IR checks of the routed
-run on the workload.
+7.2 Bump feed
+=============
 
-------------------------------------
-5 Clocks and resets from the SoC
-------------------------------------
+The SoC feeds VDD and VSS from flip-chip bumps. The static IR drop of
+section 7.4 was computed with the bump map given below, which is written
+from the final layout. Both rails share four bump rows 40 um apart and
+alternate every 20 um along each row, so that each rail has a 40 um grid of
+its own. The SoC's bump map must place its bumps there, or the analysis must
+be repeated with its own map.
 
-The SoC provides the clocks and resets given below.
+.. include:: bump_map.rst
 
-===========  ==================================  ==========================================
-Signal       Requirement                         Remark
-===========  ==================================  ==========================================
-clk          1.11 GHz in func, 100 MHz in shift  runs during reset
-pclk         100 MHz, asynchronous to clk        runs during reset, period at most 17 ns
-rst_n        low for at least 4 clk cycles       may assert and release at any time
-presetn      low for at least 4 pclk cycles      may assert and release at any time
-scan_en      0 in func, 1 in shift
-test_mode    0 in func, 1 in shift               lets each reset pin reach its domain
-                                                 directly for scan capture
-===========  ==================================  ==========================================
+7.3 Power
+=========
 
-Both resets must be asserted together at power-up. A core reset drops every
-sample and LLR held in the block. The equalizer must therefore start a new
-block with its next beat, and the decoder must discard the block it was
-receiving. Resetting the equalizer and the decoder with the same reset does
-both. After a core reset, register accesses end with SLVERR for 40 clk
-cycles, so software starts its first access no earlier than 40 ns after
-``rst_n`` rises. An APB reset alone leaves detection running. The register
-effects of each reset are given in Gonzalesa-DET Interface, section 6.
+The power of the sustained workload run of the testbench (18.5 us, 2,216 nJ)
+is 119.6 mW in run R06, from the sign-off power check at the TT corner in the
+func mode with the activity of that run. The SRAM figures are estimates. They
+rest on the kit's abstract view of the fakeram macro, which gives 14.1 mW
+for the 18 macros, and on the specification's 3.5 mW per SRAM, which adds
+63.0 mW. The power is given below by unit. Each engine's figure holds its
+branch-metric lanes (11.5 and 11.3 mW), recursions, LLR unit, window reversal
+buffer and alpha store logic.
 
-The clk tree of the first layout has an insertion delay of 280 to 304 ps and a
-skew of 24 ps, and the pclk tree an insertion delay of 130 to 134 ps. The
-figures of the frozen run replace these at RTL freeze.
+=============================================  ===========  ===========  ===========
+Unit                                           Cells (mW)   SRAMs (mW)   Total (mW)
+=============================================  ===========  ===========  ===========
+engine 0, with its 2 alpha macros              16.22        10.91        27.12
+engine 1, with its 2 alpha macros              16.08        10.91        26.99
+sample buffer, 8 macros                        0.86         30.94        31.80
+reliability store, 6 macros                    1.38         24.31        25.69
+output unit, input writer, sequencer,          0.59                      0.59
+registers, reset and scan logic
+clock network, tree buffers and clock gates    7.44                      7.44
+Block                                          42.56        77.06        119.62
+=============================================  ===========  ===========  ===========
 
------------------
-6 Hand-off views
------------------
+Of the block's power, 2.44 mW is leakage, 2.32 mW of it in the SRAM view.
+Every register group and SRAM has its own clock gate, so the power falls
+when the block waits. The cases below are computed from the same netlist and
+parasitics, with the SRAMs at their abstract view alone, because the 3.5 mW
+is a figure for an active SRAM. All three figures are estimates.
 
-The build makes the views below from the routed database.
+==========================================  ===========
+Case                                        Power (mW)
+==========================================  ===========
+sustained workload, SRAMs at their view     56.6
+stalled by a refused LLR beat               4.5
+idle after reset, no samples                4.7
+==========================================  ===========
+
+The power analysis takes its activity from a simulation without cell delays,
+so glitch power is left out.
+
+7.4 Static IR drop
+==================
+
+The static IR drop of the block, from bump to cell rail, must be held within
+2% of the supply per rail. That share is the block's alone. The drop in the
+package and the SoC's bump network adds to it and must be budgeted by the
+SoC. The drop of run R06, with the bump map of section 7.2 and the workload
+power of section 7.3, is given below.
+
+======  ==========  ==========  =========  ===================================
+Rail    Worst (mV)  Worst (%)   Mean (mV)  Worst point (um)
+======  ==========  ==========  =========  ===================================
+VDD     9.45        1.35        4.58       clock buffer of alpha macro 0 of
+                                           engine 0 at (145.2, 105.0)
+VSS     10.22       1.46        4.92       alpha macro 0 of engine 1 at
+                                           (178.9, 126.0)
+======  ==========  ==========  =========  ===================================
+
+Both rails are within the 2% limit (14 mV at 0.7 V). The figures are
+estimates, because the SRAM power rests on the assumed 3.5 mW per macro.
+
+---------------
+8 Test
+---------------
+
+The block has full scan in 16 chains, which shift at 100 MHz on both
+clocks. Chains 0 to 14 hold the clk-domain flops and chain 15 the pclk-domain
+flops, so no chain crosses clocks. Their lengths in the layout of commit
+88347f2 are given below. A full load of the clk chains takes 1,184 shift
+cycles, 11.84 us at 100 MHz.
+
+==================================  =====  ======  ==============
+Chains                              Clock  Flops   Polarity
+==================================  =====  ======  ==============
+0, 2, 5, 7, 10, 12                  clk    1,184   non-inverting
+1, 3, 4, 6, 8, 9, 11, 13, 14        clk    1,183   inverting
+15                                  pclk   59      inverting
+==================================  =====  ======  ==============
+
+The scan flops pass their inverted output to the next flop of the chain, so a
+chain with an odd number of flops delivers the complement of the bits shifted
+in. The test program must expect the polarity given for each chain.
+``scan_out`` is not reset, and after stitching each carries the last flop of
+its chain.
+
+The test pins are used as given below.
+
+=============  ============================  ==========================================
+Pin            func                          shift
+=============  ============================  ==========================================
+scan_en        0                             1. Every clock gate opens through its
+                                             test enable.
+test_mode      0                             1. Each reset pin reaches its domain
+                                             directly, so capture can control reset.
+rst_n,         as section 5                  held 1 (released) while the chains shift
+presetn
+=============  ============================  ==========================================
+
+Of the 17,814 flops, 17,810 are on the chains. The four outside are the two
+stages of each reset synchronizer. Their output is the synchronous reset of
+the domain and enters every clock-gate enable there, so a scanned stage would
+reset the domain at capture with whatever had been shifted in. In
+``test_mode`` the reset pin reaches the domain through the bypass instead,
+and capture takes its reset from the pin. All 338 clock gates take
+``scan_en`` on their test enable, and a gate's latch holds no state of its
+own. The chains were shifted through in a simulation of the routed netlist
+at 100 MHz on both clocks.
+
+---------------------
+9 Hand-off views
+---------------------
+
+``make views`` builds the views below from the layout that sign-off judges,
+the output of the ECO stage. For run R06 that is the layout of commit 88347f2,
+on which the ECO stage changed no cell. The LEF, the three Liberty files and
+the manifest are kept under version control in ``views/``. The manifest holds
+the SHA-256 of every other view. The project's view check compares the views
+with the final layout.
 
 =============  ================================================================
 View           Content
 =============  ================================================================
 GDS            full layout, macros merged
-LEF            abstract with signal pins, supply pins on the M9 straps, and
-               obstructions on every layer outside the M7 bands
-Liberty        timing model of the block at the slow and fast corners
-Netlist        routed Verilog netlist with scan chains
-SPEF           extracted parasitics of the routed block
-SDC            constraints of the func and shift modes
+LEF            abstract with the signal pins, the supply pins on M9, and
+               obstructions on M1 to M9 except around pins and in the seven
+               M7 bands
+Liberty        timing models at SS, TT and FF, func mode
+Netlist        routed Verilog netlist with scan chains, one with logic cells
+               only and one with every cell and its supply pins
+SPEF           extracted parasitics of the routed block, one set for every
+               corner, because the kit has one set of RC rules
+SDC            constraints of the func and shift modes, with the reference
+               pin of each clock written out
 =============  ================================================================
 
+The views have the limits given below, which the SoC's own analysis must
+allow for.
+
+- The Liberty files model the func mode only. The shift mode is covered by
+  its SDC and the netlist.
+- The timing models leave out the exceptions given with -through or -to,
+  which are the level-table multicycle path and the maximum delays between
+  clk and pclk. Paths inside the block are timed and signed off with them.
+- The clock-to-output arcs of the models are not derated. The SoC applies its
+  own 5% on-chip variation to them.
+- Paths that touch the SRAMs rest on the macro's typical-only timing view,
+  with twice the derate of the logic. Their figures are estimates.
+- The LEF carries no antenna data.
+
 The routed database, the run records and the sign-off results go with the
-views. Figures in this guide that depend on layout are those of the first
-layout, and the frozen run's figures replace them at RTL freeze.
+views.
+
+---------------------
+10 Open items
+---------------------
+
+Run R06 passed every check of the sign-off command. The items below remain
+open, each with its reason. None of them is listed as a sign-off miss.
+
+=================================  ==============================================================
+Item                               Reason and what the SoC must do
+=================================  ==============================================================
+SRAM power, drop and timing        The fakeram_256x64 has an abstract, typical-only view, so
+                                   the SRAM power (3.5 mW each on top of the view's figure),
+                                   the power and IR drop of section 7 and every path that
+                                   touches a macro are estimates. They must be repeated with
+                                   the characterized SRAM.
+Hold margin                        The worst hold slack is +6.1 ps at FF. The SoC's own hold
+                                   check at the block's boundary must be made with the
+                                   hand-off views, because flat timing inside a top can read a
+                                   few picoseconds worse than the block alone.
+Scan capture                       Shift is simulated through all 16 chains. The capture
+                                   cycle with ``test_mode`` at 1 has no mode of its own in the
+                                   constraints and is neither proved nor simulated. The
+                                   equivalence checks hold ``scan_en`` and ``test_mode`` at 0
+                                   and leave ``scan_out`` out.
+DRC and LVS                        The kit's deck ran on 90 of the die's 450 windows, with the
+                                   SRAMs taken as their LEF pins. 70,084 markers lie in 14
+                                   rules that stock blocks break too and are not judged. The
+                                   kit has no LVS deck, so the GDS was traced for opens and
+                                   shorts but no device was extracted. The kit has no antenna
+                                   rules, and the LEF carries no antenna data.
+Views                              The limits of section 9 apply: func-mode timing models
+                                   without the -through and -to exceptions, no derate on the
+                                   clock-to-output arcs, and one SPEF for every corner.
+Mutants                            Four of the mutant draw survive (two of the whole draw and
+                                   two of the control logic), as in runs R04 and R05. None
+                                   changes what the testbench sees at the ports.
+=================================  ==============================================================

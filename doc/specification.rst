@@ -36,7 +36,7 @@ Detected bits per cycle        4.5                    3.0
 Detected bit rate              4.995 Gbit/s           3.33 Gbit/s
 SRAM macros (fakeram_256x64)   20                     18
 Cells, first synthesis         119,541                82,473
-Die, first layout              not laid out           295.92 x 147.96 um
+Die, frozen outline            not laid out           295.92 x 147.96 um
 =============================  =====================  ===========================
 
 The engine count is set by the parameter ``NUM_ENGINES`` of the top module
@@ -836,8 +836,9 @@ from a flop. A state-metric update takes two cycles of add and compare-select,
 and the branch-metric lanes are pipelined freely ahead of it. The stall path,
 from the stall flop to every clock-gate enable across the die, and the
 branch-metric paths must meet single-cycle timing at the slow and fast
-corners. The 50 ps hold of the SRAM inputs needs hold buffers. The first
-layout inserted 3,633 after the clock tree and 985 more after global routing.
+corners. The 50 ps hold of the SRAM inputs needs hold buffers. The layout
+of commit 88347f2 has 3,184 inserted after the clock tree and 567 more after
+global routing.
 
 8.2 Multicycle path
 ===================
@@ -868,20 +869,24 @@ synthesized netlist, counting every flop at the area of the scan flop that
 replaces it after the floorplan, and every macro at its full area, at 62%
 starting utilization of the core. The core lies inside a margin of four rows
 (1.08 um) on each side, and its height is a whole number of 0.27 um rows.
-The outline will be frozen at RTL freeze, which has not been declared. The
-figures below are those of the first synthesis and of the first layout
-(commit 91dbfac), and the three-engine column is the same floorplan step
-applied to the three-engine netlist.
+
+The outline was frozen at RTL freeze, with the RTL of commit 93604fa, at
+295.92 x 147.96 um (43,784 um2, 2:1), the figure that 62% starting
+utilization gives for the frozen netlist. The sign-off configuration holds
+the die area to it. The derivation is given below for the frozen two-engine
+netlist, and for the first synthesis of three engines, which is not built.
+The first two-engine synthesis (82,473 cells, 13,933 um2 with scan flops)
+gave the same core.
 
 ==========================================  =======================  =======================
-Quantity                                    Three engines            Two engines (built)
+Quantity                                    Three engines            Two engines, frozen
 ==========================================  =======================  =======================
-Cells, first synthesis                      119,541                  82,473
-Cell area, first synthesis                  17,972 um2               12,377 um2
-Cell area with scan flops, floorplan        20,093 um2               13,933 um2
+Cells                                       119,541                  82,688
+Cell area                                   17,972 um2               12,379 um2
+Cell area with scan flops, floorplan        20,093 um2               13,935 um2
 Macro area, 20 or 18 x 702.24 um2           14,045 um2               12,640 um2
-Cells and macros A                          34,138 um2               26,573 um2
-Core needed, A / 0.62                       55,061 um2               42,860 um2
+Cells and macros A                          34,138 um2               26,575 um2
+Core needed, A / 0.62                       55,061 um2               42,863 um2
 Core, whole rows                            333.18 x 165.51 um       293.76 x 145.80 um
 Core area                                   55,145 um2               42,830 um2
 Utilization at the floorplan                61.9%                    62.0%
@@ -890,10 +895,10 @@ Die area                                    56,226 um2               43,784 um2
 ==========================================  =======================  =======================
 
 The macro area is that of the fakeram_256x64 abstract, 16.72 x 42.0 um, which
-rests on a typical-only model, so every size derived from it is an estimate
-until the outline freezes. Of the built core, the macros take 29.5% and the
-cells 32.5%. The 30,190 um2 left beside the macros hold the cells at a density
-of 46%, under the placement density target of 60%.
+rests on a typical-only model, so every size derived from it is an estimate.
+Of the built core, the macros take 29.5% and the cells 32.5%. The 30,190 um2
+left beside the macros hold the cells at a density of 46%, under the placement
+density target of 60%.
 
 9.2 Macro rows
 ==============
@@ -916,11 +921,11 @@ between the easternmost macro and the core edge. The width of a channel is
 28.62 um (28.80 um for the last one). With three engines there are ten macros
 a row, and the channels are 33.16 um wide.
 
-The placement of the first layout is given below, as x from the west edge of
-the die. The south row spans y = 10.80 to 52.80 um and the north row
-y = 104.76 to 146.76 um, which leaves a band of 51.96 um between the rows. A
-macro with pins west is placed N in the south row and FS in the north row,
-and one with pins east FN and S. No macro is turned by 90 degrees.
+The placement is given below, as x from the west edge of the die. The south
+row spans y = 10.80 to 52.80 um and the north row y = 104.76 to 146.76 um,
+which leaves a band of 51.96 um between the rows. A macro with pins west is
+placed N in the south row and FS in the north row, and one with pins east FN
+and S. No macro is turned by 90 degrees.
 
 ====  ================  =====  ========================  ========================
 Slot  x (um)            Pins   North row                 South row
@@ -975,49 +980,58 @@ APB, ``scan_en``, ``test_mode``                  1/3 to 2/3            98.64 to 
 The clk root enters at the middle of the south edge. The tree is built on M4
 and M5 from BUFx4, BUFx8 and BUFx12f buffers, with its wire resistance and
 capacitance taken from those layers, a skew bound of 40 ps and a sink slew
-bound of 55 ps. The clock is routed on M4 and above.
+bound of 55 ps. No wire of the tree runs further than 60 um between its
+cells. The builder judges wires on placement estimates, and a trunk wire of
+about 140 um that it had accepted routed to 64.6 ps of slew at SS, over the
+60 ps clock-pin limit. The clock is routed on M4 and above.
 
 Before the tree is built, each wrapper's macro gate is sized to ICGx8DC and
 placed just outside the keep-out in front of its macro's clock pin, with the
 pin left connected. The tree builder then sees the real loads and balances
-each macro behind its gate with the registers, and the short gate-to-pin wire
-keeps the macro clock pin within the slew limit. The SRAMs are clocked 1 to
-12 ps before the mean register arrival, which keeps the SRAM inputs' hold
-repair small (layout of commit d33b5ea). Registers at the stream ports are
+each macro behind its gate with the registers. It places a BUFx12f between
+each gate and its macro, and the short wires keep the macro clock pin within
+the slew limit. The tree's estimate after placement clocks the SRAMs from
+11.4 ps before to 1.5 ps after the mean register arrival, which keeps the
+SRAM inputs' hold repair small (layout of commit 88347f2). Registers at the stream ports are
 timed against the mean arrival of the tree. The pclk tree is small and local
 to the register block.
 
-9.5 Figures of the first layout
-===============================
+9.5 Figures of the signed-off layout
+====================================
 
-The first layout (commit 91dbfac, two engines) ran from the synthesized
-netlist to GDS. Its main figures are given below. It was made before the
-reset bypass was built as an OR (section 6).
+The layout of commit 88347f2, built from the frozen RTL, passed every check
+of the sign-off command in run R06. Its main figures are given below, from
+the run's report and from the flow and own checks of the same layout. The
+first layout was run R02 (commit 91dbfac). Its figures and those of the
+sign-off runs R03 to R05 are recorded in Gonzalesa-DET Runs.
 
-==========================================  =============================
-Item                                        First layout
-==========================================  =============================
-Worst setup slack after placement, SS       +36.8 ps
-Worst setup and hold slack after the tree   +92.5 ps and +26.9 ps
-clk tree latency and skew                   280 to 304 ps, 24 ps
-pclk tree latency and skew                  130 to 134 ps, 4 ps
-Hold buffers                                3,633 after the tree, 985
-                                            after global routing
-Global route overflow                       104 tracks
-Router violations                           0
-Worst setup slack after routing, SS         +65.6 ps
-SLVT share of cells                         3.1%
-Clock pins over the 60 ps slew limit, SS    15 of 29,251, worst 109.6 ps
-Static IR drop, flow estimate               2.74% VDD, 2.50% VSS
-==========================================  =============================
+==========================================  ====================================
+Item                                        Run R06, layout of commit 88347f2
+==========================================  ====================================
+Sign-off verdict                            SIGNOFF PASS, 29 checks passed
+Setup slack, func, SS / TT / FF             +84.5 / +182.6 / +230.7 ps
+Hold slack, func, SS / TT / FF              +26.2 / +13.7 / +6.1 ps
+Setup slack, shift, SS                      +711.7 ps
+clk tree insertion at SS, mean and range    267.7 ps, 253.6 to 292.5 ps
+clk skew and port-register skew, SS         40.6 ps and 19.3 ps
+pclk tree insertion at SS                   68.7 to 70.2 ps
+Worst clock-tree pin slew, SS               53.7 ps
+Hold buffers                                3,184 after the tree, 567 after
+                                            global routing
+Global route overflow                       84 tracks, cleared by detailed
+                                            routing
+Router and DRC violations                   0 and 0
+Standard-cell area                          14,972 um2
+Wire length                                 814.7 mm
+SLVT share of cells                         0.3%
+Power, sustained workload, TT               119.6 mW (estimate)
+Static IR drop                              1.35% VDD, 1.46% VSS (estimate)
+==========================================  ====================================
 
-The clock pins over the slew limit were the clock inputs of the sample
-buffer macro gates and of the engines' delay-stage gates, which the tree fed
-from long unbuffered wires once the gates had been moved up the tree. With
-the gates placed at their macros before the tree (section 9.4), no clock pin
-is over 60 ps at any corner, the worst being 58.2 ps at SS. The drop estimate is made in the flow with every M9
-strap as a source and is above the 2% limit (section 10). Sign-off has not
-yet judged this layout.
+No clock pin is over the 60 ps slew limit at any corner, in either mode. The
+power and the drop rest on the SRAM figures of section 10, and paths that
+touch the macros on their typical-only timing view, so those figures are
+estimates.
 
 -------------------------
 10 Power grid and feed
@@ -1027,10 +1041,10 @@ Signals route on M2 to M7. A third of the M7 tracks is left free for SoC
 buses that cross the block, as M7 routing blockages in evenly spaced vertical
 bands over the full height of the die. The number of bands is the die width
 divided by 40 um, rounded, and each band holds a third of the M7 tracks
-divided by that number, rounded up. At the first layout, 7 bands of 221
+divided by that number, rounded up. At the frozen outline, 7 bands of 221
 tracks (14.144 um) block 1,547 of the 4,624 M7 tracks (33.5%), centered at a
 pitch of about 42.3 um. The band coordinates are listed in Gonzalesa-DET
-Integration Guide, section 3.
+Integration Guide, section 6.
 
 The power grid is given below, by layer. Offsets count from the west or south
 edge of the core.
@@ -1042,20 +1056,31 @@ M1, M2     along rows  0.018 um  rows       0.27 um   cell rails on every row bo
 M5         vertical    0.120 um  0.072 um   5.40 um   straps, offset 1.35 um
 M6         horizontal  0.288 um  0.096 um   5.40 um   straps, offset 2.70 um
 M7         vertical    0.544 um  0.480 um   about     pairs between the reserved bands
-                                            13.5 um
+                                            6.75 um
 M8         horizontal  2.0 um    8.0 um     20 um     mesh, offset 4 um
 M9         vertical    2.0 um    8.0 um     20 um     mesh and supply pins, offset 4 um
 M5 (SRAM)  vertical    0.120 um  0.072 um   4.32 um   over every macro, to its M4 pins
 =========  ==========  ========  =========  ========  =====================================
 
-On M8 and M9 the VDD and VSS straps therefore alternate every 10 um. M7
-carries one pair of straps in each edge column and two pairs in each of the
-six columns between the reserved bands, 14 pairs in all. The power grid
-script stops with an error if an M7 strap would enter a reserved band. Vias join M1 to M2,
-M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The cuts of the M6 to M7
-and M8 to M9 arrays are spread to 0.078 um and 0.114 um, because the stock
-arrays break the spacing rules of V6 and V8. The kit gives M8 and M9 no
-resistance, so the flow sets theirs from the extraction rules.
+On M8 and M9 the VDD and VSS straps therefore alternate every 10 um. The M7
+pairs are spread evenly over each column that the reserved bands leave free,
+0.5 um clear of its edges, with the number of pairs set by the column width
+divided by 6.75 um and rounded. Each edge column carries two pairs, about
+6.0 um apart, and each of the six columns between the bands four pairs,
+6.77 to 6.79 um apart, 28 pairs in all. Each pair feeds the M6 straps on both
+sides, so no M6 strap carries current further than half that spacing, which
+matters most over the SRAMs. The power grid script stops with an error if an
+M7 strap would enter a reserved band.
+
+The layout of commit 88347f2 holds these pairs and no other M7 strap, 28 of
+VDD and 28 of VSS, none of them in a band. The drop of run R06 was computed
+on this grid.
+
+Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The
+cuts of the M6 to M7 and M8 to M9 arrays are spread to 0.078 um and
+0.114 um, because the stock arrays break the spacing rules of V6 and V8. The
+kit gives M8 and M9 no resistance, so the flow sets theirs from the
+extraction rules.
 
 The SoC feeds each rail from bumps. The feed model used for sign-off is given
 below.
@@ -1064,8 +1089,9 @@ below.
 Item                                   Value
 =====================================  ==========================================
 Bump pitch                             40 um on each rail
-Bump positions                         VDD and VSS grids offset by 20 um in x
-                                       and y, together centered on the die
+Bump positions                         both rails share four rows 40 um apart
+                                       and alternate every 20 um along a row,
+                                       together centered on the die
 Pad                                    16 um square, centered on the bump
 Source points                          every 4 um along each M9 strap of the
                                        bump's rail that passes under its pad
@@ -1073,17 +1099,28 @@ SRAM power for the analysis            3.5 mW per macro (estimate)
 Static IR drop limit                   2% per rail, 14 mV at 0.7 V
 =====================================  ==========================================
 
-At the first layout die the bump columns lie at x = 17.96 + 20 i um
-(i = 0 to 13) and the rows at y = 13.98 + 20 j um (j = 0 to 6). VDD takes
-even i and j, 28 bumps, and VSS odd i and j, 21 bumps.
+The bump map that sign-off uses is written from the final layout and is
+given below.
 
-The flow estimates 176 mW for the first layout, of which 63 mW is the 18
-SRAMs at 3.5 mW each. Over the die of 0.0438 mm2 that is about 4.0 W/mm2,
-against the 3 W/mm2 assumed when the feed was chosen. The flow's drop
-estimate, with every M9 strap taken as a source, is 2.74% on VDD and 2.50%
-on VSS. Sources under the bumps alone give a larger drop, so the grid as
-built does not meet the 2% limit. The straps below M9 carry the current from
-the mesh to the rails and are to be strengthened before the outline freezes.
+.. include:: bump_map.rst
+
+The static drop of run R06 on the layout of commit 88347f2 is given below,
+with the sustained workload's power of 119.6 mW at TT. Of that power,
+77.1 mW is the SRAMs', the kit's abstract view giving 14.1 mW and the
+assumed 3.5 mW per macro adding 63.0 mW, so the drop is an estimate. Over
+the die of 0.0438 mm2 the workload draws about 2.7 W/mm2.
+
+======  ===========  ==========  ================================================
+Rail    Worst drop   Share       Worst point
+======  ===========  ==========  ================================================
+VDD     9.45 mV      1.35%       the clock buffer of alpha macro 0 of engine 0 at
+                                 (145.2, 105.0) um
+VSS     10.22 mV     1.46%       alpha macro 0 of engine 1 at (178.9, 126.0) um
+======  ===========  ==========  ================================================
+
+Both rails are within the 2% limit. In run R04, with the earlier bump map, in
+which the VSS grid was also offset by 20 um in y and had only three rows, and
+M7 pairs about 13.5 um apart, the drop was 1.68% on VDD and 1.98% on VSS.
 
 -----------------------
 11 Threshold voltages
@@ -1091,8 +1128,8 @@ the mesh to the rails and are to be strengthened before the outline freezes.
 
 The cells are LVT, and SLVT is allowed on logic cells where timing needs it,
 up to 32% of all cells. Flops, clock gates and clock buffers are always LVT.
-Synthesis maps at the slow corner with both libraries. The first layout has
-3.1% SLVT cells.
+Synthesis maps at the slow corner with both libraries. The layout of commit
+88347f2 has 0.3% SLVT cells (274 of 92,630).
 
 --------
 12 Test
