@@ -77,3 +77,9 @@ SIM_NETLIST    := -nospecify
 # Options of a run whose design starts from random two-state values.
 #   $(1) seed
 sim_random_start = --two-state=random:$(1) --two-state-module gonzalesa_det
+
+# ============================================================================
+# Further equivalence jobs
+# ============================================================================
+
+include tools/eqcheck_jobs.mk
