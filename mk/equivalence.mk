@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# equivalence.mk
+# Capture-mode equivalence and proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+# Included by the Makefile after ci.mk, whose EQUIV_LIBS, EQUIV_THREADS and
+# CHECK_THREADS these rules use. The checker refuses paths through symbolic
+# links, so the folders below are the real ones behind build/.
+
+EQUIVALENCE_OUT  = $(shell readlink -f $(BUILD))/equivalence
+CAPTURE_WORK     = $(EQUIVALENCE_OUT)/capture
+CAPTURE_BAD      = $(EQUIVALENCE_OUT)/capture_bad
+CAPTURE_NETLIST  := $(HANDOFF)/final.v
+CAPTURE_HOLD     := scan_en=0 test_mode=1
+FUNCTION_HOLD    := scan_en=0 test_mode=0
+
+.PHONY: equiv-capture equiv-capture-selftest capture-run capture-selftest-run \
+        mutant-proofs mutant-proofs-selftest mutant-proofs-open
+
+# ============================================================================
+# Capture mode
+# ============================================================================
+
+# Synthesis with its stages kept, and the reference, as for the functional
+# proof; the stages must rebuild the flow's netlist byte for byte.
+#   $(1) working folder
+define capture_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/synth
+	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(CHECK_THREADS) \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(1)/synth/gonzalesa_det.v \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	  $(call equiv_stages,$(1)/in/stages,$(1)/synth/synth.log)
+	cmp -s $(1)/synth/gonzalesa_det.v $(NETLIST) || \
+	  { echo "FAIL  synthesis with stages gave another netlist than the flow's $(NETLIST)"; exit 1; }
+	$(call equiv_reference,$(1)/in/ref.v,$(1)/in/findings.txt,$(1)/reference.log,$(abspath $(RTL_FILES)))
+endef
+
+# One proof of a netlist with some inputs held. The inputs lie in $(1)/in.
+#   $(1) working folder, $(2) netlist, $(3) held inputs, $(4) variable for the exit status
+define capture_proof
+	$(call equiv_prepare_held,$(1),$(2),$(1)/in/stages,$(3))
+	start=$$(date +%s); $(4)=0; \
+	( $(call equiv_run,$(1),$(1)/run.log) ) || $(4)=$$?; \
+	$(call equiv_verdict,$(1)/run.log) || echo "FAIL  no verdict in $(1)/run.log"; \
+	echo "equivalence of $(2) with $(3): exit $$$(4) after $$(( $$(date +%s) - start )) s"
+endef
+
+# Only exit 0 passes: 1 is a difference, 2 an undecided proof, and higher
+# codes a refused input or a fault of the tool.
+equiv-capture: eco
+	$(MAKE) --no-print-directory capture-run
+
+capture-run:
+	test -s $(CAPTURE_NETLIST) || { echo "FAIL  missing $(CAPTURE_NETLIST)"; exit 1; }
+	$(call capture_inputs,$(CAPTURE_WORK))
+	cp $(CAPTURE_NETLIST) $(CAPTURE_WORK)/source.v
+	$(call capture_proof,$(CAPTURE_WORK),$(CAPTURE_WORK)/source.v,$(CAPTURE_HOLD),status) | tee $(CAPTURE_WORK)/summary.txt
+	grep -q ': exit 0 after' $(CAPTURE_WORK)/summary.txt || { echo "FAIL  capture mode is not proved"; exit 1; }
+	echo "PASS  capture mode (test_mode 1, scan_en 0) of $(CAPTURE_NETLIST) equals the RTL"
+
+# A copy whose reset bypasses take scan_en in place of test_mode must still
+# pass in functional mode and be found different in capture (exit 1). It
+# reuses the reference and stages of the last capture run.
+equiv-capture-selftest: equiv-capture
+	$(MAKE) --no-print-directory capture-selftest-run
+
+capture-selftest-run:
+	test -d $(CAPTURE_WORK)/in/stages || { echo "FAIL  no capture run to reuse in $(CAPTURE_WORK)"; exit 1; }
+	rm -rf $(CAPTURE_BAD)
+	mkdir -p $(CAPTURE_BAD)
+	python3 scripts/rewire_netlist.py $(CAPTURE_NETLIST) tests/cases/capture_bypass/rewire.txt $(CAPTURE_BAD)/source.v
+	for mode in function capture; do \
+	  mkdir -p $(CAPTURE_BAD)/$$mode/in; \
+	  cp -al $(CAPTURE_WORK)/in/stages $(CAPTURE_BAD)/$$mode/in/stages; \
+	  cp $(CAPTURE_WORK)/in/ref.v $(CAPTURE_WORK)/in/ref.v.boxes $(CAPTURE_BAD)/$$mode/in/; \
+	done
+	$(call capture_proof,$(CAPTURE_BAD)/function,$(CAPTURE_BAD)/source.v,$(FUNCTION_HOLD),status) | tee $(CAPTURE_BAD)/summary.txt
+	$(call capture_proof,$(CAPTURE_BAD)/capture,$(CAPTURE_BAD)/source.v,$(CAPTURE_HOLD),status) | tee -a $(CAPTURE_BAD)/summary.txt
+	grep -q 'test_mode=0: exit 0 after' $(CAPTURE_BAD)/summary.txt || \
+	  { echo "FAIL  the rewired copy should still pass in functional mode"; exit 1; }
+	grep -q 'test_mode=1: exit 1 after' $(CAPTURE_BAD)/summary.txt || \
+	  { echo "FAIL  the rewired copy was not found different in capture mode"; exit 1; }
+	echo "PASS  the capture proof fails the rewired reset bypass, which the functional proof passes"
+
+# ============================================================================
+# Mutants of the sign-off draw that no bench run catches
+# ============================================================================
+
+# The equivalence checker leaves these proofs undecided, so Yosys builds a
+# miter of the RTL and the mutated copy and ABC proves it, from a start of
+# zeros with every other input free. tests/cases/mutants/ holds each mutant
+# as a patch and its proof settings.
+MUTANT_OUT        := $(BUILD)/equivalence/mutants
+MUTANTS_PROVED    := 90 95
+MUTANTS_OPEN      := 22
+MUTANT_TIMEOUT_S  ?= 1200
+
+# One proof.
+#   $(1) settings file, $(2) working folder
+mutant_proof = python3 scripts/mutant_proof.py $(1) --work $(2) --parameter NUM_ENGINES=$(NUM_ENGINES) \
+                 --model tb/models/ICGx2_ASAP7_75t_L.sv --timeout $(MUTANT_TIMEOUT_S)
+
+# Runs the proofs of a list of mutants and passes only if each one passed.
+#   $(1) mutant numbers, $(2) summary file
+define mutant_proofs
+	mkdir -p $(MUTANT_OUT)
+	for number in $(1); do \
+	  $(call mutant_proof,tests/cases/mutants/mutant_$$number.proof,$(MUTANT_OUT)/mutant_$$number) || true; \
+	done | tee $(2)
+	test "$$(grep -c '^PASS' $(2))" -eq $(words $(1)) || \
+	  { echo "FAIL  $$(grep -c '^PASS' $(2)) of $(words $(1)) mutant proofs passed"; exit 1; }
+endef
+
+mutant-proofs:
+	$(call mutant_proofs,$(MUTANTS_PROVED),$(MUTANT_OUT)/summary.txt)
+
+# A mutant that the outputs show must be found different, with a trace.
+mutant-proofs-selftest:
+	mkdir -p $(MUTANT_OUT)
+	if $(call mutant_proof,tests/cases/mutant_visible/side.proof,$(MUTANT_OUT)/visible) > $(MUTANT_OUT)/visible.txt; then \
+	  echo "FAIL  the proof passed a mutant that changes the samples"; exit 1; fi
+	cat $(MUTANT_OUT)/visible.txt
+	grep -q '^FAIL.*an output differs' $(MUTANT_OUT)/visible.txt
+	echo "PASS  the mutant proof finds the visible mutant different"
+
+# Mutants whose proof stays undecided; this target fails until they pass.
+mutant-proofs-open:
+	$(call mutant_proofs,$(MUTANTS_OPEN),$(MUTANT_OUT)/summary_open.txt)
