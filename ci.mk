@@ -23,7 +23,7 @@ FINAL_SPEF      := $(BUILD)/gonzalesa_det/final.spef
 # inputs.
 CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest \
                    acceptance acceptance-selftest risks-selftest scan-report scan-report-selftest \
-                   check-views-selftest
+                   check-views-selftest mutant-proofs mutant-proofs-selftest
 
 # Threads of the own checks' tools
 CHECK_THREADS   ?= 4
@@ -253,5 +253,5 @@ SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: own-checks check-route eqcheck scan-shift xcheck views
+signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS)
