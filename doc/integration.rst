@@ -472,11 +472,10 @@ Hold margin                        The worst hold slack is +6.1 ps at FF. The So
                                    check at the block's boundary must be made with the
                                    hand-off views, because flat timing inside a top can read a
                                    few picoseconds worse than the block alone.
-Scan capture                       Shift is simulated through all 16 chains. The capture
-                                   cycle with ``test_mode`` at 1 has no mode of its own in the
-                                   constraints and is neither proved nor simulated. The
-                                   equivalence checks hold ``scan_en`` and ``test_mode`` at 0
-                                   and leave ``scan_out`` out.
+Scan capture timing                Shift is simulated through all 16 chains. The capture
+                                   cycle with ``test_mode`` at 1 has no timing mode of its own
+                                   in the constraints. Its function is proved equal to the RTL
+                                   with ``scan_en`` at 0 from any loaded state.
 DRC and LVS                        The kit's deck ran on 90 of the die's 450 windows, with the
                                    SRAMs taken as their LEF pins. 70,084 markers lie in 14
                                    rules that stock blocks break too and are not judged. The
@@ -487,6 +486,7 @@ Views                              The limits of section 9 apply: func-mode timi
                                    without the -through and -to exceptions, no derate on the
                                    clock-to-output arcs, and one SPEF for every corner.
 Mutants                            Four of the mutant draw survive (two of the whole draw and
-                                   two of the control logic), as in runs R04 and R05. None
-                                   changes what the testbench sees at the ports.
+                                   two of the control logic), as in runs R04 to R06. None
+                                   changes what the ports show. Two are proved equal to the
+                                   RTL and two stay unproved (runs/capture_and_mutants.rst).
 =================================  ==============================================================

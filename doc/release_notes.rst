@@ -16,10 +16,11 @@ release is identified as given below.
 Item                            Value
 ==============================  ===============================================
 Release                         1.0
-Release commit                  given by the tag and the README
+Release commit                  55ad59f, layout equal to that of 88347f2
 RTL                             frozen at commit 93604fa
 Layout                          commit 88347f2
-Sign-off run                    R06, SIGNOFF PASS
+Sign-off runs                   R06, SIGNOFF PASS; R07 with the release
+                                bars, SIGNOFF PASS
 Engines                         2 (``NUM_ENGINES`` = 2)
 SRAM macros                     18 fakeram_256x64 (8 sample buffer, 4 alpha,
                                 6 reliability store)
@@ -40,8 +41,11 @@ Specification, and the ports and registers in Gonzalesa-DET Interface.
 Run R06 took the layout of commit 88347f2 through every check of the
 sign-off command and gave SIGNOFF PASS, with 29 checks passed and five not
 applicable (frozen, antenna, levels, faults and record). The project's own
-checks passed on the same layout. The main figures are given below, from
-the run's report.
+checks passed on the same layout. Run R07 rebuilt commit 55ad59f from a
+clean checkout, gave a layout equal byte for byte to R06's, and passed the
+release bars of the sign-off command (nothing open, every figure within 2%
+of R06's record). The main figures are given below, from R06's report, and
+R07's are the same.
 
 ======================================  ========================================
 Figure                                  Run R06
@@ -137,10 +141,11 @@ SRAM power, drop and timing        The fakeram_256x64 has an abstract, typical-o
                                    macro are therefore estimates.
 Hold at FF                         +6.1 ps. It passes, but the SoC must repeat the hold check
                                    at the block's boundary with the hand-off views.
-Scan capture                       The capture cycle with ``test_mode`` at 1 has no mode of its
-                                   own in the constraints and is neither proved nor simulated.
-                                   Shift is simulated through all 16 chains, and the
-                                   equivalence checks hold ``scan_en`` and ``test_mode`` at 0.
+Scan capture timing                The capture cycle with ``test_mode`` at 1 has no timing mode
+                                   of its own in the constraints. Its function is proved: the
+                                   routed netlist equals the RTL with ``test_mode`` at 1 and
+                                   ``scan_en`` at 0 from any loaded state
+                                   (runs/capture_and_mutants.rst).
 DRC sample                         The kit's deck ran on 90 of the die's 450 windows, with the
                                    SRAMs as their LEF pins. 70,084 markers in 14 rules that
                                    stock blocks break too are not judged.
@@ -158,10 +163,11 @@ Unit placement                     The placer puts the forward recursions of bot
                                    than each engine in a column of its own. Timing and
                                    routing pass as placed.
 Surviving mutants                  Four mutants of the draw survive, the same as in runs R04
-                                   and R05. The bench sees no difference at the ports for any
-                                   of them. They are the reset term of the valid-pipeline gate
-                                   enable in engine 1's backward recursion held at 0, the
-                                   clock of the gate of level-table entry 56 inverted, the
-                                   drain's memory-active flag held at 1, and one stage of a
-                                   sample feeder's side flag held at 1.
+                                   to R06, and none changes what the ports show. Mutants 90
+                                   (drain memory-active flag held at 1) and 95 (one stage of a
+                                   sample feeder's side flag held at 1) are proved equal to
+                                   the RTL. Mutants 22 (reset term of the valid-pipeline gate
+                                   in engine 1's backward recursion held at 0) and 30 (clock
+                                   of the gate of level-table entry 56 inverted) stay
+                                   unproved, with the reasons in runs/capture_and_mutants.rst.
 =================================  ==============================================================

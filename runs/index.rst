@@ -25,6 +25,7 @@ R03    26b7a48    sign-off, 2 engines          +91.1      0        +8.5       10
 R04    93604fa    sign-off, 2 engines          +91.1      0        +7.2       44         0      14,950      r04_second_signoff
 R05    e33b65b    sign-off, 2 engines, PASS    +84.6      0        +5.4       129        0      14,976      r05_closure_signoff
 R06    88347f2    sign-off, 2 engines, PASS    +84.5      0        +6.1       84         0      14,972      r06_grid_fix_signoff
+R07    55ad59f    release, clean checkout      +84.5      0        +6.1       84         0      14,972      r07_release
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -36,6 +37,8 @@ compared.
 File                          Target                Contents
 ============================  ====================  ===================================================
 r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R06
+r07_release_report.txt        (report excerpt)      the same for the release run R07
+capture_and_mutants.rst       make equiv-capture    capture-mode proof and the four surviving mutants
 acceptance_paths.txt          make acceptance       stall and branch-metric paths at SS and FF
 risk_metrics.txt              make risks            M5 and M6 use, metric and level-table nets, stall tree
 scan_report.txt               make scan-report      flops on and off the chains, chain lengths

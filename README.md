@@ -14,7 +14,12 @@ eighteen fakeram_256x64 SRAMs.
 The figures below come from the sign-off run R06, recorded in
 [runs/r06_grid_fix_signoff.rst](runs/r06_grid_fix_signoff.rst) (layout of
 commit 88347f2), which ended in **SIGNOFF PASS**. The block is signed off at
-that layout. The open items are listed under Status.
+that layout. Release 1.0 is commit 55ad59f: a clean checkout of it rebuilt
+the same layout byte for byte and passed the release bars in run R07
+([runs/r07_release.rst](runs/r07_release.rst)). Later commits add the
+capture and mutant proofs and records, and change no design, layout or
+view file. The open items are listed under Status and in the
+[release notes](doc/release_notes.rst).
 
 | Target | Specification | Measured (R06) |
 |---|---|---|
@@ -51,11 +56,18 @@ sources and table, clock-pin slew, routing reports, equivalence, scan shift,
 four-state start, hand-off views) pass on the same layout. The static drop
 is within the 1.8% design margin that the estimated SRAM power calls for.
 
-Open: four mutants of the draw survive in R06; capture with `test_mode` at 1
-is neither proved nor simulated; hold at FF has 6.1 ps of margin; the SRAM
-power and timing rest on abstract, typical-only views, so power and drop are
+Capture mode (`test_mode` 1, `scan_en` 0) of the routed netlist is proved
+equal to the RTL, and two of the four mutants that survive the draw (90 and
+95) are proved equal to the RTL at the ports
+([runs/capture_and_mutants.rst](runs/capture_and_mutants.rst)).
+
+Open: mutants 22 and 30 survive unproved, with no test that can catch them,
+since neither changes the ports (reasons in the record above); capture has
+no timing mode of its own; hold at FF has 6.1 ps of margin; the SRAM power
+and timing rest on abstract, typical-only views, so power and drop are
 estimates; the engines are not kept in columns of their own (the placer
-splits forward and backward recursions west and east instead).
+splits forward and backward recursions west and east instead). No limit was
+found to misstate the statement of work, and signoff/pending is empty.
 
 ## Building and testing
 
@@ -68,7 +80,8 @@ the flow at full size through detailed routing, the early sign-off on the
 placed layout, the project's own floorplan, SLVT, routing and equivalence
 checks. `make signoff` rebuilds everything from a clean checkout to GDS and
 runs the whole sign-off and the project's own checks (`SIGNOFF_ARGS=--record`
-records the figures in runs/signoff.csv); `make final`, `make gds` and
+records the figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies
+the release bars in a run of its own); `make final`, `make gds` and
 `make views` build the layout and the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF, SDC) under `build/`, and `make views-update` copies the LEF
 and Liberty into `views/`. `make acceptance`, `make risks`, `make
