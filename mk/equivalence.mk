@@ -15,7 +15,7 @@ CAPTURE_HOLD     := scan_en=0 test_mode=1
 FUNCTION_HOLD    := scan_en=0 test_mode=0
 
 .PHONY: equiv-capture equiv-capture-selftest capture-run capture-selftest-run \
-        mutant-proofs mutant-proofs-selftest mutant-proofs-open
+        mutant-proofs mutant-proofs-selftest pair-proofs pair-proofs-selftest
 
 # ============================================================================
 # Capture mode
@@ -90,11 +90,21 @@ capture-selftest-run:
 # The equivalence checker leaves these proofs undecided, so Yosys builds a
 # miter of the RTL and the mutated copy and ABC proves it, from a start of
 # zeros with every other input free. tests/cases/mutants/ holds each mutant
-# as a patch and its proof settings.
+# as a patch and its proof settings (mutant_N.proof).
+#
+# Mutants 22 and 30 change registers that the outputs take only under a
+# valid bit, so no miter of the whole design compares them. They are proved
+# by relational proofs of two copies of a unit side by side (the RTL and the
+# mutated copy, or two copies of the RTL), which assume of their inputs what
+# the other proofs assert of their outputs; runs/capture_and_mutants.rst
+# gives the chain. tests/cases/mutants/pairs/ holds their settings.
 MUTANT_OUT        := $(BUILD)/equivalence/mutants
 MUTANTS_PROVED    := 90 95
-MUTANTS_OPEN      := 22
 MUTANT_TIMEOUT_S  ?= 1200
+PAIR_OUT          := $(BUILD)/equivalence/pairs
+PAIR_PROOFS       := $(sort $(wildcard tests/cases/mutants/pairs/*.pair))
+PAIR_VISIBLE      := $(sort $(wildcard tests/cases/mutant_visible/*.pair))
+PAIR_TIMEOUT_S    ?= 1800
 
 # One proof.
 #   $(1) settings file, $(2) working folder
@@ -112,11 +122,36 @@ define mutant_proofs
 	  { echo "FAIL  $$(grep -c '^PASS' $(2)) of $(words $(1)) mutant proofs passed"; exit 1; }
 endef
 
-mutant-proofs:
+# Runs pair proofs side by side, $(CHECK_THREADS) at a time, each printing
+# one line into its own file, and gathers the lines in the list's order.
+#   $(1) settings files, $(2) summary file
+define pair_proofs
+	test -n "$(1)" || { echo "FAIL  no pair proof settings found"; exit 1; }
+	rm -rf $(PAIR_OUT)/$(notdir $(basename $(2)))
+	mkdir -p $(PAIR_OUT)/$(notdir $(basename $(2)))
+	printf '%s\n' $(1) | xargs -P $(CHECK_THREADS) -I{} sh -c \
+	  'name=$$(basename {} .pair); python3 scripts/pair_proof.py {} --work $(PAIR_OUT)/$(notdir $(basename $(2)))/$$name \
+	     --model tb/models/ICGx2_ASAP7_75t_L.sv --timeout $(PAIR_TIMEOUT_S) > $(PAIR_OUT)/$(notdir $(basename $(2)))/$$name.txt 2>&1' || true
+	for settings in $(1); do \
+	  name=$$(basename $$settings .pair); \
+	  test -s $(PAIR_OUT)/$(notdir $(basename $(2)))/$$name.txt || echo "FAIL  $$name: the proof printed nothing" > $(PAIR_OUT)/$(notdir $(basename $(2)))/$$name.txt; \
+	  tail -n 1 $(PAIR_OUT)/$(notdir $(basename $(2)))/$$name.txt; \
+	done | tee $(2)
+endef
+
+mutant-proofs: pair-proofs
 	$(call mutant_proofs,$(MUTANTS_PROVED),$(MUTANT_OUT)/summary.txt)
 
+# Every pair proof must pass.
+pair-proofs:
+	mkdir -p $(PAIR_OUT)
+	$(call pair_proofs,$(PAIR_PROOFS),$(PAIR_OUT)/summary.txt)
+	test "$$(grep -c '^PASS' $(PAIR_OUT)/summary.txt)" -eq $(words $(PAIR_PROOFS)) || \
+	  { echo "FAIL  $$(grep -c '^PASS' $(PAIR_OUT)/summary.txt) of $(words $(PAIR_PROOFS)) pair proofs passed"; exit 1; }
+	echo "PASS  $(words $(PAIR_PROOFS)) pair proofs: mutants 22 and 30 change no output"
+
 # A mutant that the outputs show must be found different, with a trace.
-mutant-proofs-selftest:
+mutant-proofs-selftest: pair-proofs-selftest
 	mkdir -p $(MUTANT_OUT)
 	if $(call mutant_proof,tests/cases/mutant_visible/side.proof,$(MUTANT_OUT)/visible) > $(MUTANT_OUT)/visible.txt; then \
 	  echo "FAIL  the proof passed a mutant that changes the samples"; exit 1; fi
@@ -124,6 +159,11 @@ mutant-proofs-selftest:
 	grep -q '^FAIL.*an output differs' $(MUTANT_OUT)/visible.txt
 	echo "PASS  the mutant proof finds the visible mutant different"
 
-# Mutants whose proof stays undecided; this target fails until they pass.
-mutant-proofs-open:
-	$(call mutant_proofs,$(MUTANTS_OPEN),$(MUTANT_OUT)/summary_open.txt)
+# Each harness of the pair proofs, with a mutant of its unit that changes
+# what the harness asserts, must end in a counterexample.
+pair-proofs-selftest:
+	mkdir -p $(PAIR_OUT)
+	$(call pair_proofs,$(PAIR_VISIBLE),$(PAIR_OUT)/visible.txt)
+	test "$$(grep -c '^FAIL.*: counterexample, assertion at' $(PAIR_OUT)/visible.txt)" -eq $(words $(PAIR_VISIBLE)) || \
+	  { echo "FAIL  $$(grep -c '^FAIL.*: counterexample' $(PAIR_OUT)/visible.txt) of $(words $(PAIR_VISIBLE)) visible mutants were found different"; exit 1; }
+	echo "PASS  each of the $(words $(PAIR_VISIBLE)) pair harnesses finds its visible mutant different"

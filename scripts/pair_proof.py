@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pair_proof.py
+# Relational proof of two copies of a unit, or a property of one copy
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+# Settings file, one keyword and one value a line ('#' starts a comment):
+#   harness   FILE        the proof's top module, with its assumptions and
+#                         assertions
+#   top       MODULE      name of that module
+#   unit      NAME        an RTL file rtl/NAME.sv read as it is and as the copy
+#   patch     FILE        a mutant, applied to the copy (optional)
+#   parameter NAME=VALUE  a parameter of the top (optional)
+#   define    NAME        a macro of the harness (optional)
+#   cut       NET         a net of the flattened top driven by a free word
+#   engine    pdr | induction
+#   depth     STEPS       steps of the induction (with engine induction)
+#
+# The copy is rtl/ with the patch applied and every gd_ name turned into gm_,
+# so the harness can instantiate a unit of the RTL (gd_) and the copy (gm_)
+# side by side. Without a patch the copy is the RTL under other names.
+#
+# The clock gates' latches and all clocks are modelled at both edges of
+# every clock (multiclock), every register starts at 0 and every input of
+# the harness is free in every step. Only a proof passes: a counterexample,
+# an undecided or unfinished proof, and a harness without assertions fail.
+
+KEYS = ("harness", "top", "unit", "patch", "parameter", "define", "cut", "engine", "depth")
+SINGLE = ("harness", "top", "patch", "engine", "depth")
+
+# The SRAM macro: its read word is a free word in every step. The harnesses
+# that hold macros assume the read words of both copies equal and assert
+# equal requests and write words at the macros' pins.
+BOX = """// Macro model of the pair proofs (written by scripts/pair_proof.py)
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+  (* anyseq *) logic [63:0] free_word;
+  assign rd_out = free_word;
+endmodule
+"""
+
+
+def fail(text):
+    print(f"FAIL  {text}")
+    sys.exit(1)
+
+
+def read_settings(path):
+    settings = {key: [] for key in KEYS}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] not in settings:
+                fail(f"{path}:{number}: expected one of {', '.join(KEYS)} and one value")
+            settings[words[0]].append(words[1])
+    for key in SINGLE:
+        if len(settings[key]) > 1:
+            fail(f"{path}: more than one {key}")
+    for key in ("harness", "top", "unit", "engine"):
+        if not settings[key]:
+            fail(f"{path}: no {key}")
+    engine = settings["engine"][0]
+    if engine not in ("pdr", "induction"):
+        fail(f"{path}: engine is pdr or induction, not {engine}")
+    if (engine == "induction") != bool(settings["depth"]):
+        fail(f"{path}: a depth goes with engine induction, and only with it")
+    return settings
+
+
+def make_copy(work, patch):
+    copy = os.path.join(work, "copy")
+    shutil.copytree("rtl", copy)
+    if patch:
+        with open(patch) as patch_text:
+            applied = subprocess.run(["patch", "-s", "-p2", "--no-backup-if-mismatch", "-d", copy],
+                                     stdin=patch_text, capture_output=True, text=True)
+        if applied.returncode != 0:
+            fail(f"{patch} does not apply: {applied.stdout}{applied.stderr}")
+    for name in os.listdir(copy):
+        path = os.path.join(copy, name)
+        with open(path) as text:
+            source = text.read()
+        with open(path, "w") as text:
+            text.write(re.sub(r"\bgd_", "gm_", source))
+    return copy
+
+
+def sby_file(settings, files, engine):
+    top = settings["top"][0]
+    options = " ".join([f"-G {item}" for item in settings["parameter"]] +
+                       [f"-D {item}" for item in settings["define"]])
+    lines = ["[options]", "mode prove", "multiclock on"]
+    if engine == "induction":
+        lines.append(f"depth {settings['depth'][0]}")
+    lines += ["", "[engines]", "smtbmc yices" if engine == "induction" else "abc pdr", "", "[script]",
+              f"read_slang {options} --top {top} {' '.join(files)}",
+              f"prep -top {top}",
+              "flatten"]
+    if settings["cut"]:
+        nets = " ".join(f"w:{net}" for net in settings["cut"])
+        lines += [f"select -assert-count {len(settings['cut'])} {nets}", f"cutpoint {nets}"]
+    # Arrays become registers; constants out of range become free bits, so
+    # an index the design never makes cannot hide a difference.
+    lines += ["memory_map", "opt_clean", "techmap", "opt -fast", "setundef -anyseq", "setundef -init -zero",
+              "select -assert-min 1 t:$check", "", "[files]", ""]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Proves the assertions of a pair harness.")
+    parser.add_argument("settings", help="settings file of the proof")
+    parser.add_argument("--work", required=True, help="working folder, emptied first")
+    parser.add_argument("--model", action="append", default=[], help="cell model read with the RTL")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the proof")
+    options = parser.parse_args()
+
+    for tool in ("sby", "yosys", "yosys-abc", "yosys-smtbmc", "yices-smt2", "patch"):
+        if shutil.which(tool) is None:
+            fail(f"missing tool {tool}")
+    settings = read_settings(options.settings)
+    name = os.path.splitext(os.path.basename(options.settings))[0]
+    engine = settings["engine"][0]
+
+    work = os.path.abspath(options.work)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    copy = make_copy(work, settings["patch"][0] if settings["patch"] else None)
+    box = os.path.join(work, "fakeram_256x64.sv")
+    with open(box, "w") as text:
+        text.write(BOX)
+
+    files = [os.path.abspath(model) for model in options.model] + [box]
+    for unit in settings["unit"]:
+        source = os.path.abspath(os.path.join("rtl", f"{unit}.sv"))
+        if not os.path.isfile(source):
+            fail(f"{name}: no RTL file {source}")
+        files += [source, os.path.join(copy, f"{unit}.sv")]
+    files.append(os.path.abspath(settings["harness"][0]))
+
+    config = os.path.join(work, f"{name}.sby")
+    with open(config, "w") as text:
+        text.write(sby_file(settings, files, engine))
+
+    start = time.time()
+    try:
+        run = subprocess.run(["sby", "-f", config], cwd=work, capture_output=True, text=True,
+                             timeout=options.timeout)
+        output = run.stdout + run.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() + f"\ntime-out after {options.timeout} s\n"
+    with open(os.path.join(work, "proof.log"), "w") as text:
+        text.write(output)
+    seconds = time.time() - start
+
+    checks = 0
+    design_log = os.path.join(work, name, "model", "design.log")
+    if os.path.isfile(design_log):
+        with open(design_log) as text:
+            counts = re.findall(r"^\s+(\d+)\s+\$check\s*$", text.read(), re.M)
+        checks = int(counts[-1]) if counts else 0
+    summary = (f"{name}: {settings['top'][0]}"
+               f"{', patch ' + os.path.basename(settings['patch'][0]) if settings['patch'] else ''}"
+               f", {checks} assertions and assumptions, {engine}, {seconds:.0f} s")
+    if checks == 0:
+        fail(f"{summary}: no assertion was read, see {work}/proof.log")
+    if re.search(r"DONE \(PASS, rc=0\)", output):
+        print(f"PASS  {summary}: proved")
+        return
+    if re.search(r"DONE \(FAIL, rc=2\)", output):
+        where = re.findall(r"failed assertion \S+ at \S*?([^/\s]+\.sv:[0-9]+)", output)
+        fail(f"{summary}: counterexample, assertion at {where[0] if where else '(not named)'}, see {work}/proof.log")
+    fail(f"{summary}: undecided, see {work}/proof.log")
+
+
+if __name__ == "__main__":
+    main()
