@@ -101,14 +101,14 @@ def make_copy(work, patch):
     return copy
 
 
-def sby_file(settings, files, engine):
+def sby_file(settings, files, engine, solver):
     top = settings["top"][0]
     options = " ".join([f"-G {item}" for item in settings["parameter"]] +
                        [f"-D {item}" for item in settings["define"]])
     lines = ["[options]", "mode prove", "multiclock on"]
     if engine == "induction":
         lines.append(f"depth {settings['depth'][0]}")
-    lines += ["", "[engines]", "smtbmc yices" if engine == "induction" else "abc pdr", "", "[script]",
+    lines += ["", "[engines]", f"smtbmc {solver}" if engine == "induction" else "abc pdr", "", "[script]",
               f"read_slang {options} --top {top} {' '.join(files)}",
               f"prep -top {top}",
               "flatten"]
@@ -128,9 +128,11 @@ def main():
     parser.add_argument("--work", required=True, help="working folder, emptied first")
     parser.add_argument("--model", action="append", default=[], help="cell model read with the RTL")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the proof")
+    parser.add_argument("--solver", choices=("yices", "z3"), default="yices",
+                        help="SMT solver of the induction engine")
     options = parser.parse_args()
 
-    for tool in ("sby", "yosys", "yosys-abc", "yosys-smtbmc", "yices-smt2", "patch"):
+    for tool in ("sby", "yosys", "yosys-abc", "yosys-smtbmc", "yices-smt2" if options.solver == "yices" else "z3", "patch"):
         if shutil.which(tool) is None:
             fail(f"missing tool {tool}")
     settings = read_settings(options.settings)
@@ -155,7 +157,7 @@ def main():
 
     config = os.path.join(work, f"{name}.sby")
     with open(config, "w") as text:
-        text.write(sby_file(settings, files, engine))
+        text.write(sby_file(settings, files, engine, options.solver))
 
     start = time.time()
     try:
@@ -176,7 +178,8 @@ def main():
         checks = int(counts[-1]) if counts else 0
     summary = (f"{name}: {settings['top'][0]}"
                f"{', patch ' + os.path.basename(settings['patch'][0]) if settings['patch'] else ''}"
-               f", {checks} assertions and assumptions, {engine}, {seconds:.0f} s")
+               f", {checks} assertions and assumptions, {engine}"
+               f"{' (' + options.solver + ')' if engine == 'induction' else ''}, {seconds:.0f} s")
     if checks == 0:
         fail(f"{summary}: no assertion was read, see {work}/proof.log")
     if re.search(r"DONE \(PASS, rc=0\)", output):
