@@ -163,11 +163,15 @@ Unit placement                     The placer puts the forward recursions of bot
                                    than each engine in a column of its own. Timing and
                                    routing pass as placed.
 Surviving mutants                  Four mutants of the draw survive, the same as in runs R04
-                                   to R06, and none changes what the ports show. Mutants 90
-                                   (drain memory-active flag held at 1) and 95 (one stage of a
-                                   sample feeder's side flag held at 1) are proved equal to
-                                   the RTL. Mutants 22 (reset term of the valid-pipeline gate
-                                   in engine 1's backward recursion held at 0) and 30 (clock
-                                   of the gate of level-table entry 56 inverted) stay
-                                   unproved, with the reasons in runs/capture_and_mutants.rst.
+                                   to R06, and none changes what the ports show. All four were
+                                   proved equal to the RTL at the ports in functional mode by
+                                   commits after the release commit, which change no design,
+                                   layout or view file: 90 (drain memory-active flag held at
+                                   1) and 95 (one stage of a sample feeder's side flag held at
+                                   1) by a miter of the two designs, 22 (reset term of the
+                                   valid-pipeline gate in engine 1's backward recursion held
+                                   at 0) and 30 (clock of the gate of level-table entry 56
+                                   inverted) by a chain of relational proofs of unit pairs,
+                                   joined by an argument written in
+                                   runs/capture_and_mutants.rst. The proofs start from zeros.
 =================================  ==============================================================

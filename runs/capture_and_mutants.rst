@@ -13,8 +13,10 @@ layout of commit 88347f2) was proved equal to the RTL with ``test_mode`` at 1
 and ``scan_en`` at 0, the state of the block in a scan capture cycle. The
 four mutants that survived the mutant draw of sign-off runs R04 to R06
 were examined one by one. None of them changes what the ports show, so no
-test can catch them. Two were proved equal to the RTL at the ports, and two
-stay open. The design, the testbench and ``design.json`` were not changed.
+test can catch them. All four were proved equal to the RTL at the ports in
+functional mode: mutants 90 and 95 by a miter of the two designs, mutants
+22 and 30 by a chain of relational proofs of unit pairs (section 2.3). The
+design, the testbench and ``design.json`` were not changed.
 The equivalence checker's own log lines are kept in the Gonzalesa-DET
 Equivalence Log Excerpts.
 
@@ -70,9 +72,9 @@ what each one changes and the outcome.
 ======  ==========================  ===============================================  ==============
 Number  Place                       Change                                           Outcome
 ======  ==========================  ===============================================  ==============
-22      ``gd_acs.sv`` line 131      reset term dropped from the control clock gate   open
+22      ``gd_acs.sv`` line 131      reset term dropped from the control clock gate   proved equal
                                     of the backward recursion of engine 1
-30      ``gd_clock_gate.sv`` l. 13  clock of level-table entry 56 inverted at its    open
+30      ``gd_clock_gate.sv`` l. 13  clock of level-table entry 56 inverted at its    proved equal
                                     gate
 90      ``gd_drain_reader.sv``      drain memory activity stuck at 1                 proved equal
         line 112
@@ -98,7 +100,11 @@ reset taken while the engine is stalled or stopped. At the next start the
 metric register takes one extra load, and the value is replaced or masked
 before the first step of the next backward window reads it: both windows
 start from metrics of 0, and the LLR unit takes a zero beta at window
-starts.
+starts. The metrics and the LLR word can still differ while their valid
+bits are clear: a reset loads every data register of the recursion and the
+LLR unit, so after a reset, a start and a second reset the LLR word of the
+mutant can differ from the RTL's with ``llr_valid`` at 0. The packer that
+takes the word uses it only under its valid bit.
 
 Mutant 30 loads level-table entry 56 on the falling edge, half a cycle
 early. Every flop that reads the table is clocked on the rising edge. A
@@ -158,24 +164,177 @@ which ``make mutant-proofs-selftest`` checks. The logs stay in
     FAIL  side: unit gd_sample_buffer, 4098 registers and 20522 gates, 1353 registers after merging, 5 s: an output differs
     PASS  the mutant proof finds the visible mutant different
 
+2.3 Relational proofs of mutants 22 and 30
+-------------------------------------------
+
+Because the LLR word may differ while its valid bit is clear, no miter that
+compares the engines' outputs at every step can pass for these two
+mutants. The settings of mutant 22 that compared the LLR word of engine 1
+at every step asked for a relation that the mutant does not meet; they were
+removed. Mutant 30 reaches the same registers through all four
+branch-metric lanes.
+
+Instead, ``make pair-proofs`` (run by ``make mutant-proofs``) runs twelve
+proofs, each on a harness in tests/cases/mutants/ that holds two copies of
+one unit side by side: copy ``a`` from rtl/, copy ``b`` from a copy of rtl/
+with every ``gd_`` name turned into ``gm_`` and the mutant's patch applied
+if the proof names one. Both copies share every input except those named
+below, start with every register at 0, hold ``scan_en`` at 0, and see both
+edges of the clock and the clock-gate latches (SymbiYosys in multiclock
+mode). Each harness assumes of its inputs what another proof asserts, and
+asserts of its copies' registers a relation: equal, or equal whenever the
+valid bit of the stage is set. ``scripts/pair_proof.py`` runs one proof with
+the settings in tests/cases/mutants/pairs/, by k-induction in Yices or by
+PDR in ABC; only a finished proof passes.
+
+=================  ==============================  ==============================================  =================================================
+Proof              Copies                          Assumes                                         Asserts
+=================  ==============================  ==============================================  =================================================
+schedule           sequencer and one engine of     nothing; stall, enable, table and block flags,  a recursion step that is not the first of its
+                   the RTL                         samples and reset free                          window starts from a metric whose valid bit is set
+regs_30            control registers, RTL and      reset, busy and drained flags change at the     every output equal but the level table, which
+                   mutant 30                       rising edge (they are flops)                    differs only while reset is up or busy is low
+lane               two lanes of the RTL            tables apart only while reset is up or run is   valid bits equal, stage registers and branch
+                                                   low                                             metrics equal under their valid bits
+acs_forward,       two recursions of the RTL       branch metrics equal under valid; the schedule  valid bits equal, stage-1 words equal under
+acs_backward                                                                                       their valid bit, metric equal under its valid bit
+acs_forward_22     RTL and the copy of mutant 22   as above                                        as above
+acs_backward_22    RTL and mutant 22               as above                                        as above, the valid bits equal except from a
+                                                                                                   reset to the next run-cycle
+llr                two LLR units of the RTL        backward metric equal on every step the unit    valid bits equal, stage registers and LLR word
+                                                   takes                                           equal under their valid bits
+engine             two engines of the RTL, lanes,  the units' relations above at the cut words;    outputs equal, the LLR word under its valid bit;
+                   recursions and LLR unit cut     the schedule; equal SRAM read words             lane samples and valid bits, LLR unit inputs and
+                                                                                                   every request and write word at the macros equal
+engine_22          RTL and mutant 22, cut alike    as above                                        as above
+packer_0,          two packers of the RTL          LLR word equal under its valid bit              every output equal
+packer_1
+=================  ==============================  ==============================================  =================================================
+
+The chain closes at the ports as follows. In mutant 30 only the control
+registers differ. Their outputs are equal but for the level table, which
+reaches nothing but the engines' lanes; in the top, ``run`` is ``running``
+and not stalled and ``busy`` is ``running``, so the tables differ only while
+reset is up or run is low, which is what the lane proof assumes. The lanes,
+recursions and LLR unit then keep their relations, so the engines' outputs
+are equal but the LLR word, which is equal under its valid bit; the packers
+are the only units that take that word, and their outputs are equal. Every
+other unit sees equal inputs and is the same in both designs. In mutant 22
+the level tables are equal (a case of the lane proof's assumption). The
+patch gives the recursion a parameter that keeps the reset term in the
+gate's enable, ``(rst & RESET_GATE) | run``, and sets it to 0 only in the
+backward recursion of engine 1, so engine 0 stays the RTL's, and engine 1
+differs in its recursions' unit (the forward one with the term kept,
+proved as acs_forward_22). The same chain holds for engine 1 with the
+proofs marked 22. Mutant 30 changes only ``gd_core_regs.sv``, and mutant 22
+changes neither the lanes, the LLR unit nor the packer, so the proofs
+without a patch stand for those units in both.
+
+The assume-guarantee chain is not circular: every relation that one proof
+asserts and another assumes is on registers (branch metrics, metrics, LLR
+words, lane samples, the SRAM read register, the table entries, the
+engines' and packers' outputs), whose value at a step depends only on the
+clock at that step and on earlier steps, and each assumption can be met at
+any step by its free inputs alone (run low, or equal free words). One
+relation, the LLR unit's backward metric on the steps it takes, is on the
+cut metric at the same step; the engine proof derives it at that step from
+the recursion's relation and the schedule, which assume nothing of it.
+Induction over the steps then gives every relation in the whole design.
+The SRAM model gives a free read word, assumed equal in both copies; the
+engine proof asserts equal requests, addresses, and write words under the
+write bit at the macro pins, so both macros hold the same contents and read
+alike.
+
+``make mutant-proofs mutant-proofs-selftest CHECK_THREADS=8`` was run on
+commit 2c43dbc; the twelve pair proofs and the two miter proofs all passed
+in 8 min 13 s of wall time for both targets together (33 min of processor
+time). The table gives each pair proof; the logs stay in
+``build/equivalence/pairs/``.
+
+=================  ==========  ===========================  ========
+Proof              Engine      Assertions and assumptions   Time
+=================  ==========  ===========================  ========
+schedule           PDR         2                            5 s
+regs_30            induction   83                           4 s
+lane               induction   197                          210 s
+acs_forward        PDR         37                           337 s
+acs_backward       PDR         37                           342 s
+acs_forward_22     PDR         37                           341 s
+acs_backward_22    PDR         37                           317 s
+llr                induction   16                           3 s
+engine             induction   127                          32 s
+engine_22          induction   127                          26 s
+packer_0           PDR         9                            5 s
+packer_1           PDR         9                            6 s
+=================  ==========  ===========================  ========
+
+The k-induction proofs run two steps (one clock cycle) deep, the register
+pair four. The register pair was first proved by PDR on its outputs alone
+in two and a half minutes, but a second PDR run, with the same files read
+in another order, had not finished after five; the assertions on its
+registers, among them where entry 56 of the mutant stands in each half of
+a cycle, let induction finish in seconds whatever the order.
+
+Each harness was run once on a mutant of its unit that changes what it
+asserts (tests/cases/mutant_visible/, by PDR), and each ended in a
+counterexample, which ``make pair-proofs-selftest`` checks. In the same run:
+
+======================  ==================================================  ===========================================
+Harness                 Mutant of copy b                                    Counterexample at
+======================  ==================================================  ===========================================
+schedule                forward window start flagged for one window only    the forward schedule assertion
+regs_pair               entry 56 not cleared by the reset                   the assertion on entry 56 in a loading cycle
+lane_pair               interfering bits of the upper track swapped         the upper distances under their valid bit
+acs_pair                window start no longer clears the metric            the stage-1 words under their valid bit
+llr_pair                LLR shift ignored                                   the LLR word under its valid bit
+engine_pair             backward metric not cleared at a window's end       the LLR unit's backward metric
+packer_pair             word completed without a valid LLR                  the write hits
+======================  ==================================================  ===========================================
+
+::
+
+    PASS  12 pair proofs: mutants 22 and 30 change no output
+    PASS  mutant_90: unit gonzalesa_det, 3843 registers and 17027 gates, 2865 registers after merging, 35 s: no output differs
+    PASS  mutant_95: unit gd_sample_buffer, 4100 registers and 20522 gates, 1354 registers after merging, 12 s: no output differs
+    PASS  each of the 7 pair harnesses finds its visible mutant different
+    PASS  the mutant proof finds the visible mutant different
+
 3 Open items
 ============
 
-Mutants 22 and 30 are unproved. For 22 the miter was cut to the backward
-recursion and LLR unit of engine 1 (settings in tests/cases/mutants/), with
-the branch metrics, stored alphas and LLR shift as shared inputs and the
-LLR values compared (3,177 registers, 2,322 after merging). PDR reached
-frame 10 in 25 minutes without an answer, and ABC's combined prover gave up
-after 173 s. The proof needs the alignment of the backward valid pipeline
-with the window starts, carried over 360 metric bits in each copy. Mutant 30 reaches the same metrics
-through all four branch-metric lanes, so its miter holds the squaring data
-path of both engines, and no proof of it was tried. ``make
-mutant-proofs-open`` runs the proof of mutant 22 and fails while it stays
-undecided.
+No surviving mutant is left unproved in functional mode. Of the
+harnesses' assertions, the visible mutants show that each harness can
+fail, not that each assertion can. The mutant proofs and the pair proofs
+start both copies from zeros; a power-up into other values, followed by a
+reset, is covered only as far as the zero start reaches the same states.
+They hold ``scan_en`` at 0, as the mutant draw's bench runs do.
 
-The proofs start both copies from zeros. A power-up into other values,
-followed by a reset, is covered only as far as the zero start reaches the
-same states. Neither mutant proof checks timing. The capture proof holds
-``scan_en`` at 0 throughout, so the edge at which it falls is left to the
-timing of the shift mode, and the capture clock's glitches are not
-judged.
+The register pair of mutant 30 lets the core reset change only at the
+clock's rising edge, as the reset synchronizer's flop does with
+``test_mode`` at 0. With ``test_mode`` at 1 the pin reaches the domain
+through the bypass at any time. Reasoning, not a proof, gives the
+following for that case. A reset held over at least one rising edge, as
+the integration guide's minimum of four cycles asks, loads the same 0 into
+entry 56 of both designs, the mutant's half a cycle early while the reset
+is up, so the proofs' relations still hold. A pulse on ``rst_n`` that
+starts and ends within the high phase of one cycle, which that minimum
+rules out, clears entry 56 in the mutant and nothing in the RTL, whose
+flops and clock-gate latches sample only at the rising edge; mutant 30 is
+then visible at the ports once the engines run. No test drives such a
+pulse. The proofs of mutant 22 leave the reset free at every step, so they
+cover either value of ``test_mode``.
+
+The k-induction proofs use Yices. No harness holds a sum wider than 16
+bits (the drained counter of the control registers); the five induction
+proofs were also run once with Z3 in place of Yices
+(``scripts/pair_proof.py --solver z3``, on the settings of commit 2c43dbc),
+and all five were proved again: engine 27 s, engine_22 29 s, lane 285 s,
+llr 7 s, regs_30 5 s. They check no timing. The pair proofs' chain across
+the units (section 2.3) is an argument written here, resting on the
+harnesses' assertions and the top's connections as read; no single proof
+holds the whole design. The schedule proof frees the sequencer's inputs
+from the rest of the block, which only widens what it covers.
+
+The capture proof holds ``scan_en`` at 0 throughout, so the edge at which
+it falls is left to the timing of the shift mode, and the capture clock's
+glitches are not judged.

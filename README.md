@@ -57,17 +57,22 @@ four-state start, hand-off views) pass on the same layout. The static drop
 is within the 1.8% design margin that the estimated SRAM power calls for.
 
 Capture mode (`test_mode` 1, `scan_en` 0) of the routed netlist is proved
-equal to the RTL, and two of the four mutants that survive the draw (90 and
-95) are proved equal to the RTL at the ports
-([runs/capture_and_mutants.rst](runs/capture_and_mutants.rst)).
+equal to the RTL, and all four mutants that survive the draw, none of which
+changes what the ports show, are proved equal to the RTL at the ports in
+functional mode: 90 and 95 by a miter of the two designs, 22 and 30 by a
+chain of twelve relational proofs of unit pairs (proved on commit 2c43dbc;
+[runs/capture_and_mutants.rst](runs/capture_and_mutants.rst), which also
+gives the written argument that joins the chain and the proofs' limits).
 
-Open: mutants 22 and 30 survive unproved, with no test that can catch them,
-since neither changes the ports (reasons in the record above); capture has
-no timing mode of its own; hold at FF has 6.1 ps of margin; the SRAM power
-and timing rest on abstract, typical-only views, so power and drop are
-estimates; the engines are not kept in columns of their own (the placer
-splits forward and backward recursions west and east instead). No limit was
-found to misstate the statement of work, and signoff/pending is empty.
+Open: capture has no timing mode of its own; hold at FF has 6.1 ps of
+margin; the SRAM power and timing rest on abstract, typical-only views, so
+power and drop are estimates; the engines are not kept in columns of their
+own (the placer splits forward and backward recursions west and east
+instead); the mutant proofs start from zeros and hold `scan_en` at 0, and
+mutant 30 is proved with `test_mode` at 0 only: in test mode a reset pulse
+shorter than one clock's high phase, which the minimum reset length rules
+out, would show it. No limit was found to misstate the statement of work,
+and signoff/pending is empty.
 
 ## Building and testing
 
@@ -89,9 +94,10 @@ scan-report`, `make power-report` and `make pictures` write the reports and
 pictures in `runs/` from a layout and a sign-off run.
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, OpenROAD and
-KLayout. The synthesis, place-and-route, simulation and equivalence tools and
-their settings are described in [tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, ABC,
+SymbiYosys with Yices (the mutant proofs), OpenROAD and KLayout. The
+synthesis, place-and-route, simulation and equivalence tools and their
+settings are described in [tools/README.rst](tools/README.rst).
 
 ## Contents
 
