@@ -487,6 +487,7 @@ Views                              The limits of section 9 apply: func-mode timi
                                    clock-to-output arcs, and one SPEF for every corner.
 Mutants                            Four of the mutant draw survive (two of the whole draw and
                                    two of the control logic), as in runs R04 to R06. None
-                                   changes what the ports show. Two are proved equal to the
-                                   RTL and two stay unproved (runs/capture_and_mutants.rst).
+                                   changes what the ports show. All four are proved equal to
+                                   the RTL at the ports with ``scan_en`` at 0, mutant 30 with
+                                   ``test_mode`` at 0 only (runs/capture_and_mutants.rst).
 =================================  ==============================================================
