@@ -10,8 +10,9 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 import time
+
+from proof_settings import fail, read_keyed
 
 # Settings file, one keyword a line ('#' starts a comment):
 #   patch    FILE        the mutant, a patch on a copy of rtl/
@@ -37,21 +38,8 @@ endmodule
 """
 
 
-def fail(text):
-    print(f"FAIL  {text}")
-    sys.exit(1)
-
-
 def read_settings(path):
-    settings = {"patch": [], "top": [], "hold": [], "compare": [], "cut": [], "input": []}
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if len(words) != 2 or words[0] not in settings:
-                fail(f"{path}:{number}: expected one of {', '.join(settings)} and one value")
-            settings[words[0]].append(words[1])
+    settings = read_keyed(path, ("patch", "top", "hold", "compare", "cut", "input"))
     if len(settings["patch"]) != 1 or len(settings["top"]) > 1:
         fail(f"{path}: one patch and at most one top")
     return settings

@@ -9,8 +9,9 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 import time
+
+from proof_settings import fail, read_keyed
 
 # Settings file, one keyword and one value a line ('#' starts a comment):
 #   harness   FILE        the proof's top module, with its assumptions and
@@ -54,21 +55,8 @@ endmodule
 """
 
 
-def fail(text):
-    print(f"FAIL  {text}")
-    sys.exit(1)
-
-
 def read_settings(path):
-    settings = {key: [] for key in KEYS}
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if len(words) != 2 or words[0] not in settings:
-                fail(f"{path}:{number}: expected one of {', '.join(KEYS)} and one value")
-            settings[words[0]].append(words[1])
+    settings = read_keyed(path, KEYS)
     for key in SINGLE:
         if len(settings[key]) > 1:
             fail(f"{path}: more than one {key}")
@@ -132,7 +120,8 @@ def main():
                         help="SMT solver of the induction engine")
     options = parser.parse_args()
 
-    for tool in ("sby", "yosys", "yosys-abc", "yosys-smtbmc", "yices-smt2" if options.solver == "yices" else "z3", "patch"):
+    solver_tool = "yices-smt2" if options.solver == "yices" else "z3"
+    for tool in ("sby", "yosys", "yosys-abc", "yosys-smtbmc", solver_tool, "patch"):
         if shutil.which(tool) is None:
             fail(f"missing tool {tool}")
     settings = read_settings(options.settings)
