@@ -26,6 +26,7 @@ R04    93604fa    sign-off, 2 engines          +91.1      0        +7.2       44
 R05    e33b65b    sign-off, 2 engines, PASS    +84.6      0        +5.4       129        0      14,976      r05_closure_signoff
 R06    88347f2    sign-off, 2 engines, PASS    +84.5      0        +6.1       84         0      14,972      r06_grid_fix_signoff
 R07    55ad59f    release, clean checkout      +84.5      0        +6.1       84         0      14,972      r07_release
+R08    2c43dbc    sign-off, clean checkout     +84.5      0        +6.1       84         0      14,972      r08_clean_rebuild
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -38,7 +39,9 @@ File                          Target                Contents
 ============================  ====================  ===================================================
 r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R06
 r07_release_report.txt        (report excerpt)      the same for the release run R07
-capture_and_mutants.rst       make equiv-capture    capture-mode proof and the four surviving mutants
+r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebuild R08
+capture_and_mutants.rst       make equiv-capture,   capture-mode proof and the four surviving mutants
+                              make mutant-proofs
 acceptance_paths.txt          make acceptance       stall and branch-metric paths at SS and FF
 risk_metrics.txt              make risks            M5 and M6 use, metric and level-table nets, stall tree
 scan_report.txt               make scan-report      flops on and off the chains, chain lengths
