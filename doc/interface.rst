@@ -121,6 +121,39 @@ end of the block's last forward period, and the block's 768 beats then
 follow at one per cycle. The timing of the schedule is given in
 Gonzalesa-DET Specification, sections 3.4 and 4.3.
 
+3.1 Track erasure
+=================
+
+Release 1.1 adds a per-track erasure mask, held in ERASE_LOW and ERASE_HIGH
+(section 4.2). The LLR of an erased track leaves as 0 in all five bits, and
+the other tracks of the beat are unchanged. Detection, BLOCKS and the stream
+timing are those of release 1.0, and the mask never stalls either stream.
+
+A beat takes the mask at the clk edge at which it is pushed into the output
+skid buffer that drives ``llr_valid`` and ``llr_data`` (it holds at most two
+beats), and keeps it until it is transferred, so a beat that is offered and refused
+never changes. For a write that lands at clk edge t (section 4.3), every beat
+pushed at or before t carries the old mask, and every beat pushed after t
+carries the new one. Seen at the ports, the beats that carry the old mask
+are given below. Beats are counted in the order in which they are
+transferred, and a beat is refused at an edge at which ``llr_valid`` is 1
+and ``llr_ready`` is 0.
+
+=============================================  ====================================================
+State in the clk cycle after edge t            Beats after edge t that carry the old mask
+=============================================  ====================================================
+``llr_valid`` 0                                none
+``llr_valid`` 1, offered beat not refused at   the offered beat
+t or at any earlier edge
+``llr_valid`` 1, offered beat refused at t or  the offered beat, and the next beat if it belongs
+at an earlier edge                             to the same block (the offered beat is not step
+                                               767)
+=============================================  ====================================================
+
+So 0 to 2 beats transferred after edge t carry the old mask, and all later
+beats carry the new one. In steady flow, with ``llr_ready`` high, the beat
+offered in the cycle after t is the last with the old mask.
+
 ------------------------
 4 APB and registers
 ------------------------
@@ -164,13 +197,15 @@ Address                   Name       Access  Reset value                Descript
 0x004                     CTRL       RW      0x0000_0000                control
 0x008                     SHIFT      RW*     0x0000_0000                LLR shift
 0x00C                     STATUS     RO      0x0000_0000                status
+0x010                     ERASE_LOW  RW      0x0000_0000                erasure of tracks 0 to 5, added in 1.1
+0x014                     ERASE_HIGH RW      0x0000_0000                erasure of tracks 6 to 11, added in 1.1
 0x100 + 4i, i = 0 to 63   LEVEL[i]   RW*     0x0000_0000                level table entry i
 ========================  =========  ======  =========================  ==========================
 
 The block as built has two engines, and ID reads 0x4744_5402. With three
-engines it would read 0x4744_5403. The fields are given below. Bits not
-listed read 0, and writes to them are ignored. A LEVEL write uses only
-``pwdata[5:0]``.
+engines it would read 0x4744_5403. ID is the same in releases 1.0 and 1.1.
+The fields are given below. Bits not listed read 0, and writes to them are
+ignored. A LEVEL, ERASE_LOW or ERASE_HIGH write uses only ``pwdata[5:0]``.
 
 =========  ======  ======  =====================================================
 Register   Bits    Name    Description
@@ -182,7 +217,16 @@ STATUS     1       ENABLE  copy of CTRL.ENABLE
 STATUS     31:16   BLOCKS  band blocks drained, modulo 65,536
 LEVEL[i]   5:0     LEVEL   expected sample of entry i, two's complement, read
                            back without sign extension
+ERASE_LOW  5:0     ERASE   bit t erases track t (``llr_data[5t+4:5t]``),
+                           t = 0 to 5
+ERASE_HIGH 5:0     ERASE   bit t erases track t + 6 (``llr_data[5t+34:5t+30]``),
+                           t = 0 to 5
 =========  ======  ======  =====================================================
+
+Release 1.0 has no register at 0x010 or 0x014 and answers an access to
+either with SLVERR and read data 0, as at every unmapped address. Firmware
+finds the erasure registers by reading 0x010, which release 1.1 answers with
+OKAY. Erasing tracks in both halves takes two writes (section 6.6).
 
 BLOCKS steps once per band block, at the edge at which the drain hands the
 block's last word from the reliability store to the output unit. The four
@@ -196,8 +240,16 @@ and 2.6.
 ===================
 
 An access takes effect, or reads its value, at the clk edge at which the clk
-side answers it, 2 clk cycles after its synchronized request rises. A write
-to CTRL acts from the next clk cycle. A LEVEL or SHIFT write holds the
+side answers it, 2 clk cycles after its synchronized request rises. The
+request rises at the pclk edge of the setup phase, or, when the acknowledge
+of the previous access is still seen high then, at the first pclk edge at
+which it is seen low. The clk side's two-flop synchronizer passes it at the
+second rising clk edge after that pclk edge, so the access lands at the
+fourth rising clk edge after the pclk edge at which the request rose. Where
+a clk edge coincides with that pclk edge, the access lands at the fourth or
+the fifth. A write to CTRL acts from the next clk cycle. A write to
+ERASE_LOW or ERASE_HIGH acts on the beats pushed after its edge
+(section 3.1). A LEVEL or SHIFT write holds the
 sequencer off for three edges (table_quiet in Gonzalesa-DET Specification,
 section 3.4). A read of STATUS returns BUSY and BLOCKS of that cycle.
 
@@ -211,8 +263,10 @@ evaluated in the clk cycle in which the access is performed.
 Access                          Condition                     Response  Effect
 ==============================  ============================  ========  ==============
 read of ID, CTRL, SHIFT,        core out of reset             OKAY      none
-STATUS or LEVEL[i]
-write of CTRL                   core out of reset             OKAY      written
+STATUS, LEVEL[i], ERASE_LOW
+or ERASE_HIGH
+write of CTRL, ERASE_LOW or     core out of reset, detection  OKAY      written
+ERASE_HIGH                      running or not
 write of SHIFT or LEVEL[i]      ENABLE = 0 and BUSY = 0       OKAY      written
 write of SHIFT or LEVEL[i]      ENABLE = 1 or BUSY = 1        SLVERR    none
 write of ID or STATUS           any                           SLVERR    none
@@ -242,8 +296,10 @@ presetn     4 pclk cycles  ``pready`` and ``pslverr`` are 0 from the edge at
                            are unaffected.
 ==========  =============  ====================================================
 
-A core reset clears CTRL, SHIFT, STATUS and the level table, and drops all
-samples and LLRs held inside, whether their band block is complete or not.
+A core reset clears CTRL, SHIFT, STATUS, ERASE_LOW, ERASE_HIGH and the level
+table, and drops all samples and LLRs held inside, whether their band block
+is complete or not. The APB reset clears no register, so the erasure mask
+stays in force through it.
 For 40 clk cycles (36 ns) after it ends, every APB access still ends with
 SLVERR and no effect (section 6.3). The internal APB reset follows
 ``presetn`` by two pclk edges. At power-up both resets are asserted together
@@ -415,7 +471,40 @@ first access after the APB reset ends      Completes normally, with OKAY in 5 to
 stream beats during an APB reset           Unaffected.
 =========================================  ====================================================
 
-6.5 Both resets
+6.5 Erasure registers and resets
+================================
+
+The outcomes of a reset that meets the erasure registers are given below.
+They follow sections 6.3 and 6.4, which hold for these registers as for
+CTRL.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+core reset with a mask set                 Both registers are 0 from edge r. The beats of the
+                                           first block after the reset leave unmasked unless
+                                           a write lands first.
+erasure write in flight at a core reset    Both registers are 0 after the reset, whatever
+                                           the APB side answers (section 6.3).
+access to ERASE_LOW or ERASE_HIGH within   SLVERR, no effect, read data 0.
+40 clk cycles after the core reset ends
+APB reset with a mask set                  The mask stays and beats keep being masked.
+erasure write whose request was raised     The access is abandoned at the APB port, and the
+before edge q                              write still lands in the clk domain.
+erasure write whose request had not been   No effect.
+raised at edge q
+first access after the APB reset ends      Completes normally, and reads the mask in force.
+=========================================  ====================================================
+
+6.6 Two erasure writes
+======================
+
+Each write lands at its own edge (section 4.3) and changes only its own
+half. Beats pushed between the two landing edges carry the new value of the
+half written first and the old value of the other. A write of the value
+already held changes no beat.
+
+6.7 Both resets
 ===============
 
 When both resets are asserted together, each port behaves as under its own
