@@ -36,8 +36,9 @@ R06's. The README's figures therefore hold for the release.
 2 Not run
 =========
 
-The lock check is not applicable in that checkout, since it sits where the
-locked limits are not found. It passed on the project's own checkout after
+The lock check had nothing to compare in that checkout, which sits where
+the locked limits are not found, so it reported not applicable; its line is
+left out of the excerpt. It passed on the project's own checkout after
 the limits were copied (commit c9a5281), and the limits file has not
 changed since. The capture proof and the mutant proofs were added to
 ``make signoff`` after this checkout; they were run on the same layout in

@@ -29,8 +29,8 @@ on VDD and 1.46% on VSS. The global router's overflow before detailed
 routing was 84 tracks, as in R06. An excerpt of the report is kept in
 ``r08_clean_rebuild_report.txt``.
 
-The lock check is not applicable in that checkout, for the reason given in
-run R07. The run did not apply the release bars (``--release``), which the
+The lock check had nothing to compare in that checkout, for the reason
+given in run R07, and its line is left out of the excerpt. The run did not apply the release bars (``--release``), which the
 command takes only in a run of its own, and nothing was recorded with
 ``--record``. The final DEF of this run was not compared byte for byte with
 R06's, whose build folder was lost with the old machine; the figures above
