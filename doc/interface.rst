@@ -190,38 +190,38 @@ figure.
 The registers are listed below. Access RW* marks a register whose writes are
 refused while detection runs (section 4.4).
 
-========================  =========  ======  =========================  ==========================
-Address                   Name       Access  Reset value                Description
-========================  =========  ======  =========================  ==========================
-0x000                     ID         RO      0x4744_5400 + NUM_ENGINES  block identity
-0x004                     CTRL       RW      0x0000_0000                control
-0x008                     SHIFT      RW*     0x0000_0000                LLR shift
-0x00C                     STATUS     RO      0x0000_0000                status
-0x010                     ERASE_LOW  RW      0x0000_0000                erasure of tracks 0 to 5, added in 1.1
-0x014                     ERASE_HIGH RW      0x0000_0000                erasure of tracks 6 to 11, added in 1.1
-0x100 + 4i, i = 0 to 63   LEVEL[i]   RW*     0x0000_0000                level table entry i
-========================  =========  ======  =========================  ==========================
+========================  ==========  ======  =========================  ======================================
+Address                   Name        Access  Reset value                Description
+========================  ==========  ======  =========================  ======================================
+0x000                     ID          RO      0x4744_5400 + NUM_ENGINES  block identity
+0x004                     CTRL        RW      0x0000_0000                control
+0x008                     SHIFT       RW*     0x0000_0000                LLR shift
+0x00C                     STATUS      RO      0x0000_0000                status
+0x010                     ERASE_LOW   RW      0x0000_0000                erasure of tracks 0 to 5, added in 1.1
+0x014                     ERASE_HIGH  RW      0x0000_0000                erasure of tracks 6 to 11, added in 1.1
+0x100 + 4i, i = 0 to 63   LEVEL[i]    RW*     0x0000_0000                level table entry i
+========================  ==========  ======  =========================  ======================================
 
 The block as built has two engines, and ID reads 0x4744_5402. With three
 engines it would read 0x4744_5403. ID is the same in releases 1.0 and 1.1.
 The fields are given below. Bits not listed read 0, and writes to them are
 ignored. A LEVEL, ERASE_LOW or ERASE_HIGH write uses only ``pwdata[5:0]``.
 
-=========  ======  ======  =====================================================
-Register   Bits    Name    Description
-=========  ======  ======  =====================================================
-CTRL       0       ENABLE  detection enable
-SHIFT      2:0     SHIFT   right shift applied to the best-cost difference
-STATUS     0       BUSY    sequencer running
-STATUS     1       ENABLE  copy of CTRL.ENABLE
-STATUS     31:16   BLOCKS  band blocks drained, modulo 65,536
-LEVEL[i]   5:0     LEVEL   expected sample of entry i, two's complement, read
-                           back without sign extension
-ERASE_LOW  5:0     ERASE   bit t erases track t (``llr_data[5t+4:5t]``),
-                           t = 0 to 5
-ERASE_HIGH 5:0     ERASE   bit t erases track t + 6 (``llr_data[5t+34:5t+30]``),
-                           t = 0 to 5
-=========  ======  ======  =====================================================
+==========  ======  ======  =====================================================
+Register    Bits    Name    Description
+==========  ======  ======  =====================================================
+CTRL        0       ENABLE  detection enable
+SHIFT       2:0     SHIFT   right shift applied to the best-cost difference
+STATUS      0       BUSY    sequencer running
+STATUS      1       ENABLE  copy of CTRL.ENABLE
+STATUS      31:16   BLOCKS  band blocks drained, modulo 65,536
+LEVEL[i]    5:0     LEVEL   expected sample of entry i, two's complement, read
+                            back without sign extension
+ERASE_LOW   5:0     ERASE   bit t erases track t (``llr_data[5t+4:5t]``),
+                            t = 0 to 5
+ERASE_HIGH  5:0     ERASE   bit t erases track t + 6 (``llr_data[5t+34:5t+30]``),
+                            t = 0 to 5
+==========  ======  ======  =====================================================
 
 Release 1.0 has no register at 0x010 or 0x014 and answers an access to
 either with SLVERR and read data 0, as at every unmapped address. Firmware
