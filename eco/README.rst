@@ -31,8 +31,9 @@ signoff/gonzalesa_det_erasure.toml.
 -----------------
 
 The estimate below was written from the patched RTL and the netlist edits
-that flow/erasure.tcl makes, before the script was first run. The goal of
-the ECO configuration allows twice this figure.
+that flow/erasure.tcl makes, while its first trial run was in progress and
+before any cell count of it had been seen. The goal of the ECO
+configuration allows twice this figure.
 
 =============================================  =====
 Logic                                          Cells
@@ -50,5 +51,6 @@ total logic                                    150
 
 The new cells go into fill sites. Fill that a new cell overlaps is taken
 out, and the remainder of each gap gets new fill cells, estimated at two for
-each logic cell (300). Cells added in all, fill included, are therefore
-estimated at 450.
+each logic cell (300), so 450 cells in all, fill included. The sign-off
+command's count of added cells leaves fill out, so its goal is held to
+twice the logic estimate (300).
