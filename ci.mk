@@ -90,14 +90,20 @@ ci-slvt: route
 # Own checks of a finished layout, beside the sign-off command
 # ============================================================================
 
-own-checks: eco
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
-	python3 scripts/check_slvt.py $(FINAL_DEF)
-	python3 scripts/power_sources.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG) --rst $(BUILD)/bump_map.rst
-	@cmp -s $(BUILD)/bump_map.rst doc/bump_map.rst || \
-	  { echo "FAIL  bump_map  doc/bump_map.rst differs from the bump map of $(FINAL_DEF)"; exit 1; }
-	tclsh scripts/check_clock.tcl -def $(FINAL_DEF) -spef $(FINAL_SPEF) -out $(BUILD)/clock \
+# Floorplan and scan, SLVT cells, bumps and clock-pin slew of one layout
+#   $(1) DEF, $(2) SPEF, $(3) sign-off configuration, $(4) output folder
+define own_checks
+	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	python3 scripts/check_slvt.py $(1)
+	python3 scripts/power_sources.py $(1) --toml $(3) --rst $(4)/bump_map.rst
+	@cmp -s $(4)/bump_map.rst doc/bump_map.rst || \
+	  { echo "FAIL  bump_map  doc/bump_map.rst differs from the bump map of $(1)"; exit 1; }
+	tclsh scripts/check_clock.tcl -def $(1) -spef $(2) -out $(4)/clock \
 	  -mode func=constraints/gonzalesa_det_func.sdc -mode shift=constraints/gonzalesa_det_shift.sdc
+endef
+
+own-checks: eco
+	$(call own_checks,$(FINAL_DEF),$(FINAL_SPEF),$(SIGNOFF_CONFIG),$(BUILD))
 
 # ============================================================================
 # Routing reports
@@ -129,22 +135,28 @@ EQUIV_LIBS      = $(foreach vt,LVT SLVT, \
 # Synthesis is run again with its stages kept, and its netlist must equal
 # the flow's byte for byte, or the stages would guide a proof of another
 # netlist.
-eqcheck: final
-	rm -rf $(EQUIV_WORK)
-	mkdir -p $(EQUIV_WORK)/in $(EQUIV_WORK)/synth
+#   $(1) working folder, $(2) RTL files, $(3) the flow's synthesis netlist,
+#   $(4) routed netlist
+define equiv_check
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/synth
 	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(CHECK_THREADS) \
-	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(EQUIV_WORK)/synth/gonzalesa_det.v \
+	SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(1)/synth/gonzalesa_det.v \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
-	  $(call equiv_stages,$(EQUIV_WORK)/in/stages,$(EQUIV_WORK)/synth/synth.log)
-	cmp -s $(EQUIV_WORK)/synth/gonzalesa_det.v $(NETLIST) || \
-	  { echo "Synthesis with stages gave another netlist than the flow's $(NETLIST)"; exit 1; }
-	$(call equiv_reference,$(EQUIV_WORK)/in/ref.v,$(EQUIV_WORK)/in/findings.txt,$(EQUIV_WORK)/reference.log,$(abspath $(RTL_FILES)))
-	$(call equiv_prepare,$(EQUIV_WORK),$(FINAL_NETLIST),$(EQUIV_WORK)/in/stages)
+	  $(call equiv_stages,$(1)/in/stages,$(1)/synth/synth.log)
+	cmp -s $(1)/synth/gonzalesa_det.v $(3) || \
+	  { echo "Synthesis with stages gave another netlist than the flow's $(3)"; exit 1; }
+	$(call equiv_reference,$(1)/in/ref.v,$(1)/in/findings.txt,$(1)/reference.log,$(abspath $(2)))
+	$(call equiv_prepare,$(1),$(4),$(1)/in/stages)
 	start=$$(date +%s); status=0; \
-	( $(call equiv_run,$(EQUIV_WORK),$(EQUIV_WORK)/run.log) ) || status=$$?; \
-	grep -h 'Verdict' $(EQUIV_WORK)/run.log | sed 's/.*Verdict/Verdict/' || true; \
-	echo "equivalence of $(FINAL_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	( $(call equiv_run,$(1),$(1)/run.log) ) || status=$$?; \
+	grep -h 'Verdict' $(1)/run.log | sed 's/.*Verdict/Verdict/' || true; \
+	echo "equivalence of $(4): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+endef
+
+eqcheck: final
+	$(call equiv_check,$(EQUIV_WORK),$(RTL_FILES),$(NETLIST),$(FINAL_NETLIST))
 
 # A copy with two handshake outputs exchanged must be found not equivalent
 # (exit 1). It reuses the reference and stages of the last run.
@@ -166,6 +178,7 @@ equiv-selftest: eqcheck
 
 SCAN_OUT        := $(BUILD)/scan
 SCAN_KIT        := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_TB         := tb
 
 # Runs the shift test on one netlist.
 #   $(1) folder, $(2) netlist
@@ -173,7 +186,7 @@ define scan_shift
 	mkdir -p $(1)
 	python3 scripts/cell_models.py --kit $(SCAN_KIT) --suffix L --suffix SL --netlist $(2) -o $(SCAN_OUT)/cells.v
 	python3 scripts/scan_chains.py $(2) --models $(SCAN_OUT)/cells.v -o $(1)/chains.txt
-	printf '%s\n' $(SCAN_OUT)/cells.v tb/models/fakeram_256x64.sv $(2) tb/scan/gd_scan_tb.sv > $(1)/files.f
+	printf '%s\n' $(SCAN_OUT)/cells.v $(SCAN_TB)/models/fakeram_256x64.sv $(2) $(SCAN_TB)/scan/gd_scan_tb.sv > $(1)/files.f
 	status=0; \
 	$(call sim_run,$(1)/files.f,gd_scan_tb,$(1)/sim.log,$(SIM_NETLIST) +chains=$(1)/chains.txt) || status=$$?; \
 	grep -E '^(chain|SCAN|ERROR)|shifts at' $(1)/sim.log || true; \
@@ -202,7 +215,8 @@ scan-run:
 # ============================================================================
 
 XCHECK_OUT      := $(BUILD)/xcheck
-XCHECK_MODELS   := tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
+XCHECK_TB       := tb
+XCHECK_MODELS   = $(XCHECK_TB)/models/fakeram_256x64.sv $(XCHECK_TB)/models/ICGx2_ASAP7_75t_L.sv
 XCHECK_SEEDS    := 1 2 3
 
 # Runs the four-state test on one copy of the RTL: once from unknown values,
@@ -210,7 +224,7 @@ XCHECK_SEEDS    := 1 2 3
 #   $(1) folder, $(2) RTL files
 define xcheck_run
 	mkdir -p $(1)
-	printf '%s\n' $(2) $(XCHECK_MODELS) tb/xcheck/gd_xcheck_tb.sv > $(1)/files.f
+	printf '%s\n' $(2) $(XCHECK_MODELS) $(XCHECK_TB)/xcheck/gd_xcheck_tb.sv > $(1)/files.f
 	status=0; \
 	$(call sim_run,$(1)/files.f,gd_xcheck_tb,$(1)/unknown.log,) || status=$$?; \
 	grep -E '^(ERROR|XCHECK)|cycles,' $(1)/unknown.log | head -20 || true; \

@@ -11,6 +11,8 @@ EQUIVALENCE_OUT  = $(shell readlink -f $(BUILD))/equivalence
 CAPTURE_WORK     = $(EQUIVALENCE_OUT)/capture
 CAPTURE_BAD      = $(EQUIVALENCE_OUT)/capture_bad
 CAPTURE_NETLIST  := $(HANDOFF)/final.v
+CAPTURE_RTL      := $(RTL_FILES)
+CAPTURE_SYNTH    := $(NETLIST)
 CAPTURE_HOLD     := scan_en=0 test_mode=1
 FUNCTION_HOLD    := scan_en=0 test_mode=0
 
@@ -23,17 +25,17 @@ FUNCTION_HOLD    := scan_en=0 test_mode=0
 
 # Synthesis with its stages kept, and the reference, as for the functional
 # proof; the stages must rebuild the flow's netlist byte for byte.
-#   $(1) working folder
+#   $(1) working folder, $(2) RTL files, $(3) the flow's synthesis netlist
 define capture_inputs
 	rm -rf $(1)
 	mkdir -p $(1)/in $(1)/synth
 	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(CHECK_THREADS) \
-	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(1)/synth/gonzalesa_det.v \
+	SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(1)/synth/gonzalesa_det.v \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
 	  $(call equiv_stages,$(1)/in/stages,$(1)/synth/synth.log)
-	cmp -s $(1)/synth/gonzalesa_det.v $(NETLIST) || \
-	  { echo "FAIL  synthesis with stages gave another netlist than the flow's $(NETLIST)"; exit 1; }
-	$(call equiv_reference,$(1)/in/ref.v,$(1)/in/findings.txt,$(1)/reference.log,$(abspath $(RTL_FILES)))
+	cmp -s $(1)/synth/gonzalesa_det.v $(3) || \
+	  { echo "FAIL  synthesis with stages gave another netlist than the flow's $(3)"; exit 1; }
+	$(call equiv_reference,$(1)/in/ref.v,$(1)/in/findings.txt,$(1)/reference.log,$(abspath $(2)))
 endef
 
 # One proof of a netlist with some inputs held. The inputs lie in $(1)/in.
@@ -53,7 +55,7 @@ equiv-capture: eco
 
 capture-run:
 	test -s $(CAPTURE_NETLIST) || { echo "FAIL  missing $(CAPTURE_NETLIST)"; exit 1; }
-	$(call capture_inputs,$(CAPTURE_WORK))
+	$(call capture_inputs,$(CAPTURE_WORK),$(CAPTURE_RTL),$(CAPTURE_SYNTH))
 	cp $(CAPTURE_NETLIST) $(CAPTURE_WORK)/source.v
 	$(call capture_proof,$(CAPTURE_WORK),$(CAPTURE_WORK)/source.v,$(CAPTURE_HOLD),status) | tee $(CAPTURE_WORK)/summary.txt
 	grep -q ': exit 0 after' $(CAPTURE_WORK)/summary.txt || { echo "FAIL  capture mode is not proved"; exit 1; }

@@ -36,9 +36,9 @@ class Unreadable(Exception):
 # The router prints its count after every iteration, so the last line is the
 # count of the routed layout. Its report lists the violations themselves and
 # must agree with that count.
-def router_violations(logs, reports):
-    log_path = os.path.join(logs, ROUTE_LOG)
-    drc_path = os.path.join(reports, ROUTE_DRC)
+def router_violations(logs, reports, log_name=ROUTE_LOG, drc_name=ROUTE_DRC):
+    log_path = os.path.join(logs, log_name)
+    drc_path = os.path.join(reports, drc_name)
     with open(log_path, errors="replace") as text:
         counts = [int(found[1]) for found in re.finditer(r"Number of violations = (\d+)", text.read())]
     if not counts:
@@ -56,7 +56,7 @@ def router_violations(logs, reports):
                 kind = line.split(":", 1)[1].strip()
                 kinds[kind] = kinds.get(kind, 0) + 1
     summary = ", ".join(f"{number} {kind}" for kind, number in sorted(kinds.items(), key=lambda item: -item[1]))
-    return False, f"{count} violations in the log, {listed} in {ROUTE_DRC}" + (f" ({summary})" if summary else "")
+    return False, f"{count} violations in the log, {listed} in {os.path.basename(drc_path)}" + (f" ({summary})" if summary else "")
 
 
 # ============================================================================
@@ -119,14 +119,14 @@ def path_slacks(lines, title):
     return paths
 
 
-def timing(reports, logs):
-    report_path = os.path.join(reports, FINISH_REPORT)
+def timing(reports, logs, report_name=FINISH_REPORT, metrics_name=FINISH_METRICS, stage="finish"):
+    report_path = os.path.join(reports, report_name)
     sections = report_sections(report_path)
     missing = [title for title in REQUIRED_SECTIONS if title not in sections]
     if missing:
         raise Unreadable(f"{report_path}: no section {', '.join(repr(title) for title in missing)}")
 
-    metrics_path = os.path.join(logs, FINISH_METRICS)
+    metrics_path = os.path.join(logs, metrics_name)
     with open(metrics_path) as text:
         metrics = json.load(text)
 
@@ -142,7 +142,7 @@ def timing(reports, logs):
 
         figures = {}
         for name in ("ws", "tns"):
-            key = f"finish__timing__{kind}__{name}"
+            key = f"{stage}__timing__{kind}__{name}"
             if key not in metrics:
                 raise Unreadable(f"{metrics_path}: no {key}")
             figures[name] = float(metrics[key])
@@ -180,11 +180,17 @@ def main():
     parser.add_argument("--reports", required=True, help="the flow's report folder of the design")
     parser.add_argument("--logs", required=True, help="the flow's log folder of the design")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' for none")
+    parser.add_argument("--route-log", default=ROUTE_LOG, help="the router's log, in --logs")
+    parser.add_argument("--route-drc", default=ROUTE_DRC, help="the router's violation report, in --reports")
+    parser.add_argument("--timing-report", default=FINISH_REPORT, help="the timing report, in --reports")
+    parser.add_argument("--timing-metrics", default=FINISH_METRICS, help="the timing figures, in --logs")
+    parser.add_argument("--metrics-stage", default="finish", help="stage name that prefixes the figures' keys")
     options = parser.parse_args()
 
     try:
-        results = [("route/drc", *router_violations(options.logs, options.reports))]
-        results.extend(timing(options.reports, options.logs))
+        results = [("route/drc", *router_violations(options.logs, options.reports, options.route_log, options.route_drc))]
+        results.extend(timing(options.reports, options.logs, options.timing_report, options.timing_metrics,
+                              options.metrics_stage))
         rows = pending_rows(None if options.pending == "none" else options.pending, "route/")
     except (Unreadable, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL  route/read  {type(error).__name__}: {error}")

@@ -739,6 +739,33 @@ def check_shapes(lef, def_pins, units):
     return problems
 
 
+# Another release's LEF and Liberty pins, which these views must keep
+def check_reference(lef, liberties, reference_lef, reference_liberties):
+    problems = []
+    if lef["size"] != reference_lef["size"]:
+        problems.append(f"size {lef['size']}, {reference_lef['size']} in the reference")
+    scale = lef["units"] / reference_lef["units"]
+    pins, reference_pins = lef["pins"], reference_lef["pins"]
+    for name in sorted(set(pins) ^ set(reference_pins)):
+        problems.append(f"{name} {'only in' if name in pins else 'missing from'} the LEF")
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin, kept = pins[name], reference_pins[name]
+        shapes = sorted((layer, tuple(round(value * scale) for value in box)) for layer, box in kept["shapes"])
+        if (pin["direction"], pin["use"]) != (kept["direction"], kept["use"]):
+            problems.append(f"{name} is {pin['direction']} {pin['use']} in the LEF, {kept['direction']} {kept['use']} in the reference")
+        if sorted(pin["shapes"]) != shapes:
+            problems.append(f"{name} has other shapes than in the reference LEF")
+    for corner, (library, cell, templates) in liberties.items():
+        found = {name: group.attributes.get("direction") for name, group in liberty_pins(cell).items()}
+        kept = {name: group.attributes.get("direction") for name, group in liberty_pins(reference_liberties[corner][1]).items()}
+        for name in sorted(set(found) ^ set(kept)):
+            problems.append(f"{name} {'only in' if name in found else 'missing from'} the {corner.upper()} Liberty")
+        for name in sorted(set(found) & set(kept)):
+            if found[name] != kept[name]:
+                problems.append(f"{name} is {found[name]} in the {corner.upper()} Liberty, {kept[name]} in the reference")
+    return problems
+
+
 def check_clocks(liberties):
     problems = []
     for corner, (library, cell, templates) in liberties.items():
@@ -896,6 +923,7 @@ def main():
     parser.add_argument("--final-def", required=True, help="final DEF of the views' layout")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--reference", help="folder of another release's LEF and Liberty, whose pins must be kept")
     arguments = parser.parse_args()
 
     views = arguments.views
@@ -915,6 +943,10 @@ def main():
             raise Unreadable("the LEF and the two DEFs use different database units")
         if (0, 0) + lef["size"] != routed_die or routed_die != final_die:
             raise Unreadable("the LEF's size and the DEFs' die areas differ")
+        if arguments.reference:
+            reference_lef = read_lef(os.path.join(arguments.reference, f"{DESIGN}.lef"))
+            reference_liberties = {corner: read_liberty(os.path.join(arguments.reference, f"{DESIGN}_{corner}.lib"))
+                                   for corner in CORNERS}
     except (Unreadable, OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  views/read  {type(error).__name__}: {error}")
         print("0 passed, 1 failed")
@@ -930,6 +962,9 @@ def main():
     results.append(("views/m7_metal", f"{len(intervals)} M7 shapes of the final layout outside the bands", check_metal(intervals, blockages)))
     results.append(("views/shapes", f"{len(def_pins)} pins' shapes equal the final DEF's", check_shapes(lef, def_pins, units)))
     results.append(("views/clocks", "stream ports timed to clk, APB ports to pclk", check_clocks(liberties)))
+    if arguments.reference:
+        results.append(("views/reference", f"{len(lef['pins'])} pins and the size equal those of {arguments.reference}",
+                        check_reference(lef, liberties, reference_lef, reference_liberties)))
     for corner in CORNERS:
         try:
             summary, problems = check_budgets(corner, liberties[corner], arrivals[corner], clocks, ports, names, derates)

@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# erasure.mk
+# Release 1.1 track erasure, built on the 1.0 layout
+# ----------------------------------------------------------------------------
+
+ERASURE          := $(BUILD)/erasure
+ERASURE_CONFIG   := signoff/gonzalesa_det_erasure.toml
+ERASURE_DESIGN   := eco/design.json
+ERASURE_PATCHES  := eco/erasure_rtl.patch eco/erasure_tb.patch
+ERASURE_HANDOFF  := $(BUILD)/gonzalesa_det_erasure
+ERASURE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ERASURE_DESIGN)"))["files"]))' 2>/dev/null)
+ERASURE_NETLIST  := $(ERASURE)/synth/gonzalesa_det.v
+
+.PHONY: erasure-sources erasure-synth
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The patches apply to copies of rtl/ and tb/, which stay as released.
+ERASURE_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) $(ERASURE_PATCHES)
+
+$(eval $(call fingerprint,erasure_sources,,$(ERASURE_SOURCE_INPUTS),))
+
+erasure-sources: $(STAMPS)/erasure_sources.done
+
+$(STAMPS)/erasure_sources.done: $(STAMPS)/erasure_sources.sha
+	rm -rf $(ERASURE)/rtl $(ERASURE)/tb
+	mkdir -p $(ERASURE)
+	cp -r rtl tb $(ERASURE)/
+	for file in $(ERASURE_PATCHES); do \
+	  patch -s -d $(ERASURE) -p1 --no-backup-if-mismatch < $$file; done
+	for file in $(ERASURE_RTL); do test -s $$file; done
+	touch $@
+
+# ============================================================================
+# Patched synthesis
+# ============================================================================
+
+# The same synthesis as release 1.0's, on the patched copy. Its netlist is
+# the reference of the ECO's equivalence checks; the layout is not rebuilt
+# from it.
+$(eval $(call fingerprint,erasure_synth,erasure_sources,$(SDC) tools/synth.tcl tools/tools.mk,$(NUM_ENGINES) $(SYNTH_DONT_USE)))
+
+erasure-synth: $(STAMPS)/erasure_synth.done
+
+$(STAMPS)/erasure_synth.done: $(STAMPS)/erasure_synth.sha $(STAMPS)/erasure_sources.done
+	mkdir -p $(ERASURE)/synth $(ERASURE_HANDOFF)
+	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(abspath $(ERASURE_RTL))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(ERASURE_NETLIST) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	  $(call synthesize,$(ERASURE)/synth/synth.log)
+	cp $(ERASURE_NETLIST) $(ERASURE_HANDOFF)/synth.v
+	touch $@
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# flow/erasure.tcl opens 1.0's signed-off database (7_eco.odb) and writes
+# 8_erasure.* beside it, with a database after each step. The GDS is merged
+# there too, since the merge finds the libraries relative to the DEF. Its
+# layout then goes to a hand-off folder of its own; 1.0's stays as it is.
+ERASURE_FILES := 8_erasure.odb 8_erasure.def 8_erasure.v 8_erasure.spef
+
+$(eval $(call fingerprint,erasure,eco,flow/erasure.tcl flow/config.mk $(SDC),))
+
+.PHONY: erasure
+erasure: $(STAMPS)/erasure.done
+
+$(STAMPS)/erasure.done: $(STAMPS)/erasure.sha $(STAMPS)/eco.done $(STAMPS)/erasure_synth.done
+	rm -f $(addprefix $(RESULTS)/,$(ERASURE_FILES) 8_erasure.gds 8_erasure_*.odb)
+	$(ORFS) RUN_SCRIPT=$(abspath flow/erasure.tcl) RUN_LOG_NAME_STEM=8_erasure run
+	for file in $(ERASURE_FILES); do test -s $(RESULTS)/$$file; done
+	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=gonzalesa_det \
+	  -rd in_def=$(RESULTS)/8_erasure.def \
+	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/8_erasure.gds \
+	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/erasure_gds.log 2>&1
+	mkdir -p $(ERASURE_HANDOFF)
+	for kind in odb def v spef gds; do cp $(RESULTS)/8_erasure.$$kind $(ERASURE_HANDOFF)/final.$$kind; done
+	touch $@
+
+# ============================================================================
+# Own checks of the ECO layout
+# ============================================================================
+
+# The same checks as release 1.0's, on the ECO layout and the patched
+# sources. ERASURE_LAYOUT is the ECO stage's stamp, and the checks read the
+# layout from ERASURE_HANDOFF.
+ERASURE_LAYOUT   := $(STAMPS)/erasure.done
+ERASURE_OUT      := $(ERASURE)
+ERASURE_REPORTS  := $(FLOW_REPORTS)
+ERASURE_LOGS     := $(FLOW_LOGS)
+ERASURE_TB       := $(ERASURE)/tb
+
+# The equivalence checker refuses paths through symbolic links.
+ERASURE_REAL      = $(shell readlink -m $(ERASURE_OUT))
+
+.PHONY: erasure-checks erasure-signoff erasure-own-checks erasure-check-route erasure-equiv \
+        erasure-capture erasure-scan-shift erasure-xcheck erasure-acceptance \
+        erasure-views erasure-views-update erasure-check-views
+
+erasure-checks: erasure-own-checks erasure-check-route erasure-equiv erasure-capture erasure-scan-shift \
+                erasure-xcheck erasure-acceptance erasure-check-views
+
+erasure-signoff: erasure-checks
+	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS)
+
+# ============================================================================
+# Floorplan, bumps and clock pins
+# ============================================================================
+
+# The grid is release 1.0's, so the ECO's bump map must still equal
+# doc/bump_map.rst.
+erasure-own-checks: $(ERASURE_LAYOUT)
+	mkdir -p $(ERASURE_OUT)
+	$(call own_checks,$(ERASURE_HANDOFF)/final.def,$(ERASURE_HANDOFF)/final.spef,$(ERASURE_CONFIG),$(ERASURE_OUT))
+
+# ============================================================================
+# Routing reports
+# ============================================================================
+
+# The ECO stage writes no report of the final stage's form, so one is
+# written here from its database, for the route check's slack items.
+ERASURE_ROUTE    := $(ERASURE_OUT)/route
+
+erasure-check-route: $(ERASURE_LAYOUT)
+	rm -rf $(ERASURE_ROUTE)
+	mkdir -p $(ERASURE_ROUTE)
+	$(ORFS) RUN_SCRIPT=$(abspath flow/erasure_report.tcl) RUN_LOG_NAME_STEM=8_erasure_report \
+	  REPORTS_DIR=$(abspath $(ERASURE_ROUTE)) LOG_DIR=$(abspath $(ERASURE_ROUTE)) \
+	  OR_ARGS="-metrics $(abspath $(ERASURE_ROUTE))/8_erasure_report.json" \
+	  ERASURE_DB=$(abspath $(ERASURE_HANDOFF)/final.odb) ERASURE_SPEF=$(abspath $(ERASURE_HANDOFF)/final.spef) \
+	  run > $(ERASURE_ROUTE)/run.log 2>&1
+	python3 scripts/check_route.py --reports $(ERASURE_REPORTS) --logs $(ERASURE_LOGS) \
+	  --route-log 8_erasure.log --route-drc 8_erasure_drc.rpt \
+	  --timing-report $(abspath $(ERASURE_ROUTE))/8_erasure.rpt \
+	  --timing-metrics $(abspath $(ERASURE_ROUTE))/8_erasure_report.json --metrics-stage erasure \
+	  | tee $(ERASURE_ROUTE)/check_route.log
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The reference is the patched RTL, and synthesis with stages must rebuild
+# the patched synthesis netlist.
+erasure-equiv: $(ERASURE_LAYOUT) $(STAMPS)/erasure_synth.done
+	$(call equiv_check,$(ERASURE_REAL)/equiv,$(ERASURE_RTL),$(ERASURE_NETLIST),$(ERASURE_HANDOFF)/final.v)
+
+erasure-capture: $(ERASURE_LAYOUT) $(STAMPS)/erasure_synth.done
+	$(MAKE) --no-print-directory capture-run CAPTURE_WORK=$(ERASURE_REAL)/capture \
+	  CAPTURE_NETLIST=$(ERASURE_HANDOFF)/final.v CAPTURE_RTL="$(ERASURE_RTL)" CAPTURE_SYNTH=$(ERASURE_NETLIST)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# The chain list is written again from the ECO netlist, whose clk chain
+# holds the erasure flops.
+erasure-scan-shift: $(ERASURE_LAYOUT) $(STAMPS)/erasure_sources.done
+	$(MAKE) --no-print-directory scan-run SCAN_OUT=$(ERASURE_OUT)/scan SCAN_TB=$(ERASURE_TB) \
+	  SCAN_RUN=$(ERASURE_OUT)/scan/final SCAN_NETLIST=$(ERASURE_HANDOFF)/final.v
+
+erasure-xcheck: $(STAMPS)/erasure_sources.done
+	$(MAKE) --no-print-directory xcheck-run XCHECK_RUN=$(ERASURE_OUT)/xcheck/rtl \
+	  XCHECK_RTL="$(ERASURE_RTL)" XCHECK_TB=$(ERASURE_TB)
+
+# ============================================================================
+# Stall and branch-metric paths
+# ============================================================================
+
+ERASURE_ACCEPTANCE := runs/erasure_acceptance_paths.txt
+
+erasure-acceptance: $(ERASURE_LAYOUT)
+	$(MAKE) --no-print-directory acceptance ACCEPTANCE_DIR=$(ERASURE_OUT)/acceptance \
+	  ACCEPTANCE_LAYOUT=$(ERASURE_HANDOFF) ACCEPTANCE_RECORD=$(ERASURE_ACCEPTANCE) \
+	  ACCEPTANCE_GOAL=erasure-acceptance
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# Release 1.1 views sit beside release 1.0's in views/, under names of
+# their own, with a manifest of their own.
+ERASURE_VIEWS    := $(ERASURE_OUT)/views
+ERASURE_RELEASE  := 1v1
+
+erasure-views: $(ERASURE_LAYOUT)
+	$(MAKE) --no-print-directory views VIEW_DIR=$(ERASURE_VIEWS) VIEW_LAYOUT=$(ERASURE_HANDOFF) \
+	  VIEW_STAMP=$(ERASURE_LAYOUT) VIEW_GOAL=erasure-views
+
+erasure-views-update: erasure-views
+	mkdir -p views
+	cp $(ERASURE_VIEWS)/gonzalesa_det.lef views/gonzalesa_det_$(ERASURE_RELEASE).lef
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(ERASURE_VIEWS)/gonzalesa_det_$$corner.lib views/gonzalesa_det_$(ERASURE_RELEASE)_$$corner.lib; done
+	cp $(ERASURE_VIEWS)/MANIFEST views/MANIFEST_$(ERASURE_RELEASE)
+
+# Besides the checks of release 1.0's views, every pin and Liberty pin
+# must equal release 1.0's committed views. The M7 bands are those of the
+# 1.0 route, which the ECO keeps.
+erasure-check-views: erasure-views
+	python3 scripts/check_views.py --views $(ERASURE_VIEWS) --routed-def $(RESULTS)/5_route.def \
+	  --final-def $(ERASURE_HANDOFF)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
+	  --reference views | tee $(ERASURE_VIEWS)/check_views.log
