@@ -205,3 +205,21 @@ erasure-check-views: erasure-views
 	python3 scripts/check_views.py --views $(ERASURE_VIEWS) --routed-def $(RESULTS)/5_route.def \
 	  --final-def $(ERASURE_HANDOFF)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
 	  --reference views | tee $(ERASURE_VIEWS)/check_views.log
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The ECO's cells and wires over the 1.0 layout. The path is spelt out,
+# since pictures.mk, which sets PICTURES, is read after this file.
+ERASURE_PICTURE  := $(BUILD)/pictures/erasure_eco.png
+ERASURE_COMMIT   ?= $(shell cat $(ERASURE_HANDOFF)/commit 2>/dev/null || git rev-parse --short HEAD)
+
+.PHONY: erasure-picture $(ERASURE_PICTURE)
+
+erasure-picture: $(ERASURE_PICTURE)
+	cp $(ERASURE_PICTURE) runs/
+	ls -l runs/$(notdir $(ERASURE_PICTURE))
+
+$(ERASURE_PICTURE): | $(BUILD)/pictures
+	$(call draw_picture,eco,erasure_eco,--start $(HANDOFF)/final.def,$(ERASURE_HANDOFF)/final.def,$(ERASURE_COMMIT))

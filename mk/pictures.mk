@@ -13,10 +13,11 @@ PICTURE_LEFS   := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
                     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
 # Draws one picture as an MVG page and renders it.
-#   $(1) picture kind, $(2) file name, $(3) further options
+#   $(1) picture kind, $(2) file name, $(3) further options,
+#   $(4) DEF and $(5) commit, by default those of the hand-off
 define draw_picture
-	python3 scripts/layout_pictures.py $(1) --def $(HANDOFF)/final.def --lef $(PICTURE_LEFS) \
-	  --commit $(PICTURE_COMMIT) --out $(PICTURES)/$(2) $(3)
+	python3 scripts/layout_pictures.py $(1) --def $(or $(4),$(HANDOFF)/final.def) --lef $(PICTURE_LEFS) \
+	  --commit $(or $(5),$(PICTURE_COMMIT)) --out $(PICTURES)/$(2) $(3)
 	magick mvg:$(PICTURES)/$(2).mvg -set comment 'Drawn by scripts/layout_pictures.py' \
 	  -define png:exclude-chunks=date,time PNG24:$(PICTURES)/$(2).tmp.png
 	mv $(PICTURES)/$(2).tmp.png $(PICTURES)/$(2).png

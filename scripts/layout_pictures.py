@@ -57,6 +57,18 @@ UNIT_CLASSES = {"samples", "store", "writer", "sequencer", "regs", "apb", "outpu
 BUFFER_NAME  = re.compile(r"(hold|rebuffer|remap|load_slew|input|output)\d+$|scan_en_buffer_")
 ENGINE_NAME  = re.compile(r"g_engine\[(\d+)\]\.u_engine\.(?:u_(\w+?)[.\[])?")
 
+# Cells added by the erasure ECO; the first pattern that matches names the group.
+ECO_GROUPS = [
+    ("registers", "erasure registers",   "#e41a1c", r"u_regs\.erase_"),
+    ("logic",     "register-side logic", "#1f5fd1",
+     r"erasure_(decode_|access|write|read|writing|reading|pending|error|data_|low_|high_|reset_buffer)"),
+    ("repeaters", "mask repeaters",      "#ff8c00", r"erasure_track_"),
+    ("masking",   "masking gates",       "#16a02c", r"erasure_mask_"),
+    ("other",     "other added cells",   "#d100d1", r""),
+]
+START_LOGIC = "#c4c4c4"
+START_FILL  = "#ececec"
+
 VIRIDIS = ["#440154", "#3b528b", "#21918c", "#5ec962", "#fde725"]
 YLORRD  = ["#ffffcc", "#fed976", "#fd8d3c", "#e31a1c", "#800026"]
 
@@ -147,6 +159,7 @@ COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 WIRE = re.compile(r"(?:ROUTED|NEW)\s+(M5|M6)\s+(?:(\d+)\s+)?(.*)")
+ROUTE = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:\d+\s+)?(.*)")
 
 
 def path_points(body):
@@ -158,11 +171,13 @@ def path_points(body):
     return points
 
 
-def read_def(path, sizes, nets=False):
+def read_def(path, sizes, nets=False, known=None):
     """Die, cells [(name, master, x0, y0, x1, y1)] in um, and with nets also
-    connections, M5 and M6 wires and power straps."""
-    layout = {"cells": [], "nets": [], "wires": {"M5": [], "M6": []}, "straps": {"M5": [], "M6": []}}
-    section, scale, net, joining, announced = None, None, None, False, 0
+    net names, connections, M5 and M6 wires and power straps. Given the known
+    net names, every wire of the other nets is kept by net, on all layers."""
+    layout = {"cells": [], "nets": [], "names": [], "added": {},
+              "wires": {"M5": [], "M6": []}, "straps": {"M5": [], "M6": []}}
+    section, scale, net, joining, announced, added = None, None, None, False, 0, None
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -203,6 +218,10 @@ def read_def(path, sizes, nets=False):
                 if words[0] == "-":
                     net, joining = [], True
                     layout["nets"].append(net)
+                    layout["names"].append(words[1].replace("\\", ""))
+                    added = None
+                    if known is not None and layout["names"][-1] not in known:
+                        added = layout["added"].setdefault(layout["names"][-1], [])
                 if joining:
                     head = line.split("+")[0]
                     net += [(inst.replace("\\", ""), pin) for inst, pin in CONNECTION.findall(head)]
@@ -213,11 +232,32 @@ def read_def(path, sizes, nets=False):
                     points = path_points(wire[3])
                     for (x1, y1), (x2, y2) in zip(points, points[1:]):
                         layout["wires"][wire[1]].append((x1 / scale, y1 / scale, x2 / scale, y2 / scale))
+                route = ROUTE.search(line) if added is not None else None
+                if route and "RECT" not in route[2]:
+                    points = path_points(route[2])
+                    added += [(route[1], x1 / scale, y1 / scale, x2 / scale, y2 / scale)
+                              for (x1, y1), (x2, y2) in zip(points, points[1:])]
     if "die" not in layout or len(layout["cells"]) != announced or not announced:
         raise Unreadable(f"{path}: no DIEAREA, or COMPONENTS announces {announced} and holds {len(layout['cells'])}")
     if nets and not layout["nets"]:
         raise Unreadable(f"{path}: no NETS section")
     return layout
+
+
+def net_names(path):
+    """Names of the signal nets of a DEF."""
+    names, announced = set(), None
+    with open(path) as text:
+        for line in text:
+            if line.startswith("NETS "):
+                announced = int(line.split()[1])
+            elif line.startswith("END NETS"):
+                break
+            elif announced is not None and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    if not names or len(names) != announced:
+        raise Unreadable(f"{path}: NETS announces {announced} and holds {len(names)} names")
+    return names
 
 
 # ============================================================================
@@ -570,24 +610,176 @@ def ir_drop(options):
 
 
 # ============================================================================
+# Erasure ECO
+# ============================================================================
+
+def eco_group(name):
+    return next(key for key, _, _, pattern in ECO_GROUPS if re.match(pattern, name))
+
+
+def window(cells, die, width, height, pad=4.0):
+    """A die window of the panel's shape around the cells, shifted onto the die."""
+    x0 = min(cell[2] for cell in cells) - pad
+    y0 = min(cell[3] for cell in cells) - pad
+    x1 = max(cell[4] for cell in cells) + pad
+    y1 = max(cell[5] for cell in cells) + pad
+    scale = min(width / (x1 - x0), height / (y1 - y0))
+    across, up = width / scale, height / scale
+    left = min(max((x0 + x1 - across) / 2, die.x0), die.x1 - across)
+    bottom = min(max((y0 + y1 - up) / 2, die.y0), die.y1 - up)
+    return [left, bottom, left + across, bottom + up]
+
+
+def backdrop(page, die, cells, gap=0):
+    """1.0 cells in grey, fill and tap cells lighter and macros white. Each
+    cell loses gap pixels at its east end, so that neighbours stay apart."""
+    fine = 4
+    colours = np.array([rgb("#ffffff"), rgb(START_FILL), rgb(START_LOGIC), rgb("#ffffff")], float)
+    grid = np.zeros((die.height * fine, die.width * fine), np.uint8)
+    for name, master, x0, y0, x1, y1 in cells:
+        if x1 < die.x0 or x0 > die.x1 or y1 < die.y0 or y0 > die.y1:
+            continue
+        code = 3 if master.startswith("fakeram") else 1 if name_class(name) == "fill" else 2
+        left, bottom = die.at(x0, y0)
+        right, top = die.at(x1, y1)
+        left, right = max(int((left - die.left) * fine), 0), int((right - die.left - gap) * fine)
+        top, bottom = max(int((top - die.top) * fine), 0), int((bottom - die.top) * fine)
+        grid[top:max(bottom, top + 1), left:max(right, left + 1)] = code
+    pixels = colours[grid].reshape(die.height, fine, die.width, fine, 3).mean(axis=(1, 3))
+    page.raster(pixels.astype(np.uint8), die.left, die.top)
+
+
+def clipped(die, x1, y1, x2, y2):
+    """A horizontal or vertical wire cut to the panel, None if it lies outside."""
+    x1, x2 = sorted((x1, x2))
+    y1, y2 = sorted((y1, y2))
+    if x2 < die.x0 or x1 > die.x1 or y2 < die.y0 or y1 > die.y1:
+        return None
+    return max(x1, die.x0), max(y1, die.y0), min(x2, die.x1), min(y2, die.y1)
+
+
+def eco_panel(page, die, start, added, routes, palette, least, wire_width):
+    """Added cells as boxes at least `least` pixels across, over their wires."""
+    # Opacity is set inside a graphic context of its own, since outside one
+    # it also thickens all text drawn later.
+    for key, segments in routes:
+        page.lines.append(f"push graphic-context fill none stroke {palette[key]} stroke-opacity 0.7 "
+                          f"stroke-width {wire_width}")
+        for segment in segments:
+            cut = clipped(die, *segment)
+            if cut:
+                (ax, ay), (bx, by) = die.at(*cut[:2]), die.at(*cut[2:])
+                page.lines.append(f"line {ax:.1f},{ay:.1f} {bx:.1f},{by:.1f}")
+        page.lines.append("pop graphic-context")
+    for key, (name, master, x0, y0, x1, y1) in added:
+        if not clipped(die, x0, y0, x1, y1):
+            continue
+        left, bottom = die.at(x0, y0)
+        right, top = die.at(x1, y1)
+        grow_x, grow_y = max(least - (right - left), 0) / 2, max(least - (bottom - top), 0) / 2
+        page.box(left - grow_x, top - grow_y, right + grow_x, bottom + grow_y, "black", palette[key], 0.6)
+    page.box(die.left, die.top, die.left + die.width, die.top + die.height)
+    shown = [(name, master, *clipped(die, *box)) for name, master, *box in macros_of(start) if clipped(die, *box)]
+    die.outline(page, shown, "black", labels=True)
+
+
+def eco(options):
+    sizes, outputs, _ = read_lefs(options.lef)
+    start = read_def(options.start, sizes)["cells"]
+    layout = read_def(options.def_file, sizes, nets=True, known=net_names(options.start))
+    present = {cell[0] for cell in start}
+    added = [(eco_group(cell[0]), cell) for cell in layout["cells"]
+             if cell[0] not in present and not cell[0].startswith("FILLER")]
+    if not added:
+        raise Unreadable(f"{options.def_file}: no cells added to {options.start}")
+    palette = {key: colour for key, _, colour, _ in ECO_GROUPS}
+    counts = {key: sum(kind == key for kind, _ in added) for key in palette}
+
+    # Each added net takes the group of its driver, or else of an added cell on it.
+    masters = {cell[0]: cell[1] for cell in layout["cells"]}
+    groups = {cell[0]: key for key, cell in added}
+    routes = []
+    for name, connections in zip(layout["names"], layout["nets"]):
+        if name not in layout["added"]:
+            continue
+        ranked = sorted(connections, key=lambda pin: pin[1] not in outputs.get(masters.get(pin[0]), ()))
+        key = next((groups[inst] for inst, _ in ranked if inst in groups), "other")
+        routes.append((key, [segment[1:] for segment in layout["added"][name]]))
+    length = sum(abs(x2 - x1) + abs(y2 - y1) for _, segments in routes for x1, y1, x2, y2 in segments)
+
+    page = Page(options.out)
+    page.text(WIDTH / 2, 28, "Release 1.1 erasure ECO on the 1.0 layout", 20, anchor="middle", font=BOLD)
+    die = Die(layout["die"], MARGIN, 44, WIDTH - 2 * MARGIN)
+    backdrop(page, die, start)
+    die.outline(page, macros_of(start), "black", labels=True)
+    eco_panel(page, die, [], added, routes, palette, 5, 1)
+
+    # Close-ups of the register side and the east edge
+    across, up, top = (WIDTH - 2 * MARGIN - 20) // 2, 500, die.top + die.height + 44
+    views = [("A", "register side", ("registers", "logic")),
+             ("B", "east edge, output unit", ("repeaters", "masking"))]
+    for number, (letter, title, keys) in enumerate(views):
+        chosen = [cell for key, cell in added if key in keys]
+        if not chosen:
+            continue
+        area = window(chosen, die, across, up)
+        left, bottom = die.at(area[0], area[1])
+        right, upper = die.at(area[2], area[3])
+        page.box(left, upper, right, bottom, "#333333", width=1.5)
+        page.text(left + 3, upper - 4, letter, 16, font=BOLD)
+        view = Die(area, MARGIN + number * (across + 20), top, across)
+        page.text(view.left, top - 8, f"{letter}  {title}, {area[2] - area[0]:.0f} x {area[3] - area[1]:.0f} um", 16)
+        backdrop(page, view, start, gap=1)
+        eco_panel(page, view, start, added, routes, palette, 6, 1.5)
+
+    # Legend: added cells, then the 1.0 layout and the added wires
+    top += up + 34
+    rows = [(key, label) for key, label, _, _ in ECO_GROUPS if key != "other" or counts["other"]]
+    for row, (key, label) in enumerate(rows):
+        y = top + row * 23
+        page.box(MARGIN, y, MARGIN + 16, y + 16, "black", palette[key], 0.6)
+        page.text(MARGIN + 26, y + 15, f"{label} ({counts[key]})", 16)
+    x = MARGIN + 330
+    page.box(x, top, x + 16, top + 16, fill=START_LOGIC)
+    page.text(x + 26, top + 15, "1.0 cells", 16)
+    page.box(x, top + 23, x + 16, top + 39, fill=START_FILL)
+    page.text(x + 26, top + 38, "1.0 fill, tap and end cells", 16)
+    for number, key in enumerate(("registers", "logic", "repeaters", "masking")):
+        page.lines.append(f"stroke {palette[key]} stroke-width 2 line {x + 1 + number * 5},{top + 46} "
+                          f"{x + 1 + number * 5},{top + 62}")
+    page.text(x + 26, top + 61, f"wires of the {len(routes)} added nets ({length / 1000:.2f} mm), "
+                                "coloured as their driver", 16)
+    page.text(x + 26, top + 84, "Added cells are drawn at least 5 px across on the die, 6 px in A and B.", 14)
+    height = top + len(rows) * 23 + 44
+    caption(page, height - 26, f"ECO {options.def_file} on 1.0 {options.start}, commit {options.commit}.")
+    caption(page, height - 8, "Added cells are those of the ECO layout that 1.0 lacks, fill cells excepted.")
+    page.write(height)
+    print(f"eco: {len(added)} added cells, " + ", ".join(f"{key} {count}" for key, count in counts.items())
+          + f"; {len(routes)} added nets, {length / 1000:.2f} mm of wire")
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Pictures of the final layout, written as MVG drawings.")
-    parser.add_argument("picture", choices=["placement", "routing", "ir"])
+    parser.add_argument("picture", choices=["placement", "routing", "ir", "eco"])
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the hand-off")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--commit", required=True, help="commit of the layout, for the caption")
     parser.add_argument("--out", required=True, help="file name without extension")
+    parser.add_argument("--start", help="final DEF that the ECO started from (eco)")
     parser.add_argument("--signoff", help="sign-off run folder (ir)")
     parser.add_argument("--toml", help="sign-off configuration with the power sources (ir)")
     parser.add_argument("--tile", type=float, default=2.0, help="tile size in um")
     options = parser.parse_args()
     if options.picture == "ir" and not (options.signoff and options.toml):
         parser.error("ir needs --signoff and --toml")
+    if options.picture == "eco" and not options.start:
+        parser.error("eco needs --start")
 
-    draw = {"placement": placement, "routing": routing, "ir": ir_drop}[options.picture]
+    draw = {"placement": placement, "routing": routing, "ir": ir_drop, "eco": eco}[options.picture]
     try:
         draw(options)
     except (Unreadable, OSError, KeyError) as error:
