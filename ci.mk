@@ -30,10 +30,10 @@ CHECK_THREADS   ?= 4
 EQUIV_THREADS   := $(CHECK_THREADS)
 SIM_THREADS     := $(CHECK_THREADS)
 
-.PHONY: ci ci-function ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
+.PHONY: ci ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
         route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
 
-ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt
+ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure
 
 # ============================================================================
 # Sources
@@ -41,6 +41,12 @@ ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+# Release 1.1: its sources and bench, then the ECO stage on the 1.0 layout
+# with its routing check and equivalence. Its coverage, mutants and whole
+# sign-off run only in make signoff.
+ci-erasure: erasure-sources erasure-check-route erasure-equiv
+	signoff run $(ERASURE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/erasure
 
 # The floorplan check must fail on a layout that misses every target.
 ci-selftest:
@@ -261,11 +267,16 @@ xcheck-run:
 # Whole sign-off
 # ============================================================================
 
-# From a clean checkout this builds the layout, runs the ECO round on it,
-# the project's own checks and then the sign-off command on the result.
+# From a clean checkout this builds the 1.0 layout and its repair round,
+# the 1.1 erasure ECO on it, the project's own checks of both, and then
+# runs the sign-off command on each. Both runs are made even if the first
+# fails.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS)
+signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views erasure-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
