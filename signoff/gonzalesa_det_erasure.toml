@@ -209,6 +209,48 @@ figure = "cells_removed"
 max    = 0
 
 # ------------------------------------------------------------------
+# Faults in the erasure logic
+# ------------------------------------------------------------------
+
+# One-bit changes of the new registers, decode and mask, planted in the
+# patched copy of the RTL; the bench must fail on each.
+
+[[fault]]
+name  = "decode_high"
+patch = "tests/cases/erasure_faults/decode_high.patch"
+fails = "bench"
+
+[[fault]]
+name  = "reset_low"
+patch = "tests/cases/erasure_faults/reset_low.patch"
+fails = "bench"
+
+[[fault]]
+name  = "error_high"
+patch = "tests/cases/erasure_faults/error_high.patch"
+fails = "bench"
+
+[[fault]]
+name  = "sign_bit"
+patch = "tests/cases/erasure_faults/sign_bit.patch"
+fails = "bench"
+
+[[fault]]
+name  = "write_on_read"
+patch = "tests/cases/erasure_faults/write_on_read.patch"
+fails = "bench"
+
+[[fault]]
+name  = "read_high"
+patch = "tests/cases/erasure_faults/read_high.patch"
+fails = "bench"
+
+[[fault]]
+name  = "track_index"
+patch = "tests/cases/erasure_faults/track_index.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
