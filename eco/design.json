@@ -69,7 +69,8 @@
       "+test=both_resets",
       "+test=reset_sweep",
       "+test=saturate",
-      "+test=lownoise"
+      "+test=lownoise",
+      "+test=erasure"
     ]
   },
   "spec": "doc/specification.rst",

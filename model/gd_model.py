@@ -200,3 +200,56 @@ def detect_block_scheduled(samples, levels, shift, engines, descending=True):
     for _, track, n, value, _ in pending:
         visible[track][n] = value
     return visible
+
+
+# ----------------------------------------------------------------------------
+# Track erasure (release 1.1)
+# ----------------------------------------------------------------------------
+
+def erasure_mask(low, high):
+    """Track mask held by ERASE_LOW and ERASE_HIGH; bit t erases track t."""
+    return (low & 0x3F) | ((high & 0x3F) << 6)
+
+
+def beat_word(llr, n):
+    """llr_data of step n, track t in bits 5t+4 to 5t."""
+    return sum((llr[t][n] & 0x1F) << (5 * t) for t in range(TRACKS))
+
+
+def erase_word(word, mask):
+    for t in range(TRACKS):
+        if (mask >> t) & 1:
+            word &= ~(0x1F << (5 * t))
+    return word
+
+
+def erase_block(llr, masks):
+    """llr[t][n] of one block as it leaves, beat n carrying masks[n]."""
+    if len(masks) != STEPS:
+        raise ValueError(f"{len(masks)} masks for {STEPS} beats")
+    return [[0 if (masks[n] >> t) & 1 else llr[t][n] for n in range(STEPS)] for t in range(TRACKS)]
+
+
+def old_mask_beats(offered, refused, step):
+    """Beats transferred after a write's landing edge that keep the old mask.
+
+    offered is llr_valid in the cycle after the edge, refused tells that the
+    offered beat was refused at the edge, and step is the offered beat's step.
+    """
+    if not offered:
+        return 0
+    if refused and step != STEPS - 1:
+        return 2
+    return 1
+
+
+def beat_masks(count, changes, initial=0):
+    """Mask of each of count beats; changes holds (first beat, mask) in landing order."""
+    masks = []
+    pending = list(changes)
+    mask = initial
+    for n in range(count):
+        while pending and pending[0][0] <= n:
+            mask = pending.pop(0)[1]
+        masks.append(mask)
+    return masks
