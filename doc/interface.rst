@@ -137,16 +137,17 @@ pushed at or before t carries the old mask, and every beat pushed after t
 carries the new one. Seen at the ports, the beats that carry the old mask
 are given below. Beats are counted in the order in which they are
 transferred, and a beat is refused at an edge at which ``llr_valid`` is 1
-and ``llr_ready`` is 0.
+and ``llr_ready`` is 0. A beat still offered after edge t that was refused
+before t was refused at t as well, since it stays offered until taken.
 
 =============================================  ====================================================
 State in the clk cycle after edge t            Beats after edge t that carry the old mask
 =============================================  ====================================================
 ``llr_valid`` 0                                none
 ``llr_valid`` 1, offered beat not refused at   the offered beat
-t or at any earlier edge
-``llr_valid`` 1, offered beat refused at t or  the offered beat, and the next beat if it belongs
-at an earlier edge                             to the same block (the offered beat is not step
+edge t
+``llr_valid`` 1, offered beat refused at edge  the offered beat, and the next beat if it belongs
+t                                              to the same block (the offered beat is not step
                                                767)
 =============================================  ====================================================
 
@@ -489,10 +490,10 @@ erasure write in flight at a core reset    Both registers are 0 after the reset,
 access to ERASE_LOW or ERASE_HIGH within   SLVERR, no effect, read data 0.
 40 clk cycles after the core reset ends
 APB reset with a mask set                  The mask stays and beats keep being masked.
-erasure write whose request was raised     The access is abandoned at the APB port, and the
-before edge q                              write still lands in the clk domain.
-erasure write whose request had not been   No effect.
-raised at edge q
+erasure write whose request was raised at  The access is abandoned at the APB port, and the
+or before edge q                           write still lands in the clk domain.
+erasure write whose setup phase comes      No effect.
+after edge q
 first access after the APB reset ends      Completes normally, and reads the mask in force.
 =========================================  ====================================================
 
