@@ -259,5 +259,13 @@ committed = "views/gonzalesa_det_1v1.lef"
 built     = "build/erasure/views/gonzalesa_det.lef"
 
 [[rebuilt]]
-committed = "views/gonzalesa_det_1v1_*.lib"
-built     = "build/erasure/views/gonzalesa_det_*.lib"
+committed = "views/gonzalesa_det_1v1_ss.lib"
+built     = "build/erasure/views/gonzalesa_det_ss.lib"
+
+[[rebuilt]]
+committed = "views/gonzalesa_det_1v1_tt.lib"
+built     = "build/erasure/views/gonzalesa_det_tt.lib"
+
+[[rebuilt]]
+committed = "views/gonzalesa_det_1v1_ff.lib"
+built     = "build/erasure/views/gonzalesa_det_ff.lib"
