@@ -103,7 +103,7 @@ ERASURE_REAL      = $(shell readlink -m $(ERASURE_OUT))
         erasure-views erasure-views-update erasure-check-views
 
 erasure-checks: erasure-own-checks erasure-check-route erasure-equiv erasure-capture erasure-scan-shift \
-                erasure-xcheck erasure-acceptance erasure-check-views
+                erasure-xcheck erasure-acceptance erasure-check-views erasure-mutant-proofs
 
 erasure-signoff: erasure-checks
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS)
@@ -223,3 +223,75 @@ erasure-picture: $(ERASURE_PICTURE)
 
 $(ERASURE_PICTURE): | $(BUILD)/pictures
 	$(call draw_picture,eco,erasure_eco,--start $(HANDOFF)/final.def,$(ERASURE_HANDOFF)/final.def,$(ERASURE_COMMIT))
+
+# ============================================================================
+# Surviving mutants
+# ============================================================================
+
+# The proofs of mutant-proofs, on the patched copy, with the same mutant
+# patches. A file in tests/cases/mutants/erasure/ takes the place of the 1.0
+# file of the same name: the register pair of mutant 30 also compares the
+# erase output and both erasure registers, and the miter of mutant 90 also
+# compares every output of the top.
+ERASURE_PROOFS   := $(ERASURE)/proofs
+ERASURE_CASES    := tests/cases/mutants/erasure
+erasure_case      = $(firstword $(wildcard $(ERASURE_CASES)/$(1)$(notdir $(2))) $(2))
+ERASURE_PAIRS    := $(foreach settings,$(PAIR_PROOFS),$(call erasure_case,,$(settings)))
+ERASURE_VISIBLE  := $(sort $(foreach settings,$(PAIR_VISIBLE),$(call erasure_case,visible/,$(settings))) \
+                      $(wildcard $(ERASURE_CASES)/visible/*.pair))
+ERASURE_MUTANTS  := $(foreach number,$(MUTANTS_PROVED),$(call erasure_case,,tests/cases/mutants/mutant_$(number).proof))
+
+erasure_mutant_proof = $(call mutant_proof,$(1),$(2)) --rtl $(ERASURE)/rtl --design $(ERASURE_DESIGN)
+
+# Pair proofs on the patched copy, $(CHECK_THREADS) at a time.
+#   $(1) settings files, $(2) working folder, $(3) summary file
+define erasure_pair_proofs
+	test -n "$(1)" || { echo "FAIL  no pair proof settings found"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	printf '%s\n' $(1) | xargs -P $(CHECK_THREADS) -I{} sh -c \
+	  'name=$$(basename {} .pair); python3 scripts/pair_proof.py {} --work $(2)/$$name --rtl $(ERASURE)/rtl \
+	     --model tb/models/ICGx2_ASAP7_75t_L.sv --timeout $(PAIR_TIMEOUT_S) > $(2)/$$name.txt 2>&1' || true
+	for settings in $(1); do \
+	  name=$$(basename $$settings .pair); \
+	  test -s $(2)/$$name.txt || echo "FAIL  $$name: the proof printed nothing" > $(2)/$$name.txt; \
+	  tail -n 1 $(2)/$$name.txt; \
+	done | tee $(3)
+endef
+
+.PHONY: erasure-mutant-proofs erasure-mutant-proofs-selftest erasure-pair-proofs erasure-pair-proofs-selftest
+
+erasure-mutant-proofs: erasure-pair-proofs
+	mkdir -p $(ERASURE_PROOFS)/mutants
+	for settings in $(ERASURE_MUTANTS); do \
+	  $(call erasure_mutant_proof,$$settings,$(ERASURE_PROOFS)/mutants/$$(basename $$settings .proof)) || true; \
+	done | tee $(ERASURE_PROOFS)/mutants/summary.txt
+	test "$$(grep -c '^PASS' $(ERASURE_PROOFS)/mutants/summary.txt)" -eq $(words $(ERASURE_MUTANTS)) || \
+	  { echo "FAIL  $$(grep -c '^PASS' $(ERASURE_PROOFS)/mutants/summary.txt) of $(words $(ERASURE_MUTANTS)) mutant proofs of release 1.1 passed"; exit 1; }
+	echo "PASS  mutants 22, 30, 90 and 95 change no output of release 1.1"
+
+erasure-pair-proofs: $(STAMPS)/erasure_sources.done
+	$(call erasure_pair_proofs,$(ERASURE_PAIRS),$(ERASURE_PROOFS)/pairs,$(ERASURE_PROOFS)/pairs/summary.txt)
+	test "$$(grep -c '^PASS' $(ERASURE_PROOFS)/pairs/summary.txt)" -eq $(words $(ERASURE_PAIRS)) || \
+	  { echo "FAIL  $$(grep -c '^PASS' $(ERASURE_PROOFS)/pairs/summary.txt) of $(words $(ERASURE_PAIRS)) pair proofs of release 1.1 passed"; exit 1; }
+	echo "PASS  $(words $(ERASURE_PAIRS)) pair proofs of release 1.1: mutants 22 and 30 change no output"
+
+erasure-mutant-proofs-selftest: erasure-pair-proofs-selftest
+	mkdir -p $(ERASURE_PROOFS)/mutants
+	if $(call erasure_mutant_proof,tests/cases/mutant_visible/side.proof,$(ERASURE_PROOFS)/mutants/visible) \
+	     > $(ERASURE_PROOFS)/mutants/visible.txt; then \
+	  echo "FAIL  the proof passed a mutant of release 1.1 that changes the samples"; exit 1; fi
+	cat $(ERASURE_PROOFS)/mutants/visible.txt
+	grep -q '^FAIL.*an output differs' $(ERASURE_PROOFS)/mutants/visible.txt
+	echo "PASS  the mutant proof finds the visible mutant of release 1.1 different"
+
+# The register pair's visible mutants keep mutant 30, and the erasure one
+# must fail on the erase output's own assertion.
+erasure-pair-proofs-selftest: $(STAMPS)/erasure_sources.done
+	$(call erasure_pair_proofs,$(ERASURE_VISIBLE),$(ERASURE_PROOFS)/visible,$(ERASURE_PROOFS)/visible/summary.txt)
+	test "$$(grep -c '^FAIL.*: counterexample, assertion at' $(ERASURE_PROOFS)/visible/summary.txt)" -eq $(words $(ERASURE_VISIBLE)) || \
+	  { echo "FAIL  $$(grep -c '^FAIL.*: counterexample' $(ERASURE_PROOFS)/visible/summary.txt) of $(words $(ERASURE_VISIBLE)) visible mutants of release 1.1 were found different"; exit 1; }
+	grep -q "^FAIL  erase_visible: .*assertion at regs_pair.sv:$$(grep -n 'assert (a_erase == b_erase)' $(ERASURE_CASES)/regs_pair.sv | cut -d: -f1)," \
+	  $(ERASURE_PROOFS)/visible/summary.txt || \
+	  { echo "FAIL  the swapped erasure mask was not found at the erase output's assertion"; exit 1; }
+	echo "PASS  each of the $(words $(ERASURE_VISIBLE)) visible mutants of release 1.1 is found different by its pair harness"

@@ -15,7 +15,7 @@ import time
 from proof_settings import fail, read_keyed
 
 # Settings file, one keyword a line ('#' starts a comment):
-#   patch    FILE        the mutant, a patch on a copy of rtl/
+#   patch    FILE        the mutant, a patch on a copy of the RTL folder
 #   top      MODULE      the unit that is proved, the design's top by default
 #   hold     PORT=VALUE  an input held in both copies
 #   compare  PATTERN     an output kept for comparison; all outputs by default
@@ -110,6 +110,7 @@ def main():
     parser.add_argument("settings", help="settings file of the mutant")
     parser.add_argument("--work", required=True, help="working folder, emptied first")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", default="rtl", help="folder of the design's files, copied and patched")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--model", action="append", default=[], help="cell model read with the RTL")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the proof")
@@ -123,13 +124,21 @@ def main():
         design = json.load(text)
     top = settings["top"][0] if settings["top"] else design["top"]
     name = os.path.splitext(os.path.basename(options.settings))[0]
+    rtl = os.path.normpath(options.rtl)
+    relative = [os.path.relpath(path, rtl) for path in design["files"]]
+    for path, inside in zip(design["files"], relative):
+        if inside.startswith(os.pardir):
+            fail(f"{path} of {options.design} is not in {rtl}")
 
     work = os.path.abspath(options.work)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    shutil.copytree("rtl", os.path.join(work, "rtl"))
+    shutil.copytree(rtl, os.path.join(work, "rtl"))
+
+    # The patches name a/rtl/, so the copy is always work/rtl. Offsets are
+    # allowed but fuzz is not, to avoid a mutant landing on other lines.
     with open(settings["patch"][0]) as patch_text:
-        applied = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch"], cwd=work,
+        applied = subprocess.run(["patch", "-s", "-p1", "--fuzz=0", "--no-backup-if-mismatch"], cwd=work,
                                  stdin=patch_text, capture_output=True, text=True)
     if applied.returncode != 0:
         fail(f"{settings['patch'][0]} does not apply: {applied.stdout}{applied.stderr}")
@@ -139,7 +148,7 @@ def main():
 
     extra = [os.path.abspath(model) for model in options.model] + [stub]
     gold = [os.path.abspath(path) for path in design["files"]] + extra
-    gate = [os.path.join(work, path) for path in design["files"]] + extra
+    gate = [os.path.join(work, "rtl", path) for path in relative] + extra
     parameters = " ".join(f"-G {item}" for item in options.parameter)
 
     # Miter

@@ -17,7 +17,7 @@ from proof_settings import fail, read_keyed
 #   harness   FILE        the proof's top module, with its assumptions and
 #                         assertions
 #   top       MODULE      name of that module
-#   unit      NAME        an RTL file rtl/NAME.sv read as it is and as the copy
+#   unit      NAME        an RTL file NAME.sv read as it is and as the copy
 #   patch     FILE        a mutant, applied to the copy (optional)
 #   parameter NAME=VALUE  a parameter of the top (optional)
 #   define    NAME        a macro of the harness (optional)
@@ -25,9 +25,10 @@ from proof_settings import fail, read_keyed
 #   engine    pdr | induction
 #   depth     STEPS       steps of the induction (with engine induction)
 #
-# The copy is rtl/ with the patch applied and every gd_ name turned into gm_,
-# so the harness can instantiate a unit of the RTL (gd_) and the copy (gm_)
-# side by side. Without a patch the copy is the RTL under other names.
+# The copy is the RTL folder (rtl/ unless --rtl names another) with the
+# patch applied and every gd_ name turned into gm_, so the harness can
+# instantiate a unit of the RTL (gd_) and the copy (gm_) side by side.
+# Without a patch the copy is the RTL under other names.
 #
 # The clock gates' latches and all clocks are modelled at both edges of
 # every clock (multiclock), every register starts at 0 and every input of
@@ -71,12 +72,14 @@ def read_settings(path):
     return settings
 
 
-def make_copy(work, patch):
+# The patches name a/rtl/, which -p2 strips whatever the folder. Offsets
+# are allowed but fuzz is not, to avoid a mutant landing on other lines.
+def make_copy(work, rtl, patch):
     copy = os.path.join(work, "copy")
-    shutil.copytree("rtl", copy)
+    shutil.copytree(rtl, copy)
     if patch:
         with open(patch) as patch_text:
-            applied = subprocess.run(["patch", "-s", "-p2", "--no-backup-if-mismatch", "-d", copy],
+            applied = subprocess.run(["patch", "-s", "-p2", "--fuzz=0", "--no-backup-if-mismatch", "-d", copy],
                                      stdin=patch_text, capture_output=True, text=True)
         if applied.returncode != 0:
             fail(f"{patch} does not apply: {applied.stdout}{applied.stderr}")
@@ -114,6 +117,7 @@ def main():
     parser = argparse.ArgumentParser(description="Proves the assertions of a pair harness.")
     parser.add_argument("settings", help="settings file of the proof")
     parser.add_argument("--work", required=True, help="working folder, emptied first")
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL units")
     parser.add_argument("--model", action="append", default=[], help="cell model read with the RTL")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the proof")
     parser.add_argument("--solver", choices=("yices", "z3"), default="yices",
@@ -131,14 +135,14 @@ def main():
     work = os.path.abspath(options.work)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    copy = make_copy(work, settings["patch"][0] if settings["patch"] else None)
+    copy = make_copy(work, options.rtl, settings["patch"][0] if settings["patch"] else None)
     box = os.path.join(work, "fakeram_256x64.sv")
     with open(box, "w") as text:
         text.write(BOX)
 
     files = [os.path.abspath(model) for model in options.model] + [box]
     for unit in settings["unit"]:
-        source = os.path.abspath(os.path.join("rtl", f"{unit}.sv"))
+        source = os.path.abspath(os.path.join(options.rtl, f"{unit}.sv"))
         if not os.path.isfile(source):
             fail(f"{name}: no RTL file {source}")
         files += [source, os.path.join(copy, f"{unit}.sv")]
