@@ -283,7 +283,7 @@ counterexample, which ``make pair-proofs-selftest`` checks. In the same run:
 Harness                 Mutant of copy b                                    Counterexample at
 ======================  ==================================================  ===========================================
 schedule                forward window start flagged for one window only    the forward schedule assertion
-regs_pair               entry 56 not cleared by the reset                   the assertion on entry 56 in a loading cycle
+regs_pair               mutant 30 with entry 56 not cleared by the reset    the assertion on entry 56 in a loading cycle
 lane_pair               interfering bits of the upper track swapped         the upper distances under their valid bit
 acs_pair                window start no longer clears the metric            the stage-1 words under their valid bit
 llr_pair                LLR shift ignored                                   the LLR word under its valid bit
@@ -298,6 +298,14 @@ packer_pair             word completed without a valid LLR                  the 
     PASS  mutant_95: unit gd_sample_buffer, 4100 registers and 20522 gates, 1354 registers after merging, 12 s: no output differs
     PASS  each of the 7 pair harnesses finds its visible mutant different
     PASS  the mutant proof finds the visible mutant different
+
+The register pair asserts where mutant 30's entry 56 stands, so it fails
+any copy without mutant 30. Its visible mutant first lacked mutant 30 and
+therefore failed at that assertion whatever the visible change did, so it
+showed nothing. The visible mutant now holds mutant 30 as well; run alone
+(``scripts/pair_proof.py tests/cases/mutant_visible/regs_visible.pair``)
+it gave a counterexample at the entry-56 assertion in 10 s, which only the
+reset of entry 56 can break.
 
 3 Open items
 ============
