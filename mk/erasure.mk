@@ -103,7 +103,8 @@ ERASURE_REAL      = $(shell readlink -m $(ERASURE_OUT))
         erasure-views erasure-views-update erasure-check-views
 
 erasure-checks: erasure-own-checks erasure-check-route erasure-equiv erasure-capture erasure-scan-shift \
-                erasure-xcheck erasure-acceptance erasure-check-views erasure-mutant-proofs
+                erasure-xcheck erasure-acceptance erasure-check-views erasure-mutant-proofs \
+                erasure-mutant-proofs-selftest
 
 erasure-signoff: erasure-checks
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS)
