@@ -27,6 +27,7 @@ R05    e33b65b    sign-off, 2 engines, PASS    +84.6      0        +5.4       12
 R06    88347f2    sign-off, 2 engines, PASS    +84.5      0        +6.1       84         0      14,972      r06_grid_fix_signoff
 R07    55ad59f    release, clean checkout      +84.5      0        +6.1       84         0      14,972      r07_release
 R08    2c43dbc    sign-off, clean checkout     +84.5      0        +6.1       84         0      14,972      r08_clean_rebuild
+R09    e5ac006    1.1 ECO, sign-off recorded   +84.5      0        +6.1       n/a        0      14,990      r09_erasure_eco
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -40,6 +41,9 @@ File                          Target                Contents
 r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R06
 r07_release_report.txt        (report excerpt)      the same for the release run R07
 r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebuild R08
+erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
+erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
+                              erasure-acceptance
 capture_and_mutants.rst       make equiv-capture,   capture-mode proof and the four surviving mutants
                               make mutant-proofs
 acceptance_paths.txt          make acceptance       stall and branch-metric paths at SS and FF

@@ -14,3 +14,18 @@ gonzalesa_det,setup_slack_ns,0.084454
 gonzalesa_det,synth_cells,82688
 gonzalesa_det,timed_endpoints,74486
 gonzalesa_det,wire_length_um,814654
+gonzalesa_det_erasure,bench_throughput_pct,100
+gonzalesa_det_erasure,cell_area_um2,14989.6
+gonzalesa_det_erasure,core_area_um2,42830.2
+gonzalesa_det_erasure,die_area_um2,43784.3
+gonzalesa_det_erasure,excepted_endpoints,5608
+gonzalesa_det_erasure,exceptions,15
+gonzalesa_det_erasure,hold_slack_ns,0.006056
+gonzalesa_det_erasure,max_delays_ns,0.9009
+gonzalesa_det_erasure,multicycles,3
+gonzalesa_det_erasure,period_ns,0.9009
+gonzalesa_det_erasure,power_mw,119.323
+gonzalesa_det_erasure,setup_slack_ns,0.084455
+gonzalesa_det_erasure,synth_cells,83065
+gonzalesa_det_erasure,timed_endpoints,74534
+gonzalesa_det_erasure,wire_length_um,818958
