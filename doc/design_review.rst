@@ -226,3 +226,129 @@ metrics and of the relative alphas, the LLR from alpha plus beta, the skid
 depth, the macro area and the pin counts were checked in the same review and
 found sound. The skid depth is held by the skid checks in
 ``gd_output_unit``.
+
+The track erasure change of release 1.1 was examined the same way before
+its ECO was made, against the released interface, RTL, flow and sign-off
+configuration. Rows E1 to E11 below give its findings. Runs of the ECO
+layout are named by their make goal, and checks of the sign-off command by
+their name in the ECO configuration, signoff/gonzalesa_det_erasure.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write of 0x0000_0FC0 to a 12-bit register, to erase tracks 6 to
+       11, loads 0, because the 1.0 register block captures only
+       ``pwdata[5:0]``. A wider register needs new flops, crossings, pins
+       and Liberty arcs.
+     - Serious
+     - Two 6-bit registers in the clk domain, ERASE_LOW (0x010, tracks 0 to
+       5) and ERASE_HIGH (0x014, tracks 6 to 11). Ports, pins, crossings and
+       the allowed unread inputs stay as in 1.0.
+     - +test=erasure (each track erased alone in turn), and the
+       ``structure`` and ``crossings`` checks of the ECO configuration
+   * - E2
+     - An ID with a revision field, such as 0x4744_5412, reads as 18
+       engines to 1.0 software, which decodes the engine count from bits
+       7:0.
+     - Serious
+     - ID unchanged. Firmware detects 1.1 by a read of 0x010, answered with
+       SLVERR by 1.0 and OKAY by 1.1.
+     - the ID read of every bench run, and +test=apb (OKAY at 0x010 and
+       0x014, SLVERR at the rest of the unmapped list, ID)
+   * - E3
+     - The bound on beats leaving with the old mask allowed three in the
+       skid buffer and four in the transposer. The buffer never holds more
+       than two, so an RTL that took the mask a push late would pass.
+     - Serious
+     - The exact rule. Every beat pushed at or before the write's edge
+       carries the old mask and every later one the new mask, 0 to 2 beats
+       by skid occupancy (Gonzalesa-DET Interface, section 3.1).
+     - +test=erasure, with writes during random stalls of about 30% on
+       both streams and every beat checked against that rule, and directed
+       writes while a beat is refused (two beats, and one at step 767) and
+       at a push edge. The case of no beat on offer is met by the random
+       stalls only.
+   * - E4
+     - Chain 15, nearest the register block, is on pclk. Appended clk flops
+       would shift with a hold miss of about 150 ps that the false path
+       between the clocks hides.
+     - Serious
+     - The new flops join clk chain 10, after ``u_regs.enable`` on the same
+       ungated clk leaves, and no chain mixes clocks.
+     - chain-clock item of the floorplan check (scripts/check_floorplan.py
+       in ``make erasure-own-checks``), and ``make erasure-scan-shift``
+       through every chain with the chain list regenerated. The hold of the
+       new links is timed in the shift mode by the ``slack`` check of the
+       ECO configuration.
+   * - E5
+     - Judged with 1.0's design description, the ECO sees unmatched
+       registers and a different ``llr_data`` in the ``rtl`` check, and a
+       bench that expects SLVERR at 0x010.
+     - Serious
+     - A design description of the ECO naming the patched copy, the patched
+       synthesis as its synthesized netlist, and build outputs on paths of
+       their own, so that 1.0's sign-off and views still pass.
+     - SIGNOFF PASS of both configurations in one ``make signoff`` from a
+       clean checkout (run R10, to be recorded), with the ``rtl`` and
+       ``equiv`` checks of the ECO configuration
+   * - E6
+     - An APB reset does not stop an erasure write whose request was
+       already raised.
+     - Minor
+     - The outcome is that of every register write (Gonzalesa-DET
+       Interface, sections 6.4 and 6.5).
+     - +test=apb_reset (an APB reset in each of the seven cycles of an
+       erasure write), and +test=erasure and +test=apb_reset (an access to
+       each erasure register in the first cycle after each reset)
+   * - E7
+     - A write landing at a push edge could give that beat either mask.
+     - Minor
+     - That beat carries the old mask in all twelve tracks.
+     - +test=erasure (write at a push edge), within the rule of E3
+   * - E8
+     - A new flop joined to the nearest clock leaf can land on a gated
+       branch.
+     - Minor
+     - Each new flop takes an ungated leaf of ``u_regs.enable`` or
+       ``u_regs.llr_shift``, with the write enable as a hold multiplexer as
+       in the patched RTL. The ECO script stops if such a leaf is gated.
+     - ``make erasure-equiv``, the clock-pin slew check of ``make
+       erasure-own-checks``, and the ``clocks`` and ``electrical`` checks of
+       the ECO configuration. Equivalence covers the hold multiplexer.
+       Whether it also sees a gated leaf depends on how the checker models
+       clock gates, so the ungated leaf rests on the script's own test. The
+       slew checks cover the load added to the leaves.
+   * - E9
+     - The access-error decode still flags 0x010 and 0x014.
+     - Minor
+     - The decode no longer flags them, and its change is counted in the
+       cell estimate.
+     - +test=apb
+   * - E10
+     - The ECO's checks left out capture-mode equivalence.
+     - Minor
+     - Added.
+     - ``make erasure-capture``
+   * - E11
+     - The 1.0 timing repair lets resized cells move.
+     - Minor
+     - Every 1.0 cell stays locked, and no repair step runs. The new cells
+       are sized and buffered as the ECO adds them, and the script stops if
+       any timing or limit miss remains.
+     - placement item of the ``frozen`` check of the ECO configuration,
+       with its goals of no 1.0 cell moved or resized
+
+The same review found the place of the mask sound. Taken ahead of the skid
+buffer's entry multiplexer, it keeps refused beats stable and leaves the
+output path and the ``llr_ready`` select path untouched. ERASE bit t maps to
+``llr_data[5t+4:5t]``, the core reset and the 40-cycle guard cover the new
+registers, and throughput and the locked limits are unaffected. Throughput
+is held by +test=workload, which runs with four tracks erased on the 1.1
+bench (100%).

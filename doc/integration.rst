@@ -491,3 +491,109 @@ Mutants                            Four of the mutant draw survive (two of the w
                                    the RTL at the ports with ``scan_en`` at 0, mutant 30 with
                                    ``test_mode`` at 0 only (runs/capture_and_mutants.rst).
 =================================  ==============================================================
+
+---------------------
+11 Release 1.1
+---------------------
+
+11.1 Erasure registers
+======================
+
+Release 1.1 adds a per-track erasure mask. The LLR of an erased track leaves
+as 0 in all five bits, and the other tracks of the beat are unchanged.
+Detection, the stream timing and every register of 1.0 are unchanged. The
+two registers that hold the mask are given below.
+
+=======  ==========  ======  ===========  ==============================================
+Address  Name        Access  Reset value  Content
+=======  ==========  ======  ===========  ==============================================
+0x010    ERASE_LOW   RW      0x0000_0000  bit t erases track t, t = 0 to 5
+0x014    ERASE_HIGH  RW      0x0000_0000  bit t erases track t + 6, t = 0 to 5
+=======  ==========  ======  ===========  ==============================================
+
+Both registers can be written at any time, with detection running or not,
+and only ``pwdata[5:0]`` is used. A beat takes the mask as it enters the
+output skid buffer, so up to two beats that leave after a write still carry
+the old mask. Erasing tracks in both halves takes two writes, and the beats
+pushed between them carry the new value of one half and the old value of
+the other. A core reset clears both registers, and an APB reset leaves the
+mask in force. The fields, timing and access rules are given in
+Gonzalesa-DET Interface, sections 3.1 and 4.2 to 4.4, and the outcomes where
+a reset or a second write meets them in sections 5, 6.5 and 6.6.
+
+ID reads 0x4744_5402 in both releases, because software decodes the engine
+count from its low byte. Firmware tells the releases apart by a read of
+0x010. Release 1.0 answers it with SLVERR and read data 0, as any unmapped
+address, and release 1.1 with OKAY and the mask. The read must start at
+least 40 ns after ``rst_n`` rises (section 5), or it ends with SLVERR in
+either release.
+
+11.2 Physical view
+==================
+
+Release 1.1 is a change made on the signed-off 1.0 layout, and the block
+keeps its outside. The pins, their order and positions, the port budgets,
+the outline, the LEF abstract with its obstructions and M7 bands, the power
+grid, the supply pins and the bump map are those of sections 1, 2, 6 and 7.
+The 1.1 LEF is therefore expected to equal 1.0's in every pin, and the
+project's view check compares each pin of the 1.1 LEF and Liberty files with
+the committed 1.0 views. Clocks, resets and the test pins are used as in
+sections 4, 5 and 8.
+
+For test, only chain 10 changes. The twelve erasure flops follow
+``u_regs.enable`` in it, which makes it 1,196 flops long, still
+non-inverting. A full load of the clk chains then takes 1,196 shift cycles,
+11.96 us at 100 MHz. Of the 17,826 flops, 17,822 are on the chains.
+
+11.3 Figures
+============
+
+The figures of the 1.1 layout, from sign-off run R09 of its own
+configuration and repeated from a clean checkout in run R10, are given
+below.
+
+==========================================  ==================================================
+Item                                        Runs R09 and R10, release 1.1
+==========================================  ==================================================
+Sign-off verdict                            SIGNOFF PASS
+Setup slack, func, SS / TT / FF             +84.5 / +181.5 /
+                                            +230.5 ps
+Hold slack, func, SS / TT / FF              +26.2 / +13.7 /
+                                            +6.1 ps
+Setup slack, shift, SS                      +711.5 ps
+clk skew and port-register skew, SS         40.6 ps and 19.7 ps
+Worst clock-tree pin slew, SS               53.7 ps
+Cells added, fill not counted               151 (goal at most 300), with 101 new fill cells
+Power, sustained workload, TT               119.3 mW (estimate)
+Static IR drop, VDD / VSS (%)               1.35 / 1.46 (estimate,
+                                            limit 2%)
+==========================================  ==================================================
+
+The power and the drop rest on the same SRAM figures as 1.0's, so they are
+estimates. The open items of section 10 hold for release 1.1 as well.
+
+11.4 Hand-off views
+===================
+
+``make erasure-views`` builds the 1.1 views from the ECO layout, with the
+content and limits of 1.0's (section 9). Their files are given below. The
+LEF, the Liberty files and the manifest are kept in ``views/`` beside 1.0's,
+which stay as released.
+
+=============  ================================================================
+View           1.1 file
+=============  ================================================================
+LEF            ``gonzalesa_det_1v1.lef``
+Liberty        ``gonzalesa_det_1v1_ss.lib``, ``gonzalesa_det_1v1_tt.lib`` and
+               ``gonzalesa_det_1v1_ff.lib``, func mode
+Manifest       ``MANIFEST_1v1``, with the SHA-256 of the views below
+GDS            full layout, macros merged
+Netlist        routed Verilog netlist, one with logic cells only and one with
+               every cell and its supply pins
+SPEF           one set for every corner
+SDC            func and shift modes, with the reference pin of each clock
+=============  ================================================================
+
+The GDS, the netlists, the SPEF and the SDC are built with the LEF and
+Liberty files and held by the manifest, as in 1.0. Both releases name the
+block ``gonzalesa_det``, so an SoC reads the views of one release only.

@@ -175,3 +175,115 @@ Surviving mutants                  Four mutants of the draw survive, the same as
                                    joined by an argument written in
                                    runs/capture_and_mutants.rst. The proofs start from zeros.
 =================================  ==============================================================
+
+-------------------
+7 Release 1.1
+-------------------
+
+7.1 Changes
+===========
+
+Release 1.1 adds a per-track erasure mask, so that the LDPC decoder can be
+told that a track carries no information while the drive reads, for example
+when a beam of the optical head fails. The LLR of an erased track leaves as
+0, and the other tracks of the beat are unchanged. The release is
+identified as given below.
+
+==============================  ===============================================
+Item                            Value
+==============================  ===============================================
+Release                         1.1
+Release commit                  b113186
+Base layout                     release 1.0, layout of commit 88347f2
+Sign-off run                    R10, SIGNOFF PASS, both configurations
+                                in one ``make signoff``
+Registers added                 ERASE_LOW (0x010) and ERASE_HIGH (0x014)
+Cells added                     151 logic cells and 101 fill cells
+==============================  ===============================================
+
+The changes are given below.
+
+- ERASE_LOW holds the erasure bits of tracks 0 to 5 and ERASE_HIGH those of
+  tracks 6 to 11. Both are RW at any time, detection running or not, and a
+  core reset clears them (Gonzalesa-DET Interface, sections 4.2 to 4.4).
+- A beat takes the mask as it enters the output skid buffer and keeps it
+  until it is transferred. The exact rule for the beats that leave after a
+  write is given in Gonzalesa-DET Interface, section 3.1.
+- 0x010 and 0x014 answer OKAY. In 1.0 they answered SLVERR, and firmware
+  detects release 1.1 by that difference.
+- The twelve erasure flops join scan chain 10, which grows to 1,196 flops.
+
+7.2 What did not change
+=======================
+
+Detection, the schedule, the stream timing, BLOCKS and the signs that
+neighboring stripes read are those of 1.0, and the mask never stalls either
+stream. ID still reads 0x4744_5402, because software decodes the engine
+count from its low byte. The ports, pins, pin order, outline, LEF abstract,
+macros, power grid, M7 bands and bump map are unchanged, and so are the
+clock crossings. Release 1.0's RTL, testbench, constraints, flow scripts,
+sign-off configuration, record and committed views stay as released, and
+``make`` still rebuilds and signs off the 1.0 layout.
+
+7.3 How it was made
+===================
+
+Release 1.1 is a functional ECO on the signed-off 1.0 layout, not a new run
+of the flow. The RTL and testbench changes are patches applied to copies of
+the released sources, and the patched RTL is synthesized on its own as the
+reference for equivalence. The ECO script opens 1.0's routed database, adds
+the new cells in fill sites, keeps every 1.0 cell locked in place, routes
+the new and touched nets incrementally and fills the gaps again. The new
+cells take the place of fill, so the base layers change as well as the
+metal. The change is described in Gonzalesa-DET Specification, sections 5,
+7, 9.6 and 12.
+
+The 1.1 layout has a sign-off configuration of its own, with the same
+locked limits as 1.0's. It judges the patched sources and their synthesis,
+holds the ports, pins, pin order, outline and the placement of every 1.0
+cell to the 1.0 layout, and allows at most 300 added cells (twice the
+estimate, fill not counted), with no 1.0 cell moved, resized or removed. The equivalence of the ECO netlist to the patched
+RTL, capture-mode equivalence, scan shift through every chain, the
+clock-pin slew, the floorplan check, the report of the stall and
+branch-metric paths and the view check are run on the 1.1 layout, and the
+four-state start on the patched RTL. The views are listed in
+Gonzalesa-DET Integration Guide, section 11.4.
+
+7.4 Sign-off
+============
+
+The main figures of the 1.1 layout, from run R09 and repeated in run R10,
+are given below.
+
+======================================  ========================================
+Figure                                  Runs R09 and R10, release 1.1
+======================================  ========================================
+Setup slack, func, SS / TT / FF         +84.5 / +181.5 /
+                                        +230.5 ps
+Hold slack, func, SS / TT / FF          +26.2 / +13.7 /
+                                        +6.1 ps
+Setup slack, shift, SS                  +711.5 ps
+Router and DRC violations               0 router, 0 judged DRC markers
+Power, sustained workload, TT           119.3 mW (estimate)
+Static IR drop, VDD / VSS (%)           1.35 / 1.46
+                                        (estimate, limit 2%)
+Stall and branch-metric paths           met at SS and FF (runs/erasure_acceptance_paths.txt)
+Throughput, ready held high             100% with tracks 1, 4, 6 and 11 erased
+======================================  ========================================
+
+7.5 Open items
+==============
+
+The open items of section 6 hold for release 1.1 as well. The items below
+are added.
+
+- The register-side cells of the ECO lie up to 37 um from the place that
+  their connections ask for, where the register block leaves no free site;
+  their paths keep at least 101 ps of setup slack.
+- The proofs of the surviving mutants on 1.1 start from zeros and hold
+  ``scan_en`` at 0, as on 1.0. The mask logic of the output unit is in no
+  pair proof and rests on the written argument of the chain.
+- The bench avoids an erasure write whose setup phase falls within 10 ps of
+  a clk edge, where the interface allows either of two landing edges.
+- The rule for the beats after a write assumes that a block's beats are
+  pushed back to back, which the runs bear out and no proof shows.

@@ -55,6 +55,11 @@ by the cycles between those two beats, and gives the result in percent of
 with two engines and every 2,048 with three, and the figure is 100.00% for
 both engine counts.
 
+Release 1.1 adds a per-track erasure mask to the LLR stream. It is made as a
+change to the signed-off layout of release 1.0, not by a new run of the
+flow. Detection, the schedule and the stream timing are those of 1.0. Text
+added in 1.1 is marked as such, and the rest holds for both releases.
+
 ---------------------
 2 Detection function
 ---------------------
@@ -703,6 +708,18 @@ register has no reset. Each path between the clocks is constrained to a
 datapath delay of one clk period, which keeps the qualified data ahead of its
 synchronized control.
 
+Added in 1.1. ERASE_LOW and ERASE_HIGH (Gonzalesa-DET Interface, section
+4.2) are two 6-bit registers of the core register block, ``erase_low`` and
+``erase_high`` in ``gd_core_regs``. Like CTRL and SHIFT they are clocked by
+ungated clk, with the write enable as a hold multiplexer. They load the six
+write-data bits that the handshake already carries, so no new crossing,
+port or pin is needed. The write path of 1.0 holds no more than those six
+bits, the width of its widest register, and the twelve-track mask is
+therefore split into two registers. Reads return them in bits 5:0, and the
+access-error decode no longer flags 0x010 and 0x014. Both can be written at
+any time, detection running or not, and together they drive the 12-bit mask
+``erase`` of the output unit (section 7).
+
 Clocks are gated with the ``gd_clock_gate`` wrapper of the kit's integrated
 clock gate. Every register group and every SRAM wrapper has its own gate. A
 gate's enable is the domain's reset or the unit being active and not stalled,
@@ -763,6 +780,10 @@ progress, whose ``pready`` never rises. The clk side completes its half of the
 handshake, so a write whose request had been raised still lands. Detection,
 the streams and every clk-domain register are unaffected.
 
+Added in 1.1. A core reset also clears ERASE_LOW and ERASE_HIGH, so the
+first block after it leaves unmasked unless a write lands first. An APB
+reset leaves both as they are, and the mask stays in force through it.
+
 The outcome of each overlap of a reset with a transfer is given in
 Gonzalesa-DET Interface, section 6.
 
@@ -790,6 +811,20 @@ same edge, because the stall is registered, so the buffer reaches two. It
 cannot exceed two, because nothing enters while the stall is set. An RTL check
 reports a third entry in use. The third entry is spare. It would absorb one
 more register stage on the stall net, should layout need one to cross the die.
+
+Added in 1.1. The output unit masks each beat as it enters the skid buffer.
+The entry multiplexer takes ``masked_beat`` in place of the transposer's
+beat, in which bits 5t+4 to 5t are 0 for every track t whose erasure bit is
+set, and the other tracks pass unchanged. A beat therefore takes the mask at
+the edge at which it is pushed, and a beat in the buffer, offered or
+refused, never changes, which keeps ``llr_data`` stable while a beat is
+refused. A write that lands at edge t acts on every beat pushed after t.
+Since the buffer holds at most two beats, 0 to 2 beats transferred after t
+still carry the old mask, as Gonzalesa-DET Interface, section 3.1 states.
+The masking gates lie between the transposer and the entry flops, so the
+path from the entries to the pins and the select path from ``llr_ready``
+are those of 1.0. The mask never stalls either stream, and throughput is
+unchanged.
 
 ----------
 8 Timing
@@ -1033,6 +1068,44 @@ power and the drop rest on the SRAM figures of section 10, and paths that
 touch the macros on their typical-only timing view, so those figures are
 estimates.
 
+9.6 Layout change of release 1.1
+================================
+
+Added in 1.1. Release 1.1 is made on the routed database of the 1.0 layout
+(commit 88347f2). The outline, the macro rows, the pins and their order, the
+M7 bands, and the power grid and feed of section 10 are unchanged. Every
+1.0 cell stays locked in place with its master. The new cells are placed in
+fill sites, and only the fill that they overlap is removed. The rest of each
+gap is filled again. The new and touched nets are routed incrementally. No
+timing repair runs, since the new cells are sized and buffered as they are
+added. Because the new cells occupy fill sites, the base layers change as
+well as the metal.
+
+The cells that release 1.1 adds are given below.
+
+==============================================  ==========================  ========================
+Group                                           Where                       Cells
+==============================================  ==========================  ========================
+erasure flops, SDFHx4 scan flops                ungated clk leaves of       12
+                                                ``u_regs.enable`` and
+                                                ``u_regs.llr_shift``
+hold multiplexers, reset, write and access      beside the register block   55
+decode, read-back, access-error change
+mask repeaters, one buffer and one inverter     beside the output unit      24
+per track
+masking gates, one per beat bit                 outputs of the beat         60
+                                                multiplexers (stripes 1 to
+                                                3) and of ``chunk[0][0]``
+                                                (stripe 0)
+fill                                            remainder of each gap       101
+==============================================  ==========================  ========================
+
+The flops are named as synthesis names the registers of the patched RTL
+(``u_regs.erase_low[k]$_DFFE_PP_`` and ``u_regs.erase_high[k]$_DFFE_PP_``),
+so that the equivalence checks match them by name. Each drives the mask to
+the output unit, about 90 um away, which is why the strongest scan flop is
+used.
+
 -------------------------
 10 Power grid and feed
 -------------------------
@@ -1122,6 +1195,9 @@ Both rails are within the 2% limit. In run R04, with the earlier bump map, in
 which the VSS grid was also offset by 20 um in y and had only three rows, and
 M7 pairs about 13.5 um apart, the drop was 1.68% on VDD and 1.98% on VSS.
 
+Added in 1.1. Release 1.1 keeps this grid, its M7 pairs and the bump map
+unchanged (section 9.6).
+
 -----------------------
 11 Threshold voltages
 -----------------------
@@ -1159,6 +1235,14 @@ second stage, so no chain ends on a first stage. Every clock gate takes
 ``scan_en`` on its test-enable pin, and ``scan_en`` is driven by a buffer
 tree of its own. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1
 and both clocks run at 100 MHz.
+
+Added in 1.1. The twelve erasure flops are clk scan flops and join chain 10
+directly after ``u_regs.enable``, ERASE_LOW bits 0 to 5 first and then
+ERASE_HIGH bits 0 to 5. Like ``u_regs.enable`` they sit on ungated clk
+leaves, and they take ``scan_en`` from its net. Chain 10 grows from
+1,184 to 1,196 flops and keeps its polarity, no chain mixes clocks, and
+every chain still starts and ends at its 1.0 ports. The chain list that the
+scan shift simulation reads is written again from the 1.1 netlist.
 
 ----------------------
 13 Checks in the RTL
