@@ -45,8 +45,9 @@ ci-function:
 # Release 1.1: its sources and bench, then the ECO stage on the 1.0 layout
 # with its routing check and equivalence. Its coverage, mutants and whole
 # sign-off run only in make signoff.
-ci-erasure: erasure-sources erasure-check-route erasure-equiv
+ci-erasure: ci-flow erasure-sources
 	signoff run $(ERASURE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/erasure
+	$(MAKE) --no-print-directory -j1 erasure-check-route erasure-equiv
 
 # The floorplan check must fail on a layout that misses every target.
 ci-selftest:
@@ -81,7 +82,10 @@ route-selftest:
 # Layout
 # ============================================================================
 
-ci-flow: route $(CI_AFTER_ROUTE)
+# The checks after routing run one at a time, in the order listed, since
+# some of them read the hand-off layout without naming it as a prerequisite.
+ci-flow: route
+	$(MAKE) --no-print-directory -j1 $(CI_AFTER_ROUTE)
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/early
