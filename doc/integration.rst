@@ -577,16 +577,16 @@ estimates. The open items of section 10 hold for release 1.1 as well.
 
 ``make erasure-views`` builds the 1.1 views from the ECO layout, with the
 content and limits of 1.0's (section 9). Their files are given below. The
-LEF, the Liberty files and the manifest are kept in ``views/`` beside 1.0's,
-which stay as released.
+LEF, the Liberty files and the manifest are kept in ``views/1v1/``, under
+the same file names as 1.0's in ``views/``, which stay as released.
 
 =============  ================================================================
 View           1.1 file
 =============  ================================================================
-LEF            ``gonzalesa_det_1v1.lef``
-Liberty        ``gonzalesa_det_1v1_ss.lib``, ``gonzalesa_det_1v1_tt.lib`` and
-               ``gonzalesa_det_1v1_ff.lib``, func mode
-Manifest       ``MANIFEST_1v1``, with the SHA-256 of the views below
+LEF            ``views/1v1/gonzalesa_det.lef``
+Liberty        ``views/1v1/gonzalesa_det_ss.lib``, ``gonzalesa_det_tt.lib`` and
+               ``gonzalesa_det_ff.lib``, func mode
+Manifest       ``views/1v1/MANIFEST``, with the SHA-256 of the views below
 GDS            full layout, macros merged
 Netlist        routed Verilog netlist, one with logic cells only and one with
                every cell and its supply pins

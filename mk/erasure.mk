@@ -183,8 +183,8 @@ erasure-acceptance: $(ERASURE_LAYOUT)
 # Views
 # ============================================================================
 
-# Release 1.1 views sit beside release 1.0's in views/, under names of
-# their own, with a manifest of their own.
+# Release 1.1 views sit in a folder of their own under views/, with a
+# manifest of their own, so that 1.0's patterns match none of them.
 ERASURE_VIEWS    := $(ERASURE_OUT)/views
 ERASURE_RELEASE  := 1v1
 
@@ -193,11 +193,10 @@ erasure-views: $(ERASURE_LAYOUT)
 	  VIEW_STAMP=$(ERASURE_LAYOUT) VIEW_GOAL=erasure-views
 
 erasure-views-update: erasure-views
-	mkdir -p views
-	cp $(ERASURE_VIEWS)/gonzalesa_det.lef views/gonzalesa_det_$(ERASURE_RELEASE).lef
+	mkdir -p views/$(ERASURE_RELEASE)
+	cp $(ERASURE_VIEWS)/gonzalesa_det.lef $(ERASURE_VIEWS)/MANIFEST views/$(ERASURE_RELEASE)/
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(ERASURE_VIEWS)/gonzalesa_det_$$corner.lib views/gonzalesa_det_$(ERASURE_RELEASE)_$$corner.lib; done
-	cp $(ERASURE_VIEWS)/MANIFEST views/MANIFEST_$(ERASURE_RELEASE)
+	  cp $(ERASURE_VIEWS)/gonzalesa_det_$$corner.lib views/$(ERASURE_RELEASE)/; done
 
 # Besides the checks of release 1.0's views, every pin and Liberty pin
 # must equal release 1.0's committed views. The M7 bands are those of the

@@ -255,17 +255,9 @@ fails = "bench"
 # ------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/gonzalesa_det_1v1.lef"
+committed = "views/1v1/gonzalesa_det.lef"
 built     = "build/erasure/views/gonzalesa_det.lef"
 
 [[rebuilt]]
-committed = "views/gonzalesa_det_1v1_ss.lib"
-built     = "build/erasure/views/gonzalesa_det_ss.lib"
-
-[[rebuilt]]
-committed = "views/gonzalesa_det_1v1_tt.lib"
-built     = "build/erasure/views/gonzalesa_det_tt.lib"
-
-[[rebuilt]]
-committed = "views/gonzalesa_det_1v1_ff.lib"
-built     = "build/erasure/views/gonzalesa_det_ff.lib"
+committed = "views/1v1/gonzalesa_det_*.lib"
+built     = "build/erasure/views/gonzalesa_det_*.lib"
