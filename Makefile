@@ -235,7 +235,7 @@ picture: $(STAMPS)/place.done
 # where it is missing.
 $(STAMPS):
 	@if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi
-	@if [ ! -e $(BUILD) ]; then mkdir $(BUILD); fi
+	@if [ ! -e $(BUILD) ]; then mkdir -p $(BUILD); fi
 	mkdir -p $@
 
 clean:

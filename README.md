@@ -9,7 +9,24 @@ eighteen fakeram_256x64 SRAMs.
 
 ![Placement by unit, with the macros labelled by store and engine](runs/layout_placement.png)
 
-## Targets and results
+## Releases
+
+| Release | What | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
+| 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl` | R09 (recorded), R10 (release bars, both releases) |
+
+Release 1.1 adds the erasure registers of the
+[interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
+`tb/` changes: the RTL and testbench changes are patches in `eco/` that
+make applies to copies under `build/erasure/`, and `flow/erasure.tcl`
+opens 1.0's signed-off database and adds the new cells in fill sites with
+every 1.0 cell locked. Its own configuration,
+`signoff/gonzalesa_det_erasure.toml`, includes the same locked limits,
+judges the patched sources and freezes 1.0's ports, pins, outline and
+placement. Its figures are under "Release 1.1" below.
+
+## Targets and results of release 1.0
 
 The figures below come from the sign-off run R06, recorded in
 [runs/r06_grid_fix_signoff.rst](runs/r06_grid_fix_signoff.rst) (layout of
@@ -44,6 +61,28 @@ The two acceptance items of the statement of work are shown as follows.
 | 1. With ready held high, at least 99% of 1.5 bits per cycle per engine | bench run `workload`, `FIGURE throughput_pct` | 100% |
 | 2. Stall and branch-metric paths meet single-cycle timing at SS and FF, the level-table multicycle aside | [runs/acceptance_paths.txt](runs/acceptance_paths.txt) (`make acceptance`, R06 netlist and parasitics) | worst setup +81.5 ps (stall from `llr_ready`, SS), worst hold +12.5 ps (stall into SRAM pins, FF); no exception but the level-table multicycle touches them |
 
+## Release 1.1
+
+The figures below come from run R09 on the 1.1 layout
+([runs/r09_erasure_eco.rst](runs/r09_erasure_eco.rst), checkout of commit
+e5ac006), whose every check passed but one (`rebuilt`, fixed in f481061 and
+then passed); run R10 repeats both releases from a clean checkout with the
+release bars (see Status).
+
+| Target | Specification or goal | Release 1.0 (R08) | Release 1.1 (R09) |
+|---|---|---|---|
+| Setup slack, func, SS / TT / FF | >= 0 at 0.9009 ns | +84.5 / +182.6 / +230.7 ps | +84.5 / +181.5 / +230.5 ps |
+| Hold slack, all modes, SS / TT / FF | >= 0 | +26.2 / +13.7 / +6.1 ps | +26.2 / +13.7 / +6.1 ps |
+| Static IR drop, VDD / VSS | <= 2% | 1.35% / 1.46% | 1.35% / 1.46% (estimate) |
+| Power, sustained workload | (reported) | 119.62 mW | 119.32 mW, four tracks erased (estimate) |
+| Cells added by the ECO | within twice the estimate of 150 | n/a | 151, fill not counted |
+| 1.0 cells moved, resized or removed | none | n/a | 0 / 0 / 0 |
+| Ports, pins, pin order, outline | those of 1.0 | n/a | unchanged (frozen check); LEF equal to 1.0's |
+| Throughput, ready held high | >= 99% of 1.5 bits per cycle per engine | 100% | 100% |
+| Coverage, lines / branches | >= 90% / 90% | 98.7% / 96.9% | 98.7% / 97.0% |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 90% | 93.3% / 90%, the same four survivors, proved on 1.1 too |
+| Faults in the erasure logic | each fails the bench | n/a | 7 of 7 caught (the command's draw put no mutant in the new logic) |
+
 ## Status
 
 The RTL is frozen at commit 93604fa, with `NUM_ENGINES` = 2, and the outline
@@ -66,6 +105,19 @@ chain of twelve relational proofs of unit pairs (proved on commit 2c43dbc;
 [runs/capture_and_mutants.rst](runs/capture_and_mutants.rst), which also
 gives the written argument that joins the chain and the proofs' limits).
 
+Release 1.1, closed: the erasure registers and mask as patches of copies
+of the RTL and testbench (rtl/ and tb/ unchanged), the ECO script on 1.0's
+signed-off database, the 1.1 configuration with its frozen table and goals,
+and run R09 on the ECO layout, every check passing but `rebuilt`, whose
+configuration was then fixed and passed. The own checks of the 1.1 layout
+(floorplan and scan, SLVT, bump map, clock-pin slew at every corner and
+mode, routing reports, equivalence to the patched RTL, capture mode, scan
+shift with the chain list written again, four-state start, stall and
+branch-metric paths, views with every pin equal to 1.0's) pass, and the
+four surviving mutants are proved equal to the 1.1 RTL as well
+(`make erasure-mutant-proofs`). The committed 1.1 LEF equals 1.0's.
+RESULT_R10
+
 Open: capture has no timing mode of its own; hold at FF has 6.1 ps of
 margin; the SRAM power and timing rest on abstract, typical-only views, so
 power and drop are estimates; the engines are not kept in columns of their
@@ -73,20 +125,30 @@ own (the placer splits forward and backward recursions west and east
 instead); the mutant proofs start from zeros and hold `scan_en` at 0, and
 mutant 30 is proved with `test_mode` at 0 only: in test mode a reset pulse
 shorter than one clock's high phase, which the minimum reset length rules
-out, would show it. No limit was found to misstate the statement of work,
-and signoff/pending is empty.
+out, would show it. For 1.1 also: register-side ECO cells lie up to 37 um
+from their wanted places (at least 101 ps of setup slack remains on their
+paths); the bench avoids erasure writes whose setup phase falls within
+10 ps of a clk edge; the rule for the beats after a write rests on a
+block's beats being pushed back to back, shown by the runs and not by a
+proof; the mask logic is in no pair proof. No limit was found to misstate
+the statement of work, and signoff/pending is empty.
 
 ## Building and testing
 
 The test command, which CI runs, is
 
-    make ci
+    make -j2 ci
 
-It runs the sign-off command on the sources (lock, design, bench, mutants),
-the flow at full size through detailed routing, the early sign-off on the
+It runs the sign-off command on the sources of release 1.0 (lock, design,
+bench, coverage, mutants) and of release 1.1 (lock, design, bench), the
+flow at full size through detailed routing, the early sign-off on the
 placed layout, the project's own floorplan, SLVT, routing and equivalence
-checks. `make signoff` rebuilds everything from a clean checkout to GDS and
-runs the whole sign-off and the project's own checks (`SIGNOFF_ARGS=--record`
+checks, and the 1.1 ECO stage with its routing check and equivalence. The
+1.1 coverage, mutants, faults and whole sign-off, the capture and mutant
+proofs of 1.1 and the other own checks of its layout run only in `make
+signoff`. `make signoff` rebuilds everything from a clean checkout to GDS,
+the 1.1 ECO included, and runs the whole sign-off of both configurations
+and the project's own checks of both layouts (`SIGNOFF_ARGS=--record`
 records the figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies
 the release bars in a run of its own); `make final`, `make gds` and
 `make views` build the layout and the hand-off views (GDS, LEF, Liberty,
@@ -110,7 +172,8 @@ settings are described in [tools/README.rst](tools/README.rst).
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, cases written by the model, bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, flow settings |
+| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, erasure ECO of 1.1, flow settings |
+| `eco/` | release 1.1: RTL and testbench patches, design description, cell estimate |
 | `tools/` | tool commands, synthesis and equivalence scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks, reports and pictures |
