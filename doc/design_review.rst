@@ -296,7 +296,7 @@ their name in the ECO configuration, signoff/gonzalesa_det_erasure.toml.
        synthesis as its synthesized netlist, and build outputs on paths of
        their own, so that 1.0's sign-off and views still pass.
      - SIGNOFF PASS of both configurations in one ``make signoff`` from a
-       clean checkout (run R10, to be recorded), with the ``rtl`` and
+       clean checkout (run R10), with the ``rtl`` and
        ``equiv`` checks of the ECO configuration
    * - E6
      - An APB reset does not stop an erasure write whose request was

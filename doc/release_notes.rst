@@ -193,7 +193,7 @@ identified as given below.
 Item                            Value
 ==============================  ===============================================
 Release                         1.1
-Release commit                  b113186
+Release commit                  69cc96a
 Base layout                     release 1.0, layout of commit 88347f2
 Sign-off run                    R10, SIGNOFF PASS, both configurations
                                 in one ``make signoff``

@@ -28,6 +28,8 @@ R06    88347f2    sign-off, 2 engines, PASS    +84.5      0        +6.1       84
 R07    55ad59f    release, clean checkout      +84.5      0        +6.1       84         0      14,972      r07_release
 R08    2c43dbc    sign-off, clean checkout     +84.5      0        +6.1       84         0      14,972      r08_clean_rebuild
 R09    e5ac006    1.1 ECO, sign-off recorded   +84.5      0        +6.1       n/a        0      14,990      r09_erasure_eco
+R10    69cc96a    release 1.0 and 1.1, clean   +84.5      0        +6.1       84         0      14,972 /    r10_release_1v1
+                  checkout, both PASS                                                           14,990
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -41,6 +43,7 @@ File                          Target                Contents
 r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, power and drop of R06
 r07_release_report.txt        (report excerpt)      the same for the release run R07
 r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebuild R08
+r10_release_report.txt        (report excerpt)      both configurations of the release run R10
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance

@@ -14,7 +14,7 @@ eighteen fakeram_256x64 SRAMs.
 | Release | What | Layout | Sign-off |
 |---|---|---|---|
 | 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
-| 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl` | R09 (recorded), R10 (release bars, both releases) |
+| 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl`, released as 69cc96a | R09 (recorded), R10 (clean checkout, release bars, both releases) |
 
 Release 1.1 adds the erasure registers of the
 [interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
@@ -66,8 +66,9 @@ The two acceptance items of the statement of work are shown as follows.
 The figures below come from run R09 on the 1.1 layout
 ([runs/r09_erasure_eco.rst](runs/r09_erasure_eco.rst), checkout of commit
 e5ac006), whose every check passed but one (`rebuilt`, fixed in f481061 and
-then passed); run R10 repeats both releases from a clean checkout with the
-release bars (see Status).
+then passed). Run R10 rebuilt both releases from a clean checkout of
+commit 69cc96a and passed both configurations with the release bars, with
+the same figures ([runs/r10_release_1v1.rst](runs/r10_release_1v1.rst)).
 
 | Target | Specification or goal | Release 1.0 (R08) | Release 1.1 (R09) |
 |---|---|---|---|
@@ -116,7 +117,12 @@ shift with the chain list written again, four-state start, stall and
 branch-metric paths, views with every pin equal to 1.0's) pass, and the
 four surviving mutants are proved equal to the 1.1 RTL as well
 (`make erasure-mutant-proofs`). The committed 1.1 LEF equals 1.0's.
-RESULT_R10
+Run R10, a clean checkout of commit 69cc96a built with `make signoff`
+and the release bars, ended in SIGNOFF PASS for both configurations, with
+every own check of both layouts passing and every recorded figure equal
+to R06's (1.0) and R09's (1.1)
+([runs/r10_release_1v1.rst](runs/r10_release_1v1.rst)). Release 1.1 is
+that commit; later commits change no design, layout or view file.
 
 Open: capture has no timing mode of its own; hold at FF has 6.1 ps of
 margin; the SRAM power and timing rest on abstract, typical-only views, so
@@ -130,7 +136,11 @@ from their wanted places (at least 101 ps of setup slack remains on their
 paths); the bench avoids erasure writes whose setup phase falls within
 10 ps of a clk edge; the rule for the beats after a write rests on a
 block's beats being pushed back to back, shown by the runs and not by a
-proof; the mask logic is in no pair proof. No limit was found to misstate
+proof; the mask logic is in no pair proof; the sign-off command's mutant
+draw put no mutant in the new logic, so seven faults drawn by hand on it
+stand in (all caught); the GDS hash in each views manifest changes on
+every rebuild, since the GDS writer stamps dates (R10's GDS differed from
+R08's in those records only). No limit was found to misstate
 the statement of work, and signoff/pending is empty.
 
 ## Building and testing
@@ -146,7 +156,8 @@ placed layout, the project's own floorplan, SLVT, routing and equivalence
 checks, and the 1.1 ECO stage with its routing check and equivalence. The
 1.1 coverage, mutants, faults and whole sign-off, the capture and mutant
 proofs of 1.1 and the other own checks of its layout run only in `make
-signoff`. `make signoff` rebuilds everything from a clean checkout to GDS,
+signoff`. `.ci/run` passed in a clean clone of commit b2e3ac1 in 19 min
+42 s, with another run beside it. `make signoff` rebuilds everything from a clean checkout to GDS,
 the 1.1 ECO included, and runs the whole sign-off of both configurations
 and the project's own checks of both layouts (`SIGNOFF_ARGS=--record`
 records the figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies
