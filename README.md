@@ -34,8 +34,8 @@ commit 88347f2), which ended in **SIGNOFF PASS**. The block is signed off at
 that layout. Release 1.0 is commit 55ad59f: a clean checkout of it rebuilt
 the same layout byte for byte and passed the release bars in run R07
 ([runs/r07_release.rst](runs/r07_release.rst)). Later commits add the
-capture and mutant proofs and records, and change no design, layout or
-view file; run R08, a clean rebuild of commit 2c43dbc with the mutant
+capture and mutant proofs and records, and release 1.1 beside 1.0, and
+change none of 1.0's design, layout or view files; run R08, a clean rebuild of commit 2c43dbc with the mutant
 proofs in `make signoff`, again ended in SIGNOFF PASS with every recorded
 figure equal to R06's ([runs/r08_clean_rebuild.rst](runs/r08_clean_rebuild.rst)). The open items are listed under Status and in the
 [release notes](doc/release_notes.rst).
