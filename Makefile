@@ -6,6 +6,9 @@
 NUM_ENGINES ?= 2
 THREADS     ?= 8
 FLOW_SDC    ?= constraints/gonzalesa_det_flow.sdc
+FLOW_CONFIG ?= flow/config.mk
+DESIGN_JSON ?= design.json
+MODE_SDC    ?= constraints/gonzalesa_det
 
 include tools/tools.mk
 
@@ -32,8 +35,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,synth.v final.odb final.def final.v fin
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# The file list of design.json, else every file in rtl/
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The file list of the design description, else every file in rtl/
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -45,7 +48,7 @@ DONT_USE_CELLS := $(shell sed -n '/^override export DONT_USE_CELLS/,/[^\\]$$/p' 
 SYNTH_DONT_USE := $(strip $(DONT_USE_CELLS)) SDF*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
          WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
          OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
          SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) BLOCK_SDC=$(SDC)
@@ -72,12 +75,15 @@ $(STAMPS)/$(1).sha: $(if $(2),$(STAMPS)/$(2).sha) FORCE | $(STAMPS)
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl flow/config.mk
-PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl flow/config.mk
-CTS_INPUTS       := flow/cts.tcl flow/config.mk $(SDC)
-ROUTE_INPUTS     := flow/config.mk
-FINAL_INPUTS     := flow/config.mk
-ECO_INPUTS       := flow/eco.tcl flow/config.mk $(SDC)
+# A speed grade's settings file includes release 1.0's, so both count.
+FLOW_CONFIGS     := $(sort flow/config.mk $(FLOW_CONFIG))
+
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOW_CONFIGS)
+PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS)
+CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC)
+ROUTE_INPUTS     := $(FLOW_CONFIGS)
+FINAL_INPUTS     := $(FLOW_CONFIGS)
+ECO_INPUTS       := flow/eco.tcl $(FLOW_CONFIGS) $(SDC)
 
 $(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))

@@ -91,7 +91,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/early
 
 ci-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
 
 ci-slvt: route
 	python3 scripts/check_slvt.py $(ROUTED_DEF)
@@ -103,13 +103,13 @@ ci-slvt: route
 # Floorplan and scan, SLVT cells, bumps and clock-pin slew of one layout
 #   $(1) DEF, $(2) SPEF, $(3) sign-off configuration, $(4) output folder
 define own_checks
-	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
 	python3 scripts/check_slvt.py $(1)
 	python3 scripts/power_sources.py $(1) --toml $(3) --rst $(4)/bump_map.rst
 	@cmp -s $(4)/bump_map.rst doc/bump_map.rst || \
 	  { echo "FAIL  bump_map  doc/bump_map.rst differs from the bump map of $(1)"; exit 1; }
 	tclsh scripts/check_clock.tcl -def $(1) -spef $(2) -out $(4)/clock \
-	  -mode func=constraints/gonzalesa_det_func.sdc -mode shift=constraints/gonzalesa_det_shift.sdc
+	  -mode func=$(MODE_SDC)_func.sdc -mode shift=$(MODE_SDC)_shift.sdc
 endef
 
 own-checks: eco

@@ -71,7 +71,7 @@ power-report:
 	python3 scripts/power_report.py prepare --netlist $(SIGNOFF_OUT)/layout/final.v --liberty $(ANALYSIS_LIBS) \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --work $(POWER_WORK)
 	POWER_LIBERTY="$(ANALYSIS_LIBS)" POWER_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
-	POWER_SDC=constraints/gonzalesa_det_func.sdc POWER_SPEF=$(SIGNOFF_OUT)/parasitics/$(POWER_CORNER).spef \
+	POWER_SDC=$(MODE_SDC)_func.sdc POWER_SPEF=$(SIGNOFF_OUT)/parasitics/$(POWER_CORNER).spef \
 	POWER_WORK=$(POWER_WORK) POWER_THREADS=$(ANALYSIS_THREADS) \
 	  $(call pnr_script,scripts/power_cases.tcl) > $(POWER_WORK)/cases.log 2>&1 || \
 	  { tail -20 $(POWER_WORK)/cases.log; exit 1; }

@@ -18,8 +18,8 @@ VIEW_MODES     := func shift
 VIEW_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_LIMITS    := signoff/gonzalesa_det.limits.toml
 
-VIEW_INPUTS    := scripts/write_views.tcl scripts/view_lef.py mk/views.mk flow/config.mk \
-                  $(foreach mode,$(VIEW_MODES),constraints/gonzalesa_det_$(mode).sdc)
+VIEW_INPUTS    := scripts/write_views.tcl scripts/view_lef.py mk/views.mk $(FLOW_CONFIGS) \
+                  $(foreach mode,$(VIEW_MODES),$(MODE_SDC)_$(mode).sdc)
 
 # Views that are committed, and those that only the manifest records
 VIEW_COMMITTED := gonzalesa_det.lef $(foreach corner,$(VIEW_CORNERS),gonzalesa_det_$(corner).lib) MANIFEST
@@ -63,7 +63,7 @@ $(VIEW_DIR)/views.done: $(VIEW_STAMP) $(VIEW_INPUTS)
 	  --layers $(VIEW_WORK)/gonzalesa_det_layers.txt --out $(VIEW_WORK)/gonzalesa_det.lef
 
 	$(foreach mode,$(VIEW_MODES),$(call view_session,constraints,$(VIEW_CORNERS),constraints_$(mode), \
-	  VIEW_SDC=constraints/gonzalesa_det_$(mode).sdc VIEW_SDC_OUT=$(VIEW_WORK)/gonzalesa_det_$(mode).sdc) && ) true
+	  VIEW_SDC=$(MODE_SDC)_$(mode).sdc VIEW_SDC_OUT=$(VIEW_WORK)/gonzalesa_det_$(mode).sdc) && ) true
 
 	grep -v '^set_driving_cell' $(VIEW_WORK)/gonzalesa_det_func.sdc > $(VIEW_WORK)/gonzalesa_det_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,liberty,$(corner),liberty_$(corner), \
