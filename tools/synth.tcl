@@ -52,7 +52,13 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# A speed grade builds at a higher effort, which also builds at the default
+# and keeps the faster netlist.
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT)
+} else {
+  synthesize
+}
 
 # Reports and netlist
 report_results                     > $out_dir/synth_results.txt
