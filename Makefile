@@ -83,7 +83,7 @@ PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS)
 CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC)
 ROUTE_INPUTS     := $(FLOW_CONFIGS)
 FINAL_INPUTS     := $(FLOW_CONFIGS)
-ECO_INPUTS       := flow/eco.tcl $(FLOW_CONFIGS) $(SDC)
+ECO_INPUTS       := flow/eco.tcl scripts/gds_fixed_stamps.py $(FLOW_CONFIGS) $(SDC)
 
 $(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
@@ -181,6 +181,9 @@ ECO_FILES := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef
 #   $(1) variable name
 flow_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 
+# The GDS writer stamps the date into the library and every structure.
+# Those stamps are zeroed, so that a rebuild of the same layout gives the
+# same GDS and the views manifest can keep its hash.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(HANDOFF_FILES)
 	rm -f $(addprefix $(RESULTS)/,$(ECO_FILES) 7_eco.gds)
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco run
@@ -191,6 +194,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(HANDOFF_FILES)
 	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
 	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/eco_gds.log 2>&1
+	python3 scripts/gds_fixed_stamps.py $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.gds >> $(OUT)/eco_gds.log
 	for kind in odb def v spef gds; do cp $(RESULTS)/7_eco.$$kind $(HANDOFF)/final.$$kind; done
 	touch $@
 

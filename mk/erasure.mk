@@ -59,11 +59,12 @@ $(STAMPS)/erasure_synth.done: $(STAMPS)/erasure_synth.sha $(STAMPS)/erasure_sour
 
 # flow/erasure.tcl opens 1.0's signed-off database (7_eco.odb) and writes
 # 8_erasure.* beside it, with a database after each step. The GDS is merged
-# there too, since the merge finds the libraries relative to the DEF. Its
-# layout then goes to a hand-off folder of its own; 1.0's stays as it is.
+# there too, since the merge finds the libraries relative to the DEF, and
+# its time stamps are zeroed as 1.0's are. Its layout then goes to a
+# hand-off folder of its own; 1.0's stays as it is.
 ERASURE_FILES := 8_erasure.odb 8_erasure.def 8_erasure.v 8_erasure.spef
 
-$(eval $(call fingerprint,erasure,eco,flow/erasure.tcl flow/config.mk $(SDC),))
+$(eval $(call fingerprint,erasure,eco,flow/erasure.tcl scripts/gds_fixed_stamps.py flow/config.mk $(SDC),))
 
 .PHONY: erasure
 erasure: $(STAMPS)/erasure.done
@@ -78,6 +79,7 @@ $(STAMPS)/erasure.done: $(STAMPS)/erasure.sha $(STAMPS)/eco.done $(STAMPS)/erasu
 	  -rd seal_file="" -rd out_file=$(RESULTS)/8_erasure.gds \
 	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/erasure_gds.log 2>&1
+	python3 scripts/gds_fixed_stamps.py $(RESULTS)/8_erasure.gds $(RESULTS)/8_erasure.gds >> $(OUT)/erasure_gds.log
 	mkdir -p $(ERASURE_HANDOFF)
 	for kind in odb def v spef gds; do cp $(RESULTS)/8_erasure.$$kind $(ERASURE_HANDOFF)/final.$$kind; done
 	touch $@
@@ -204,7 +206,7 @@ erasure-views-update: erasure-views
 erasure-check-views: erasure-views
 	python3 scripts/check_views.py --views $(ERASURE_VIEWS) --routed-def $(RESULTS)/5_route.def \
 	  --final-def $(ERASURE_HANDOFF)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
-	  --reference views | tee $(ERASURE_VIEWS)/check_views.log
+	  --manifest views/$(ERASURE_RELEASE)/MANIFEST --reference views | tee $(ERASURE_VIEWS)/check_views.log
 
 # ============================================================================
 # Picture

@@ -17,6 +17,9 @@ VIEW_CORNERS   := ss tt ff
 VIEW_MODES     := func shift
 VIEW_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_LIMITS    := signoff/gonzalesa_det.limits.toml
+VIEW_RELEASE   := views
+VIEW_MANIFEST  := $(VIEW_RELEASE)/MANIFEST
+VIEW_REFERENCE :=
 
 VIEW_INPUTS    := scripts/write_views.tcl scripts/view_lef.py mk/views.mk $(FLOW_CONFIGS) \
                   $(foreach mode,$(VIEW_MODES),$(MODE_SDC)_$(mode).sdc)
@@ -79,35 +82,41 @@ $(VIEW_DIR)/views.done: $(VIEW_STAMP) $(VIEW_INPUTS)
 
 # Copies the views that are committed into views/, after a review.
 views-update: views
-	mkdir -p views
-	cd $(VIEW_DIR) && cp $(VIEW_COMMITTED) $(CURDIR)/views/
+	mkdir -p $(VIEW_RELEASE)
+	cd $(VIEW_DIR) && cp $(VIEW_COMMITTED) $(CURDIR)/$(VIEW_RELEASE)/
 
 # ============================================================================
 # Checks
 # ============================================================================
 
+# The built manifest must equal the committed one, GDS hash included. A
+# later release's pins are also held to VIEW_REFERENCE, release 1.0's views.
 check-views: views
 	python3 scripts/check_views.py --views $(VIEW_DIR) --routed-def $(RESULTS)/5_route.def \
 	  --final-def $(HANDOFF)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
+	  --manifest $(VIEW_MANIFEST) $(if $(VIEW_REFERENCE),--reference $(VIEW_REFERENCE)) \
 	  | tee $(VIEW_DIR)/check_views.log
 
 # The check must fail on every item of a bad set of views, and where a
-# view is missing.
+# view is missing. The bad manifest holds the hash of a GDS streamed with
+# dated stamps.
 VIEW_BAD := tests/cases/views_bad
 
 check-views-selftest:
 	mkdir -p $(VIEW_DIR)/selftest
 	if python3 scripts/check_views.py --views $(VIEW_BAD) --routed-def $(VIEW_BAD)/routed.def \
 	     --final-def $(VIEW_BAD)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
-	     > $(VIEW_DIR)/selftest/views_bad.log; then \
+	     --manifest $(VIEW_MANIFEST) > $(VIEW_DIR)/selftest/views_bad.log; then \
 	  echo "check_views.py passed bad views"; exit 1; fi
-	for item in ports edges order cover bands m7_metal shapes clocks budget/ss budget/tt budget/ff; do \
+	for item in ports edges order cover bands m7_metal shapes clocks manifest budget/ss budget/tt budget/ff; do \
 	  grep -q "^FAIL  views/$$item " $(VIEW_DIR)/selftest/views_bad.log \
 	    || { echo "check_views.py missed views/$$item"; exit 1; }; \
 	done
+	grep -q '^      gonzalesa_det.gds hash ' $(VIEW_DIR)/selftest/views_bad.log \
+	  || { echo "check_views.py missed the GDS hash"; exit 1; }
 	if python3 scripts/check_views.py --views $(VIEW_BAD)/missing --routed-def $(VIEW_BAD)/routed.def \
 	     --final-def $(VIEW_BAD)/final.def --tech-lef $(VIEW_TECH_LEF) --limits $(VIEW_LIMITS) \
-	     > $(VIEW_DIR)/selftest/views_missing.log; then \
+	     --manifest $(VIEW_MANIFEST) > $(VIEW_DIR)/selftest/views_missing.log; then \
 	  echo "check_views.py passed with the views missing"; exit 1; fi
 	grep -q '^FAIL  views/read' $(VIEW_DIR)/selftest/views_missing.log
-	echo "check_views.py fails the bad views on all 11 items, and missing views"
+	echo "check_views.py fails the bad views on all 12 items, and missing views"

@@ -913,6 +913,45 @@ def check_budgets(corner, liberty, arrival, clocks, ports, names, derates):
 
 
 # ============================================================================
+# Manifest
+# ============================================================================
+
+# SHA-256 by file name, from the lines that sha256sum writes
+def read_manifest(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} is missing")
+    hashes = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line.rstrip("\n"))
+            if not match or match.group(2) in hashes:
+                raise Unreadable(f"{path}:{number}: unread line: {line.strip()}")
+            hashes[match.group(2)] = match.group(1)
+    if f"{DESIGN}.gds" not in hashes:
+        raise Unreadable(f"{path}: no hash of {DESIGN}.gds")
+    return hashes
+
+
+# Every hash of the built manifest must equal the committed one, the GDS's
+# included. The stream writer stamps the date into the library and every
+# structure, so each rebuild of the same layout would give another GDS hash.
+# The GDS can be compared because those stamps are zeroed right after the
+# stream (scripts/gds_fixed_stamps.py).
+def check_manifest(built, committed):
+    problems = []
+    for name in sorted(set(built) | set(committed)):
+        if name not in committed:
+            problems.append(f"{name} is not in the committed manifest")
+        elif name not in built:
+            problems.append(f"{name} is missing from the built manifest")
+        elif built[name] != committed[name]:
+            problems.append(f"{name} hash {built[name][:16]} differs from the committed {committed[name][:16]}")
+    return problems
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -923,6 +962,7 @@ def main():
     parser.add_argument("--final-def", required=True, help="final DEF of the views' layout")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--manifest", required=True, help="committed manifest of the views' release")
     parser.add_argument("--reference", help="folder of another release's LEF and Liberty, whose pins must be kept")
     arguments = parser.parse_args()
 
@@ -936,6 +976,8 @@ def main():
         arrivals = {corner: read_arrival(os.path.join(views, f"{DESIGN}_{corner}.arrival")) for corner in CORNERS}
         derates = read_derates(os.path.join(views, f"{DESIGN}_func.sdc"))
         clocks, ports, names = read_limits(arguments.limits)
+        built_manifest = read_manifest(os.path.join(views, "MANIFEST"))
+        committed_manifest = read_manifest(arguments.manifest)
         units, routed_die, blockages = routed_blockages(arguments.routed_def)
         tech_widths, pitches, tech_vias = read_tech_lef(arguments.tech_lef, units)
         final_units, final_die, intervals, def_pins = m7_intervals(arguments.final_def, tech_widths, tech_vias)
@@ -962,6 +1004,8 @@ def main():
     results.append(("views/m7_metal", f"{len(intervals)} M7 shapes of the final layout outside the bands", check_metal(intervals, blockages)))
     results.append(("views/shapes", f"{len(def_pins)} pins' shapes equal the final DEF's", check_shapes(lef, def_pins, units)))
     results.append(("views/clocks", "stream ports timed to clk, APB ports to pclk", check_clocks(liberties)))
+    results.append(("views/manifest", f"{len(built_manifest)} hashes equal those of {arguments.manifest}",
+                    check_manifest(built_manifest, committed_manifest)))
     if arguments.reference:
         results.append(("views/reference", f"{len(lef['pins'])} pins and the size equal those of {arguments.reference}",
                         check_reference(lef, liberties, reference_lef, reference_liberties)))
