@@ -9,7 +9,7 @@ import glob
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 UTILIZATION_PCT = 62.0
 UTILIZATION_TOLERANCE_PCT = 1.0
@@ -205,14 +205,18 @@ class Layout:
     def read_pin(self, words):
         name = words[1]
         pin = {"net": words[words.index("NET") + 1] if "NET" in words else name, "use": "SIGNAL",
-               "layers": [], "place": None}
+               "layers": [], "shapes": [], "place": None, "orientation": None}
         for at, word in enumerate(words):
             if word == "USE":
                 pin["use"] = words[at + 1]
-            elif word == "LAYER":
-                pin["layers"].append(words[at + 1])
+            elif word in ("LAYER", "POLYGON"):
+                end = next((later for later in range(at, len(words)) if words[later] == "+"), len(words))
+                pin["shapes"].append((words[at + 1], tuple(points(words[at:end]))))
+                if word == "LAYER":
+                    pin["layers"].append(words[at + 1])
             elif word in ("PLACED", "FIXED", "COVER"):
                 pin["place"] = (int(words[at + 2]), int(words[at + 3]))
+                pin["orientation"] = words[at + 5]
         self.pins[name] = pin
 
     def read_net(self, words):
@@ -260,8 +264,11 @@ def sites(lef_paths):
         with open(path, errors="replace") as lef:
             for line in lef:
                 words = line.split()
-                if words[:1] == ["SITE"]:
+                # A macro names its site as "SITE name ;", and the SIZE after that is the next macro's.
+                if words[:1] == ["SITE"] and len(words) == 2:
                     name = words[1]
+                elif words[:1] == ["END"]:
+                    name = None
                 elif name and words[:1] == ["SIZE"]:
                     found[name] = (float(words[1]), float(words[3]))
                     name = None
@@ -272,7 +279,7 @@ def sites(lef_paths):
 # Checks
 # ============================================================================
 
-def utilization(layout, masters, site_sizes):
+def starting_utilization(layout, masters, site_sizes):
     core = layout.core(site_sizes)
     cells = macros = 0.0
     for name, (master_name, place) in layout.components.items():
@@ -288,9 +295,13 @@ def utilization(layout, masters, site_sizes):
             cells += area
     core_area = layout.um(core[2] - core[0]) * layout.um(core[3] - core[1])
     share = 100.0 * (cells + macros) / core_area
+    return share, f"{share:.2f}% of a {core_area:.0f} um2 core ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros)"
+
+
+def utilization(layout, masters, site_sizes):
+    share, text = starting_utilization(layout, masters, site_sizes)
     ok = abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-    return ok, (f"{share:.2f}% of a {core_area:.0f} um2 core ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros), "
-                f"target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g}")
+    return ok, f"{text}, target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g}"
 
 
 def outline(layout):
@@ -388,6 +399,122 @@ def layers(layout, settings):
         return False, "; ".join(bad[:4])
     routed = f", {sum(layout.wire_layers.values())} wire segments" if layout.wire_layers else ", no wires yet"
     return True, f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}{routed}"
+
+
+# ============================================================================
+# Against a reference layout
+# ============================================================================
+
+def box_text(layout, box):
+    return " ".join(f"{layout.um(value):.3f}" for value in box)
+
+
+def point_text(layout, point):
+    return f"({layout.um(point[0]):.3f}, {layout.um(point[1]):.3f})"
+
+
+def same_die(layout, reference):
+    if layout.scale != reference.scale:
+        return False, f"{layout.scale} database units per um, the reference {reference.scale}"
+    text = f"die {box_text(layout, layout.die)} um"
+    if layout.die != reference.die:
+        return False, f"{text}, the reference's {box_text(reference, reference.die)} um"
+    return True, text + ", as in the reference"
+
+
+def row_pattern(layout):
+    """(y, x, site, orientation, columns, lines, x step, y step) of each row, names aside."""
+    return Counter((int(words[4]), int(words[3]), words[2], words[5],
+                    int(words[7]), int(words[9]), int(words[11]), int(words[12])) for words in layout.rows)
+
+
+def row_text(layout, row):
+    y, x, site, orientation, columns = row[:5]
+    return f"{site} {orientation} at {point_text(layout, (x, y))} of {columns} sites"
+
+
+def same_core(layout, reference, site_sizes):
+    core, wanted = layout.core(site_sizes), reference.core(site_sizes)
+    rows, wanted_rows = row_pattern(layout), row_pattern(reference)
+    sites = sorted({row[2] for row in rows})
+    text = f"core {box_text(layout, core)} um, {sum(rows.values())} rows of {', '.join(sites)}"
+    bad = []
+    if core != wanted:
+        bad.append(f"the reference's core is {box_text(reference, wanted)} um")
+    missing = sorted((wanted_rows - rows).elements())
+    extra = sorted((rows - wanted_rows).elements())
+    if missing:
+        bad.append(f"{len(missing)} of the reference's {sum(wanted_rows.values())} rows missing or changed, "
+                   f"such as {row_text(reference, missing[0])}")
+    if extra:
+        bad.append(f"{len(extra)} of its {sum(rows.values())} rows not in the reference, "
+                   f"such as {row_text(layout, extra[0])}")
+    if bad:
+        return False, f"{text}; {'; '.join(bad)}"
+    return True, text + ", as in the reference"
+
+
+def block_places(layout, masters):
+    return {name.replace("\\", ""): (master, place) for name, (master, place) in layout.components.items()
+            if masters[master].cls.startswith("BLOCK")}
+
+
+def place_text(layout, master, place):
+    if place is None:
+        return f"{master} unplaced"
+    return f"{master} at {point_text(layout, place)} {place[2]}"
+
+
+def same_macros(layout, reference, masters):
+    blocks, wanted = block_places(layout, masters), block_places(reference, masters)
+    if not wanted:
+        return False, "the reference holds no macro"
+    bad = []
+    for name in sorted(set(blocks) | set(wanted)):
+        if name not in blocks:
+            bad.append(f"{name} missing")
+        elif name not in wanted:
+            bad.append(f"{name} not in the reference")
+        elif blocks[name] != wanted[name]:
+            bad.append(f"{name} {place_text(layout, *blocks[name])}, "
+                       f"the reference's {place_text(reference, *wanted[name])}")
+    if bad:
+        return False, f"{len(bad)} of {len(wanted)} macros: {'; '.join(bad[:3])}"
+    kinds = ", ".join(sorted({master for master, _ in wanted.values()}))
+    return True, f"{len(blocks)} macros ({kinds}) at the reference's places and orientations"
+
+
+def shape_text(layout, shapes):
+    if len(shapes) != 1:
+        return f"{len(shapes)} shapes on {', '.join(sorted({layer for layer, _ in shapes}))}"
+    layer, corners = shapes[0]
+    return f"{layer} {' '.join(point_text(layout, corner) for corner in corners)}"
+
+
+def pin_place_text(layout, pin):
+    if pin["place"] is None:
+        return "unplaced"
+    return f"at {point_text(layout, pin['place'])} {pin['orientation']}"
+
+
+def same_pins(layout, reference):
+    if not reference.pins:
+        return False, "the reference has no pins"
+    bad = []
+    for name in sorted(set(layout.pins) | set(reference.pins)):
+        pin, wanted = layout.pins.get(name), reference.pins.get(name)
+        if pin is None:
+            bad.append(f"{name} missing")
+        elif wanted is None:
+            bad.append(f"{name} not in the reference")
+        elif sorted(pin["shapes"]) != sorted(wanted["shapes"]):
+            bad.append(f"{name} {shape_text(layout, pin['shapes'])}, "
+                       f"the reference's {shape_text(reference, wanted['shapes'])}")
+        elif (pin["place"], pin["orientation"]) != (wanted["place"], wanted["orientation"]):
+            bad.append(f"{name} {pin_place_text(layout, pin)}, the reference's {pin_place_text(reference, wanted)}")
+    if bad:
+        return False, f"{len(bad)} of {len(reference.pins)} pins: {'; '.join(bad[:4])}"
+    return True, f"{len(layout.pins)} pins with the reference's layers, shapes and places"
 
 
 # ============================================================================
@@ -553,13 +680,43 @@ def scan_chains(layout, masters, settings):
 # Settings and pending rows
 # ============================================================================
 
-def read_settings(path):
-    settings = {}
+# A grade's settings include release 1.0's from their own folder, as
+# $(dir $(DESIGN_CONFIG))config.mk, since the flow sets DESIGN_CONFIG to the
+# grade's file.
+OWN_FOLDER = re.compile(r"\$\(dir \$\((?:DESIGN_CONFIG|lastword \$\(MAKEFILE_LIST\))\)\)")
+
+
+def read_assignments(path, settings, trail=()):
+    if os.path.abspath(path) in trail:
+        raise Unreadable(f"{path} includes itself")
+    folder = os.path.dirname(path)
     with open(path, errors="replace") as text:
         for line in text:
-            found = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?+]?=\s*(.*?)\s*(?:#.*)?$", line)
-            if found:
-                settings[found[1]] = found[2]
+            included = re.match(r"\s*[-s]?include\s+(.*?)\s*(?:#.*)?$", line)
+            if included:
+                for name in OWN_FOLDER.sub("", included[1]).split():
+                    if "$" in name:
+                        raise Unreadable(f"{path}: can't follow include {included[1]}")
+                    name = os.path.join(folder, name)
+                    if not os.path.isfile(name):
+                        raise Unreadable(f"{path}: the included {name} is missing")
+                    read_assignments(name, settings, trail + (os.path.abspath(path),))
+                continue
+            found = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*([:?+]?)=\s*(.*?)\s*(?:#.*)?$",
+                             line)
+            if not found:
+                continue
+            key, operator, value = found[1], found[2], found[3]
+            if operator == "?" and key in settings:
+                continue
+            if operator == "+" and key in settings:
+                value = f"{settings[key]} {value}".strip()
+            settings[key] = value
+    return settings
+
+
+def read_settings(path):
+    settings = read_assignments(path, {})
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS"):
         if key not in settings:
             raise Unreadable(f"{path}: no {key}")
@@ -585,6 +742,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan, for the starting utilization")
     parser.add_argument("--config", required=True, help="the flow's settings (make syntax)")
     parser.add_argument("--lef", nargs="*", help="LEF files; the kit's by default")
+    parser.add_argument("--reference", help="signed-off DEF whose die, core, macro places and pins the layout keeps")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' for none")
     options = parser.parse_args()
 
@@ -596,13 +754,27 @@ def main():
         settings = read_settings(options.config)
         placed = Layout(options.placed)
         floorplan = Layout(options.floorplan)
-        results.append(("floorplan/utilization", *utilization(floorplan, masters, site_sizes)))
+        reference = Layout(options.reference) if options.reference else None
+
+        # The starting utilization is judged only where the outline is derived from it.
+        if reference:
+            _, text = starting_utilization(floorplan, masters, site_sizes)
+            results.append(("floorplan/utilization", None, f"{text}, not judged: the outline is the reference's, "
+                                                           f"given rather than derived at {UTILIZATION_PCT:g}%"))
+        else:
+            results.append(("floorplan/utilization", *utilization(floorplan, masters, site_sizes)))
         results.append(("floorplan/outline", *outline(placed)))
         results.append(("floorplan/macros", *macro_orientation(placed, masters)))
         results.append(("floorplan/pins", *pin_sides(placed)))
         results.append(("floorplan/m7_reserve", *m7_reserve(floorplan, placed)))
         results.append(("floorplan/layers", *layers(placed, settings)))
         results.append(("floorplan/scan_chains", *scan_chains(placed, masters, settings)))
+
+        if reference:
+            results.append(("floorplan/same_die", *same_die(placed, reference)))
+            results.append(("floorplan/same_core", *same_core(placed, reference, site_sizes)))
+            results.append(("floorplan/same_macros", *same_macros(placed, reference, masters)))
+            results.append(("floorplan/same_pins", *same_pins(placed, reference)))
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  floorplan/read  {type(error).__name__}: {error}")
         print("0 passed, 1 failed")
@@ -611,7 +783,9 @@ def main():
     rows = pending_rows(None if options.pending == "none" else options.pending, "floorplan/")
     passed = failed = 0
     for key, ok, text in results:
-        if ok and key in rows:
+        if ok is None:
+            print(f"INFO  {key}  {text}")
+        elif ok and key in rows:
             print(f"FAIL  {key}  passes, so its pending row must go: {text}")
             failed += 1
         elif ok:
@@ -623,7 +797,7 @@ def main():
         else:
             print(f"FAIL  {key}  {text}")
             failed += 1
-    for key in sorted(set(rows) - {key for key, _, _ in results}):
+    for key in sorted(set(rows) - {key for key, ok, _ in results if ok is not None}):
         print(f"FAIL  {key}  the pending row names no item of this check")
         failed += 1
     print(f"{passed} passed, {failed} failed")
