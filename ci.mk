@@ -13,8 +13,8 @@ CI_THREADS      ?= $(THREADS)
 FLOORPLAN_DEF   := $(RESULTS)/2_floorplan.def
 PLACED_DEF      := $(RESULTS)/3_place.def
 ROUTED_DEF      := $(RESULTS)/5_route.def
-FINAL_DEF       := $(BUILD)/gonzalesa_det/final.def
-FINAL_SPEF      := $(BUILD)/gonzalesa_det/final.spef
+FINAL_DEF       := $(HANDOFF)/final.def
+FINAL_SPEF      := $(HANDOFF)/final.spef
 
 # Flow targets that CI runs after routing: slack and router violations
 # against signoff/pending, equivalence of the routed netlist, the scan
@@ -23,7 +23,7 @@ FINAL_SPEF      := $(BUILD)/gonzalesa_det/final.spef
 # inputs.
 CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest \
                    acceptance acceptance-selftest risks-selftest scan-report scan-report-selftest \
-                   check-views-selftest mutant-proofs mutant-proofs-selftest
+                   check-views-selftest mutant-proofs mutant-proofs-selftest floorplan-reference-selftest
 
 # Threads of the own checks' tools
 CHECK_THREADS   ?= 4
@@ -33,7 +33,7 @@ SIM_THREADS     := $(CHECK_THREADS)
 .PHONY: ci ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
         route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
 
-ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure
+ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure
 
 # ============================================================================
 # Sources
@@ -41,6 +41,14 @@ ci: ci-function ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-eras
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+# The reference model's own tests. .ci/run sets PYTEST to the runner of
+# its own environment.
+PYTEST ?= python3 -m pytest
+
+.PHONY: model-tests
+model-tests:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -p no:cacheprovider tests/model
 
 # Release 1.1: its sources and bench, then the ECO stage on the 1.0 layout
 # with its routing check and equivalence. Its coverage, mutants and whole
@@ -59,7 +67,54 @@ ci-selftest:
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 	test "$$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.log)" -eq 7
 	echo "check_floorplan.py fails the bad floorplan on all 7 items"
-	$(MAKE) --no-print-directory route-selftest xcheck-selftest
+	$(MAKE) --no-print-directory route-selftest xcheck-selftest slvt-selftest
+
+# The floorplan check against a reference layout must pass the hand-off
+# layout against itself, with the grade's settings read through their
+# include, and fail a copy with one item edited (die, row, macro, pin) on
+# that item alone. Settings whose included file is missing must fail too.
+# It reads the hand-off layout without naming it as a prerequisite.
+FLOORPLAN_SAME      := $(CI_OUT)/floorplan_reference
+FLOORPLAN_EDITS     := die core macros pins
+
+.PHONY: floorplan-reference-selftest slvt-selftest
+floorplan-reference-selftest:
+	rm -rf $(FLOORPLAN_SAME)
+	mkdir -p $(FLOORPLAN_SAME)
+	python3 scripts/check_floorplan.py --pending none --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) \
+	  --config flow/config_1g25.mk --reference $(FINAL_DEF) > $(FLOORPLAN_SAME)/same.log
+	grep '^INFO  floorplan/utilization' $(FLOORPLAN_SAME)/same.log
+	test "$$(grep -c '^PASS  floorplan/same_' $(FLOORPLAN_SAME)/same.log)" -eq 4
+	for edit in $(FLOORPLAN_EDITS); do \
+	  sed -f tests/cases/floorplan_reference_bad/$$edit.sed $(FINAL_DEF) > $(FLOORPLAN_SAME)/edited.def; \
+	  if cmp -s $(FLOORPLAN_SAME)/edited.def $(FINAL_DEF); then echo "$$edit.sed changed nothing"; exit 1; fi; \
+	  if python3 scripts/check_floorplan.py --pending none --def $(FLOORPLAN_SAME)/edited.def \
+	       --floorplan $(FLOORPLAN_DEF) --config flow/config_1g25.mk --reference $(FINAL_DEF) \
+	       > $(FLOORPLAN_SAME)/$$edit.log; then \
+	    echo "check_floorplan.py passed a layout with its $$edit edited"; exit 1; fi; \
+	  grep "^FAIL  floorplan/same_$$edit " $(FLOORPLAN_SAME)/$$edit.log; \
+	  test "$$(grep -c '^FAIL  floorplan/same_' $(FLOORPLAN_SAME)/$$edit.log)" -eq 1; \
+	done
+	rm -f $(FLOORPLAN_SAME)/edited.def
+	cp flow/config_1g25.mk $(FLOORPLAN_SAME)/
+	if python3 scripts/check_floorplan.py --pending none --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) \
+	     --config $(FLOORPLAN_SAME)/config_1g25.mk --reference $(FINAL_DEF) \
+	     > $(FLOORPLAN_SAME)/include.log; then \
+	  echo "check_floorplan.py passed settings whose include is missing"; exit 1; fi
+	grep '^FAIL  floorplan/read .* is missing' $(FLOORPLAN_SAME)/include.log
+	echo "check_floorplan.py fails a changed die, row, macro place and pin, and a missing include"
+
+# The SLVT check must fail a netlist over the limit, and give the same table
+# by unit for the Verilog and the DEF form of the case.
+slvt-selftest:
+	mkdir -p $(CI_OUT)
+	for form in v def; do \
+	  if python3 scripts/check_slvt.py --pending none --target 10 tests/cases/slvt_bad/gonzalesa_det.$$form \
+	       > $(CI_OUT)/slvt_bad_$$form.log; then \
+	    echo "check_slvt.py passed a netlist over the limit"; exit 1; fi; \
+	  grep -v '^#' tests/cases/slvt_bad/expected.log | diff - $(CI_OUT)/slvt_bad_$$form.log; \
+	done
+	echo "check_slvt.py fails the case and gives the same units from either form"
 
 # The route check must fail on router violations and negative setup slack,
 # report the hold slack that the case's pending file lists as open, and
@@ -103,8 +158,9 @@ ci-slvt: route
 # Floorplan and scan, SLVT cells, bumps and clock-pin slew of one layout
 #   $(1) DEF, $(2) SPEF, $(3) sign-off configuration, $(4) output folder
 define own_checks
-	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
-	python3 scripts/check_slvt.py $(1)
+	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
+	  $(if $(OUTLINE_REFERENCE),--reference $(OUTLINE_REFERENCE))
+	python3 scripts/check_slvt.py $(1) $(if $(SLVT_TARGET),--target $(SLVT_TARGET))
 	python3 scripts/power_sources.py $(1) --toml $(3) --rst $(4)/bump_map.rst
 	@cmp -s $(4)/bump_map.rst doc/bump_map.rst || \
 	  { echo "FAIL  bump_map  doc/bump_map.rst differs from the bump map of $(1)"; exit 1; }
