@@ -10,6 +10,11 @@ FLOW_CONFIG ?= flow/config.mk
 DESIGN_JSON ?= design.json
 MODE_SDC    ?= constraints/gonzalesa_det
 
+# Synthesis effort, the tool's default where empty. Every synthesis run of
+# the build, the equivalence checks' included, reads it from the environment.
+SYNTH_EFFORT ?=
+export SYNTH_EFFORT
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
@@ -85,7 +90,7 @@ ROUTE_INPUTS     := $(FLOW_CONFIGS)
 FINAL_INPUTS     := $(FLOW_CONFIGS)
 ECO_INPUTS       := flow/eco.tcl scripts/gds_fixed_stamps.py $(FLOW_CONFIGS) $(SDC)
 
-$(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)))
+$(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
 $(eval $(call fingerprint,place,floorplan,$(PLACE_INPUTS),))
 $(eval $(call fingerprint,cts,place,$(CTS_INPUTS),))
