@@ -84,7 +84,7 @@ SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
 FLOW_CONFIGS     := $(sort flow/config.mk $(FLOW_CONFIG))
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOW_CONFIGS)
-PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS)
+PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS) $(PIN_REFERENCE_DEF)
 CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC)
 ROUTE_INPUTS     := $(FLOW_CONFIGS)
 FINAL_INPUTS     := $(FLOW_CONFIGS)

@@ -73,3 +73,57 @@ set_io_pin_constraint -region bottom:$west \
   -pin_names [concat [bits scan_in 8] [lrange [bits scan_out 16] 0 7]]
 set_io_pin_constraint -region bottom:$east \
   -pin_names [concat [lrange [bits scan_in 16] 8 15] [lrange [bits scan_out 16] 8 15]]
+
+# ============================================================================
+# Pins of a reference layout
+# ============================================================================
+
+# A speed grade keeps release 1.0's pins, so that one floorplan takes either
+# grade. Every signal pin is fixed at the reference's layer, shape and
+# place, which leaves the pin placer nothing to move.
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  set channel [open $::env(PIN_REFERENCE_DEF) r]
+  set units 1000.0
+  set in_pins 0
+  set pin ""
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+) ;} $line -> value]} {
+      set units [expr {double($value)}]
+    } elseif {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s+- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> name special]} {
+      set pin [expr {$special eq "" ? $name : ""}]
+      set shape {}
+    } elseif {$in_pins && $pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      if {$shape ne ""} {
+        utl::error FLW 911 "Reference pin $pin has more than one shape."
+      }
+      set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$in_pins && $pin ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+      if {$shape eq ""} {
+        utl::error FLW 912 "Reference pin $pin has no shape."
+      }
+      lassign $shape layer x1 y1 x2 y2
+      set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]]
+      set size   [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+      place_pin -pin_name [regsub -all {\\} $pin {}] -layer $layer -location $centre -pin_size $size
+      incr placed
+      set pin ""
+    }
+  }
+  close $channel
+
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$placed != $signal_pins} {
+    utl::error FLW 913 "Placed $placed pins from $::env(PIN_REFERENCE_DEF), the block has $signal_pins."
+  }
+  puts "Pins: $placed signal pins placed as in $::env(PIN_REFERENCE_DEF)"
+}

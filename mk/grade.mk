@@ -50,12 +50,14 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) HANDOFF=$(GRADE_H
                FLOW_CONFIG=flow/config_$(GRADE).mk DESIGN_JSON=$(GRADE_DESIGN) \
                FLOW_SDC=constraints/gonzalesa_det_$(GRADE)_flow.sdc MODE_SDC=constraints/gonzalesa_det_$(GRADE) \
                SIGNOFF_CONFIG=$(GRADE_CONFIG) SYNTH_EFFORT=high \
+               PIN_REFERENCE_DEF=$(abspath $(HANDOFF))/final.def \
                OUTLINE_REFERENCE=$(HANDOFF)/final.def SLVT_TARGET=10 \
                XCHECK_TB=$(GRADE_BUILD)/tb SCAN_TB=$(GRADE_BUILD)/tb \
                ACCEPTANCE_RECORD=runs/1v2_acceptance_paths.txt \
                VIEW_LIMITS=signoff/gonzalesa_det_$(GRADE).limits.toml VIEW_RELEASE=views/1v2 VIEW_REFERENCE=views
 
-grade-%: grade-sources
+# Release 1.0's layout comes first, since the grade takes its pins.
+grade-%: grade-sources $(STAMPS)/eco.done
 	$(GRADE_MAKE) $*
 
 # ============================================================================
@@ -103,7 +105,7 @@ grade-measure-1v0:
 GRADE_CHECKS := own-checks check-route eqcheck equiv-capture scan-shift xcheck acceptance check-views
 
 .PHONY: grade-checks grade-signoff
-grade-checks: grade-sources
+grade-checks: grade-sources $(STAMPS)/eco.done
 	$(GRADE_MAKE) -j1 $(GRADE_CHECKS) FINAL_NETLIST=$(abspath $(GRADE_HANDOFF))/final.v
 
 grade-signoff: grade-checks
