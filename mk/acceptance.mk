@@ -9,6 +9,7 @@ ACCEPTANCE_RECORD  := runs/acceptance_paths.txt
 ACCEPTANCE_GOAL    := acceptance
 ACCEPTANCE_THREADS ?= 4
 ACCEPTANCE_SDC     := $(MODE_SDC)_func.sdc
+ACCEPTANCE_PERIOD  := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"][0])' 2>/dev/null)
 ACCEPTANCE_BAD     := tests/cases/acceptance_bad
 RISKS_BAD          := tests/cases/risks_bad
 GLOBAL_ROUTE_DB    := $(RESULTS)/5_1_grt.odb
@@ -37,7 +38,8 @@ verdict_count = grep '^FAIL' $(1) || true; \
 acceptance_paths = rm -f $(3); \
                    env ACCEPTANCE_CORNER=$(1) ACCEPTANCE_LIBS="$(call flow_setting,$(2))" \
                      ACCEPTANCE_NETLIST=$(ACCEPTANCE_LAYOUT)/final.v ACCEPTANCE_SPEF=$(ACCEPTANCE_LAYOUT)/final.spef \
-                     ACCEPTANCE_SDC="$(ACCEPTANCE_SDC)" ACCEPTANCE_THREADS=$(ACCEPTANCE_THREADS) \
+                     ACCEPTANCE_SDC="$(ACCEPTANCE_SDC)" ACCEPTANCE_PERIOD_NS=$(ACCEPTANCE_PERIOD) \
+                     ACCEPTANCE_THREADS=$(ACCEPTANCE_THREADS) \
                      ACCEPTANCE_REPORT=$(3) $(4) \
                      $(call pnr_script,scripts/acceptance_paths.tcl) > $(basename $(3)).log 2>&1 \
                    || $(call no_verdict,$(1),$(3))
@@ -56,7 +58,8 @@ acceptance:
 	test $$status -eq 0 && ! grep -q '^FAIL' $(ACCEPTANCE_DIR)/acceptance_paths.txt
 
 # The report must fail on exceptions over the stall and the lanes, on lane
-# names that match nothing, and on a missing parasitics file.
+# names that match nothing, on constraints of another clock period than the
+# design description's, and on a missing parasitics file.
 acceptance-selftest:
 	mkdir -p $(ACCEPTANCE_DIR)/selftest
 	status=0; \
@@ -72,11 +75,16 @@ acceptance-selftest:
 	grep -q '^FAIL  SS  objects: lane registers found' $(ACCEPTANCE_DIR)/selftest/patterns.txt
 	grep -q '^FAIL  SS  lanes.within setup: 0 endpoints' $(ACCEPTANCE_DIR)/selftest/patterns.txt
 	status=0; \
+	$(call acceptance_paths,SS,SLOW_LIB_FILES,$(ACCEPTANCE_DIR)/selftest/period.txt, \
+	  ACCEPTANCE_PERIOD_NS=0.8000); \
+	test $$status -ne 0
+	grep -q '^FAIL  SS  period: clk 900.9 ps' $(ACCEPTANCE_DIR)/selftest/period.txt
+	status=0; \
 	$(call acceptance_paths,SS,SLOW_LIB_FILES,$(ACCEPTANCE_DIR)/selftest/missing.txt, \
 	  ACCEPTANCE_SPEF=$(ACCEPTANCE_BAD)/missing.spef); \
 	test $$status -ne 0
 	grep -q '^FAIL  SS  ended without a verdict' $(ACCEPTANCE_DIR)/selftest/missing.txt
-	echo "acceptance_paths.tcl fails on added exceptions, unmatched lanes and a missing file"
+	echo "acceptance_paths.tcl fails on added exceptions, unmatched lanes, another period and a missing file"
 
 # ============================================================================
 # Measured layout risks

@@ -55,6 +55,12 @@ foreach sdc $::env(ACCEPTANCE_SDC) {
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 
+# The constraints must give the period of the design description, so that a
+# grade is never timed at another grade's clock.
+set expected [expr {1000.0 * $::env(ACCEPTANCE_PERIOD_NS)}]
+verdict [expr {abs($period - $expected) < 0.05}] \
+  "period: clk [format %.1f $period] ps in [join $::env(ACCEPTANCE_SDC) {, }], [format %.1f $expected] ps in the design description"
+
 # ============================================================================
 # Groups
 # ============================================================================
