@@ -33,7 +33,7 @@ SIM_THREADS     := $(CHECK_THREADS)
 .PHONY: ci ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
         route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
 
-ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure
+ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-grade
 
 # ============================================================================
 # Sources
@@ -146,7 +146,8 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_OUT)/early
 
 ci-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
+	  $(if $(OUTLINE_REFERENCE),--reference $(OUTLINE_REFERENCE))
 
 ci-slvt: route
 	python3 scripts/check_slvt.py $(ROUTED_DEF)
@@ -328,15 +329,17 @@ xcheck-run:
 # ============================================================================
 
 # From a clean checkout this builds the 1.0 layout and its repair round,
-# the 1.1 erasure ECO on it, the project's own checks of both, and then
-# runs the sign-off command on each. Both runs are made even if the first
-# fails.
+# the 1.1 erasure ECO on it, the 1.25 GHz grade's layout, the project's own
+# checks of all three, and then runs the sign-off command on each. Every
+# run is made even if an earlier one fails.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views erasure-checks
+signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views erasure-checks \
+         grade-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_$(GRADE) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

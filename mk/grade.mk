@@ -89,9 +89,12 @@ define grade_measure
 	done
 endef
 
-.PHONY: grade-measure-1v0
+.PHONY: grade-measure-1v0 grade-measure
 grade-measure-1v0:
 	$(call grade_measure,$(HANDOFF),$(BUILD)/signoff/gonzalesa_det,$(GRADE_BUILD)/measure/1v0)
+
+grade-measure:
+	$(call grade_measure,$(GRADE_HANDOFF),$(BUILD)/signoff/gonzalesa_det_$(GRADE),$(GRADE_BUILD)/measure/1v2)
 
 # ============================================================================
 # Own checks of the grade's layout
@@ -110,3 +113,37 @@ grade-checks: grade-sources $(STAMPS)/eco.done
 
 grade-signoff: grade-checks
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_$(GRADE) $(SIGNOFF_ARGS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The grade's sources and bench, and its flow through detailed routing with
+# the early sign-off and floorplan check on the placed layout, the routing
+# check, and equivalence of the flow's last netlist to the grade's RTL. Its
+# coverage, mutants, other own checks and whole sign-off run only in make
+# signoff.
+.PHONY: ci-grade ci-grade-function ci-grade-flow
+ci-grade: ci-grade-function ci-grade-flow
+
+ci-grade-function: grade-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/grade
+
+# After release 1.1's stage, so that the two flows do not run side by side.
+ci-grade-flow: ci-erasure grade-sources
+	$(GRADE_MAKE) -j1 ci-early ci-floorplan check-route eqcheck
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Release 1.0's pictures of the grade's layout and sign-off run, committed
+# beside 1.0's under names of their own.
+GRADE_PICTURES := $(foreach name,$(PICTURE_NAMES),$(GRADE_BUILD)/pictures/$(name).png)
+
+.PHONY: grade-pictures
+grade-pictures:
+	$(GRADE_MAKE) SIGNOFF_OUT=$(BUILD)/signoff/gonzalesa_det_$(GRADE) SIGNOFF_TOML=$(GRADE_CONFIG) \
+	  $(GRADE_PICTURES)
+	for name in $(PICTURE_NAMES); do cp $(GRADE_BUILD)/pictures/$$name.png runs/1v2_$$name.png; done
+	ls -l $(foreach name,$(PICTURE_NAMES),runs/1v2_$(name).png)
