@@ -139,7 +139,7 @@ ci-grade-flow: ci-erasure grade-sources
 
 # Release 1.0's pictures of the grade's layout and sign-off run, committed
 # beside 1.0's under names of their own.
-GRADE_PICTURES := $(foreach name,$(PICTURE_NAMES),$(GRADE_BUILD)/pictures/$(name).png)
+GRADE_PICTURES  = $(foreach name,$(PICTURE_NAMES),$(GRADE_BUILD)/pictures/$(name).png)
 
 .PHONY: grade-pictures
 grade-pictures:
