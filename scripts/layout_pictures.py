@@ -547,15 +547,18 @@ def ir_drop(options):
     with open(report_path) as text:
         recorded = json.load(text)["inputs"]
     with open(options.toml, "rb") as text:
-        sources = tomllib.load(text)["power"]["sources"]
+        settings = tomllib.load(text)
+    sources = settings["power"]["sources"]
     sizes, _, _ = read_lefs(options.lef)
     layout = read_def(os.path.join(folder, "layout", "final.def"), sizes)
     rails = {rail: read_voltages(os.path.join(folder, "ir", f"{rail}.voltage.csv")) for rail in ("VDD", "VSS")}
 
     # Named by the layout that the run read, and by commit when that is the hand-off now.
-    signed = next((digest for path, digest in recorded.items() if path.endswith("final.def")), None)
+    # A run with a frozen start reads that DEF too, so the layout is the one
+    # that the configuration names.
+    signed = recorded.get(settings.get("files", {}).get("def", ""))
     if signed is None:
-        raise Unreadable(f"{report_path}: no final.def among the inputs")
+        raise Unreadable(f"{report_path}: the configuration's def is not among the inputs")
     with open(options.def_file, "rb") as text:
         current = hashlib.file_digest(text, "sha256").hexdigest()
     named = f"sign-off run {folder.rstrip('/')} on final.def {signed[:8]}"
