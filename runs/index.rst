@@ -9,7 +9,8 @@ Gonzalesa-DET Runs
 ==========================
 
 Each run that decided something is listed below, with the stage it reached.
-Slack is at the SS corner against the 0.9009 ns clock (WNS and TNS of setup,
+Slack is at the SS corner against the 0.9009 ns clock, and from R11 on
+against the 1.25 GHz grade's 0.8 ns clock (WNS and TNS of setup,
 worst hold at any corner where the run timed more than one). Overflow is the
 global router's, in tracks, before detailed routing. DRC is the router's
 count after detailed routing. Area is the standard-cell area without macros.
@@ -30,6 +31,11 @@ R08    2c43dbc    sign-off, clean checkout     +84.5      0        +6.1       84
 R09    e5ac006    1.1 ECO, sign-off recorded   +84.5      0        +6.1       n/a        0      14,990      r09_erasure_eco
 R10    69cc96a    release 1.0 and 1.1, clean   +84.5      0        +6.1       84         0      14,972 /    r10_release_1v1
                   checkout, both PASS                                                           14,990
+R11    8e69186    1.0 layout timed at 0.8 ns   -18.0      -1,163   +6.1       n/a        n/a    14,972      r11_grade_measure
+R12a   8e69186    1.2 flow, default effort     +19.1      0        +8.9       20         0      n/a         r12_grade_first_layout
+R12b   8e69186    1.2 flow, higher effort      +22.5      0        +9.3       86         0      n/a         r12_grade_first_layout
+                  (flow's figures)
+R13    02042c2    1.2 sign-off, recorded       +29.4      0        +9.0       105        0      14,925      r13_grade_signoff
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -47,6 +53,11 @@ r10_release_report.txt        (report excerpt)      both configurations of the r
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance
+1v2_acceptance_paths.txt      make grade-checks     stall and branch-metric paths of the 1.2 layout at
+                                                    0.8 ns, R13 layout
+1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop
+1v2_layout_routing_m5_m6.png                        of the 1.2 layout, R13 layout and sign-off run
+1v2_ir_drop.png
 capture_and_mutants.rst       make equiv-capture,   capture-mode proof and the four surviving mutants
                               make mutant-proofs
 acceptance_paths.txt          make acceptance       stall and branch-metric paths at SS and FF

@@ -19,12 +19,13 @@ make rules uncommitted. Each ran from RTL to the repair round in under four
 minutes. R12a used synthesis at its default effort, as release 1.0 does.
 R12b used the higher effort, which also builds at the default effort and
 keeps the faster netlist. R12a was then timed by the sign-off command
-(``--only slack,electrical``).
+(``--only slack,electrical``). Cells are given as synthesis counts them;
+the sign-off command counts 82,336 in R12b's netlist.
 
 ================================  ============  ============
 Figure                            R12a          R12b
 ================================  ============  ============
-Synthesized cells                 83,234        82,354
+Cells, synthesis count            83,234        82,354
 Synthesis estimate                -30 ps        -20 ps
 WNS after placement, ideal clock  -73.3 ps      n/a
 Setup at SS, flow (repair round)  +17.0 ps      +22.5 ps

@@ -14,6 +14,21 @@ gonzalesa_det,setup_slack_ns,0.084454
 gonzalesa_det,synth_cells,82688
 gonzalesa_det,timed_endpoints,74486
 gonzalesa_det,wire_length_um,814654
+gonzalesa_det_1g25,bench_throughput_pct,100
+gonzalesa_det_1g25,cell_area_um2,14925.1
+gonzalesa_det_1g25,core_area_um2,42830.2
+gonzalesa_det_1g25,die_area_um2,43784.3
+gonzalesa_det_1g25,excepted_endpoints,5610
+gonzalesa_det_1g25,exceptions,15
+gonzalesa_det_1g25,hold_slack_ns,0.008952
+gonzalesa_det_1g25,max_delays_ns,0.8
+gonzalesa_det_1g25,multicycles,3
+gonzalesa_det_1g25,period_ns,0.8
+gonzalesa_det_1g25,power_mw,124.144
+gonzalesa_det_1g25,setup_slack_ns,0.029393
+gonzalesa_det_1g25,synth_cells,82336
+gonzalesa_det_1g25,timed_endpoints,74535
+gonzalesa_det_1g25,wire_length_um,821734
 gonzalesa_det_erasure,bench_throughput_pct,100
 gonzalesa_det_erasure,cell_area_um2,14989.6
 gonzalesa_det_erasure,core_area_um2,42830.2
