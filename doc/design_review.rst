@@ -352,3 +352,124 @@ output path and the ``llr_ready`` select path untouched. ERASE bit t maps to
 registers, and throughput and the locked limits are unaffected. Throughput
 is held by +test=workload, which runs with four tracks erased on the 1.1
 bench (100%).
+
+The plan of the 1.25 GHz grade of release 1.2 was examined the same way
+before its layout was made, against the statement of work, the released
+constraints, flow settings, run records and locked limits, with every
+budget worked through at 0.8 ns. Rows S1 to S8 below give its findings.
+Make goals are named as such, and checks of the sign-off command by their
+name in the grade's configuration, signoff/gonzalesa_det_1g25.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The flow sizes the core from the synthesized netlist at 62%. The 1.0
+       core of 540 rows has 29 um2 of cell area to spare before a 541st
+       row, and the 1.1 netlist alone is 377 cells larger, so the derived
+       die grows to 296.46 x 148.23 um (43,944 um2), outside the die-area
+       goal. Every channel, macro, pin, M7 band and bump moves with it, and
+       the LEF is no longer 1.0's.
+     - Serious
+     - The grade's floorplan is given 1.0's die and core (295.92 x
+       147.96 um, core 1.08 um inside the die) instead of deriving them.
+       Every signal pin is fixed at the layer, shape and place that the 1.0
+       layout gives it.
+     - floorplan check of ``make grade-checks`` against 1.0's DEF (die,
+       core, macro places and pins), the ``frozen`` check (ports, pins, pin
+       order, outline), the die-area goal, and the views check of the 1.2
+       LEF against 1.0's. In run R12 the floorplan check found 110 pins
+       moved by the pin placer, which are now fixed.
+   * - S2
+     - The 1.1 design description gives clk a period and target of
+       0.9009 ns. The sign-off command runs every bench run, the power
+       workload included, at that period, and its power check wants the
+       busiest clock within 1% of the SDC's. Power and drop therefore fail
+       at 12.6% off or repeat 1.0's 119.6 mW and 1.46%, and any SDC up to
+       0.9009 ns meets the target.
+     - Serious
+     - A design description of the grade, grade/design_1g25.json, with the
+       1.1 file list and bench and clk at a period and target of 0.8 ns.
+     - ``power``, ``ir`` and ``design`` checks of the grade's
+       configuration in run R13, with 124.1 mW against the
+       plan's estimate of about 127 mW
+   * - S3
+     - In the 1.0 layout the path from ``llr_ready`` to the worst skid
+       buffer entry takes 301 ps from the pin. At 0.8 ns about 270 ps
+       remain once uncertainty, the entry's setup and the early-derated
+       capture clock are counted, not about 300 ps, and a driver tree sized
+       to 300 ps leaves the path at -19.4 ps.
+     - Serious
+     - A budget of 270 ps from the pin, a cut of a tenth, judged on the
+       first layout at 0.8 ns. The RTL alternative was written beforehand:
+       a late select in which ``llr_ready`` drives only the last 2:1
+       multiplexer before each entry and pointer flop, every register and
+       cycle unchanged. Run R12 met the budget, so the late select was not
+       made and the RTL is 1.1's.
+     - run R12 (237.3 ps from the pin against 270 ps), and the stall group
+       of runs/1v2_acceptance_paths.txt at SS and FF at 0.8 ns (``make
+       grade-checks``)
+   * - S4
+     - Synthesis already reads SLVT and picks it where LVT misses, so SLVT
+       does not come from repair alone, and without a target its share
+       could grow to decide hold and power.
+     - Minor
+     - A design target of 10% of cells, well under the 32% limit, with the
+       share reported by unit.
+     - SLVT check by unit with its 10% target (``make grade-checks``),
+       1.6% of cells
+   * - S5
+     - The table of group slacks at 0.8 ns gave the worst as -16.4 ps. The
+       ready path is worse, at -19.4 ps, and the level table has
+       +616.0 ps.
+     - Minor
+     - The table is corrected, and the starting point measured rather than
+       scaled.
+     - run R11, the 1.0 layout timed at 0.8 ns with its sign-off
+       parasitics: 189 endpoints below zero, worst -18.0 ps, 143 of them on
+       the ready path
+   * - S6
+     - The shift constraints write the 900.9 ps crossing bound out as a
+       number, and the acceptance, risk, power, clock-check and views goals
+       read the func constraints by name. Left at 900.9 ps, release 1.2
+       would be timed at 1.11 GHz by those reports without it being seen.
+     - Minor
+     - The grade's own constraint files for each mode, written from 1.0's
+       with the period at 800.0 ps, so that every bound that follows the
+       period follows it. Every report and own check of the grade reads
+       them (``MODE_SDC``).
+     - the period line of the grade's acceptance report, and the ``sdc``
+       and ``clocks`` checks of the grade's configuration
+   * - S7
+     - The integrator gets more than a new Liberty and netlist. The clk
+       period, the core-reset guard (32 ns in place of 36 ns) and the
+       block's power for the SoC grid change.
+     - Minor
+     - A 1.2 section in the interface and in the integration guide.
+     - Gonzalesa-DET Interface, section 7, and Gonzalesa-DET Integration
+       Guide, section 12
+   * - S8
+     - The drop scales by more than the total power, because the worst VSS
+       point of 1.0 is an alpha SRAM beside engine logic whose current
+       scales with the clock (x1.126). The bound is about 1.64% on VSS
+       before the netlist grows, against 1.46% in 1.0.
+     - Minor
+     - The drop is judged on the grade's own layout and sign-off run,
+       within the 2% limit.
+     - ``ir`` check of the grade's configuration in run R13,
+       1.43% on VDD and 1.49% on VSS
+
+The same review found the rest of the plan sound. Every single-cycle group
+loses 100.9 ps at 0.8 ns, the port budgets leave 440 ps and 350 ps inside
+the block, and the level-table multicycle reason holds at any period,
+because the quiet interval counts edges. A crossing bound of one 800 ps
+period still keeps qualified data ahead of the two-flop control, the 32 ns
+core-reset guard still covers two pclk periods and the crossing, and hold
+does not depend on the period. With the outline fixed, the LEF and the
+power grid come out equal to 1.0's.

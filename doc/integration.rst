@@ -597,3 +597,126 @@ SDC            func and shift modes, with the reference pin of each clock
 The GDS, the netlists, the SPEF and the SDC are built with the LEF and
 Liberty files and held by the manifest, as in 1.0. Both releases name the
 block ``gonzalesa_det``, so an SoC reads the views of one release only.
+
+---------------------
+12 Release 1.2
+---------------------
+
+12.1 Speed grade
+================
+
+Release 1.2 is the 1.25 GHz speed grade of release 1.1. Its function, ports,
+registers and erasure mask are those of 1.1, and it was laid out afresh for a
+core clock of 0.8000 ns at SS, 0.63 V, 100 C. The block keeps the outside of
+release 1.0, so an SoC built for release 1.1 keeps its floorplan and changes
+only the Liberty files, the netlist and the clock. The GDS, SPEF and SDC of
+the 1.2 layout go with them (section 12.5).
+
+The detected bit rate rises from 3.33 to 3.75 Gbit/s, 1.5 bits per cycle in
+each of the two engines. The LDPC decoder must take that rate, one band
+block of 768 beats every 3,072 clk cycles (2.46 us). The beats of a block
+leave at up to one per cycle, and a decoder that refuses beats stalls the
+block and, through ``smp_ready``, the equalizer. With ready held high the
+sustained workload run of the testbench measures 100% of 1.5 bits per cycle
+per engine.
+
+12.2 Clocks and resets
+======================
+
+The SoC provides the clocks given below. Both run during reset.
+
+===========  =============  =============  ====================================
+Clock        func           shift          Remark
+===========  =============  =============  ====================================
+clk          0.8000 ns      10 ns          1.25 GHz in func
+pclk         10 ns          10 ns          asynchronous to clk, period at most
+                                           about 15 ns
+===========  =============  =============  ====================================
+
+The core-reset guard is still 40 clk cycles, which take 32 ns in release 1.2
+against 36 ns in 1.0 and 1.1. It covers two pclk periods and the crossing,
+so pclk may be at most about 15 ns in release 1.2. The software rule of
+section 5 is unchanged, and a first access that starts at least 40 ns after
+``rst_n`` rises completes normally in every release. The minimum low time of
+``rst_n`` stays 4 clk cycles, 3.2 ns.
+
+The port budgets of section 2.3 hold unchanged in ns. The scan ports keep a
+tenth of their chain's period in func, which is 80 ps on the clk chains. The
+clock trees are built anew for the 1.2 netlist, with 1.0's structure and
+skew target. As in 1.0, the port budgets count from the mean arrival of the
+tree, which the 1.2 SDC names as a reference pin per clock. The figures of
+the 1.2 trees are given in section 12.4.
+
+12.3 Physical view
+==================
+
+The outline, the macro places, the pins with their layers, shapes, places
+and order, the LEF abstract with its obstructions and M7 bands, the power
+grid, the supply pins and the bump map are those of release 1.0, given in
+sections 1, 2, 6 and 7. The 1.2 LEF is byte for byte the 1.0 LEF. The SoC's
+floorplan, routing over the block and bump map therefore serve every release.
+
+The block has the 16 scan chains of section 8 on the same ports and clocks,
+with the erasure flops of 1.1. The chains are stitched again by location in
+the new placement, so the test program must take their lengths from the 1.2
+layout. Chains 0 to 14 hold 1,184 to 1,185
+flops, and chain 15 holds 59. A chain with an odd number of
+flops is inverting, as in section 8, and a full load of the clk chains takes
+1,185 shift cycles at 100 MHz.
+
+12.4 Figures
+============
+
+The figures of the 1.2 layout, from sign-off run R13 of its own
+configuration, are given below.
+
+==========================================  ==================================================
+Item                                        Run R13, release 1.2
+==========================================  ==================================================
+Sign-off verdict                            SIGNOFF PASS (30 checks passed)
+Setup slack, func, SS / TT / FF             +29.4 / +116.6 /
+                                            +158.0 ps
+Hold slack, func, SS / TT / FF              +28.3 / +15.9 /
+                                            +9.0 ps
+Setup slack, shift, SS                      +623.8 ps
+clk tree insertion at SS, mean              287.3 ps
+clk skew and port-register skew, SS         46.8 ps and 18.0 ps
+Worst clock-tree pin slew, SS               56.9 ps (limit 60 ps)
+Power, sustained workload, TT               124.1 mW (estimate)
+Static IR drop, VDD / VSS (%)               1.43 / 1.49 (estimate,
+                                            limit 2%)
+==========================================  ==================================================
+
+The power is that of the sustained workload run at 1.25 GHz, from the
+sign-off power check at TT in the func mode. The SoC grid must feed it
+through the bump map of section 7.2. The SRAMs count at the kit's abstract
+view plus 3.5 mW each, as in 1.0, so the power and the drop are estimates.
+The open items of section 10 hold for release 1.2, with the hold margin of
+this layout.
+
+12.5 Hand-off views
+===================
+
+``make grade-views`` builds the 1.2 views from the 1.2 layout, with the
+content and limits of 1.0's (section 9). Their files are given below. The
+LEF, the Liberty files and the manifest are kept in ``views/1v2/``, under
+the same file names as 1.0's in ``views/``.
+
+=============  ================================================================
+View           1.2 file
+=============  ================================================================
+LEF            ``views/1v2/gonzalesa_det.lef``, equal to 1.0's
+Liberty        ``views/1v2/gonzalesa_det_ss.lib``, ``gonzalesa_det_tt.lib`` and
+               ``gonzalesa_det_ff.lib``, func mode at 0.8 ns
+Manifest       ``views/1v2/MANIFEST``, with the SHA-256 of the views below
+GDS            full layout, macros merged
+Netlist        routed Verilog netlist, one with logic cells only and one with
+               every cell and its supply pins
+SPEF           one set for every corner
+SDC            func and shift modes at the 1.2 clock, with the reference pin
+               of each clock
+=============  ================================================================
+
+The GDS, the netlists, the SPEF and the SDC are built with the LEF and
+Liberty files and held by the manifest. Every release names the block
+``gonzalesa_det``, so an SoC reads the views of one release only.

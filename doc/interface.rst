@@ -15,7 +15,7 @@ domain is asserted.
 ============  =====  =====  ========  ===========  ===============================================
 Name          Dir    Width  Clock     Reset value  Description
 ============  =====  =====  ========  ===========  ===============================================
-clk           in     1      none      none         core clock, 0.9009 ns
+clk           in     1      none      none         core clock, 0.9009 ns (0.8 ns in 1.2, section 7)
 rst_n         in     1      async     none         core reset, active low
 pclk          in     1      none      none         APB clock, 10 ns, asynchronous to clk
 presetn       in     1      async     none         APB reset, active low
@@ -204,7 +204,7 @@ Address                   Name        Access  Reset value                Descrip
 ========================  ==========  ======  =========================  ======================================
 
 The block as built has two engines, and ID reads 0x4744_5402. With three
-engines it would read 0x4744_5403. ID is the same in releases 1.0 and 1.1.
+engines it would read 0x4744_5403. ID is the same in releases 1.0, 1.1 and 1.2.
 The fields are given below. Bits not listed read 0, and writes to them are
 ignored. A LEVEL, ERASE_LOW or ERASE_HIGH write uses only ``pwdata[5:0]``.
 
@@ -513,3 +513,64 @@ reset, and the order of release is free. While the core is still in reset
 after the APB reset has ended, accesses end with SLVERR and no effect. Once
 both have ended and the core's guard has run out, the first access completes
 normally and every register reads its reset value.
+
+-----------------------------------
+7 Timing of release 1.2
+-----------------------------------
+
+Release 1.2 is the 1.25 GHz speed grade of the block. Its function, ports,
+streams, registers and erasure mask, and every rule and outcome of sections 1
+to 6, are those of release 1.1. The core clock runs at 0.8000 ns (1.25 GHz)
+at SS, 0.63 V, 100 C, and only the figures that follow from its period
+change. They are given below for both grades. The first access is timed
+from the rise of ``rst_n`` after a core reset of the minimum length, as in
+section 6.3.
+
+============================================  ======================  ======================
+Item                                          Releases 1.0 and 1.1    Release 1.2
+============================================  ======================  ======================
+clk period, func                              0.9009 ns (1.11 GHz)    0.8000 ns (1.25 GHz)
+clk period, shift                             10 ns                   10 ns
+pclk period, func and shift                   10 ns                   10 ns
+``rst_n`` minimum low, 4 clk cycles           3.6 ns                  3.2 ns
+Core-reset guard, 40 clk cycles               36 ns                   32 ns
+First access, SLVERR before                   36 ns (3.6 pclk)        32 ns (3.2 pclk)
+First access, OKAY from                       40 ns (4 pclk)          40 ns (4 pclk)
+Band block, 3,072 cycles                      2.77 us                 2.46 us
+Detected bit rate, two engines                3.33 Gbit/s             3.75 Gbit/s
+============================================  ======================  ======================
+
+The guard and the first access follow the rules of sections 5 and 6.3 with
+these figures. Software that starts its first access 40 ns after ``rst_n``
+rises therefore serves every release. ID reads 0x4744_5402 and
+0x010 answers OKAY, as in release 1.1, because the two releases behave the
+same at every port and differ only in speed.
+
+The budgets at the ports are given below. They stay in ns, because they
+stand for the wire and logic delay of the neighboring blocks and not for a
+share of the cycle. Each applies to the input and the output delay alike.
+The scan ports, which carry nothing in func, keep a tenth of their chain's
+period.
+
+===============================================  ==========  ======================  ===========
+Ports                                            Clock       Releases 1.0 and 1.1    Release 1.2
+===============================================  ==========  ======================  ===========
+sample stream                                    clk         360 ps                  360 ps
+LLR stream                                       clk         450 ps                  450 ps
+APB                                              pclk        4.5 ns                  4.5 ns
+``scan_in[14:0]``, ``scan_out[14:0]``, func      clk         90 ps                   80 ps
+``scan_in[15]``, ``scan_out[15]``, func          pclk        1 ns                    1 ns
+every port, shift                                clk, pclk   4.5 ns                  4.5 ns
+===============================================  ==========  ======================  ===========
+
+Inside the block, the sample path thus keeps 440 ps of the cycle and the LLR
+path 350 ps in release 1.2, against 541 ps and 451 ps in release 1.0, before
+uncertainty, setup and on-chip variation.
+
+The uncertainty (27 ps for setup, 8 ps for hold) and the 5% on-chip
+variation are those of release 1.0. The level-table multicycle path of two
+clk cycles is kept, for the reason given in Gonzalesa-DET Specification,
+section 8.2. The 1.2 Liberty files at SS, TT
+and FF and the 1.2 SDC of the func and shift modes describe this timing. The
+LEF is release 1.0's. The views are listed in Gonzalesa-DET Integration
+Guide, section 12.5.

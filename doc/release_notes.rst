@@ -287,3 +287,160 @@ are added.
   a clk edge, where the interface allows either of two landing edges.
 - The rule for the beats after a write assumes that a block's beats are
   pushed back to back, which the runs bear out and no proof shows.
+
+-------------------
+8 Release 1.2
+-------------------
+
+8.1 Changes
+===========
+
+Release 1.2 is the 1.25 GHz speed grade of release 1.1, for a drive
+generation whose equalizer delivers band steps at up to 1.25 GHz. The 1.1
+detector, with its function, ports, registers and erasure mask, was laid
+out afresh for a core clock of 0.8000 ns at SS, 0.63 V, 100 C. The release
+is identified as given below.
+
+==============================  ===============================================
+Item                            Value
+==============================  ===============================================
+Release                         1.2
+Layout                          commit 02042c2
+RTL                             the 1.1 RTL, unchanged
+Sign-off run                    R13, SIGNOFF PASS (30 checks passed)
+Core clock                      1.25 GHz (0.8000 ns) at SS, 0.63 V, 100 C
+Detected bit rate               3.75 Gbit/s, one band block per 3,072 cycles
+Cells                           82,336 after synthesis, 92,396
+                                after layout
+==============================  ===============================================
+
+The changes are given below.
+
+- The core clock period is 0.8000 ns in func. pclk keeps 10 ns, and both
+  clocks keep 10 ns in shift.
+- The core-reset guard is still 40 clk cycles, which now take 32 ns, and
+  the pclk period may be at most about 15 ns. A first access 40 ns after
+  ``rst_n`` rises still completes normally.
+- The detected bit rate rises from 3.33 to 3.75 Gbit/s, which the LDPC
+  decoder must take.
+- The Liberty files, the netlists, the SPEF, the GDS and the SDC are new.
+  The timing and the integration figures of the grade are given in
+  Gonzalesa-DET Interface, section 7, and Gonzalesa-DET Integration Guide,
+  section 12.
+
+8.2 What did not change
+=======================
+
+Detection, the schedule, the streams, the registers and ID, the erasure
+mask and the resets, counted in clk cycles, behave as in release 1.1, and the RTL and testbench are
+1.1's. The uncertainty, the on-chip variation, the port budgets in ns and
+the level-table multicycle path are those of release 1.0. The outline, the
+macro places, the pins with their layers, shapes, places and order, the
+LEF, the power grid, the M7 bands and the bump map are 1.0's, and the 1.2
+LEF is byte for byte the 1.0 LEF. Releases 1.0 and 1.1 stay as released,
+and ``make`` still rebuilds and signs off both of their layouts.
+
+8.3 How it was made
+===================
+
+The grade is a new run of the flow on a copy of the 1.1 sources, not an
+ECO. Timed at 0.8 ns on its sign-off parasitics, the 1.0 layout failed on
+189 endpoints by up to 18.0 ps, 143 of them on the path from ``llr_ready``
+into the skid buffer entries (run R11). Fixing that in place would have
+resized and re-buffered most of both engines, which an ECO that keeps every
+1.0 cell cannot do.
+
+The layout runs 1.0's flow and settings with the changes below.
+
+- Constraints of the grade for the func and shift modes and the flow,
+  written from 1.0's with the period at 800.0 ps. The maximum delays of the
+  reset pins and of the crossings follow the period, 800 ps in func, and so
+  does the crossing bound of the shift mode. The level-table multicycle
+  path is kept, with its reason and its RTL assertion. Every report and own
+  check of the grade reads these constraints.
+- Synthesis at its higher effort, which gave 82,336 cells and 5.5 ps more
+  setup slack than the default effort in run R12.
+- 1.0's die and core given to the floorplan, rather than derived again at
+  62% from the larger netlist, and every signal pin fixed at the layer,
+  shape and place of the 1.0 layout.
+- Hold repaired with 1.0's margin of 10 ps. SLVT is held to a design target
+  of 10% of cells, under the 32% limit. The layout has 1.6%, reported by
+  unit.
+
+The path from ``llr_ready`` into the skid buffer entries has a budget of
+270 ps from the pin at 0.8 ns. The first layout took it in 237.3 ps with
+SLVT input buffering and sizing (run R12), so the RTL change held ready for
+it, a late select of the entries, was not made.
+
+The grade has a sign-off configuration of its own with a locked limits file
+of its own, which differs from 1.0's in the clk period alone. It names a
+design description of the grade, the 1.1 file list and testbench with clk at
+0.8 ns, so that every bench run and the power workload run at 1.25 GHz. It
+holds the ports, pins, pin order and outline to the 1.0 layout. The make
+goals of the grade are given below.
+
+==========================  ======================================================
+Goal                        Content
+==========================  ======================================================
+``grade-eco``               layout of the grade, from synthesis to the ECO stage
+``grade-checks``            own checks: floorplan against the 1.0 layout, scan,
+                            SLVT by unit, clock-pin slew, routing, equivalence
+                            to the 1.1 RTL, capture mode, scan shift, four-state
+                            start, stall and branch-metric paths at 0.8 ns,
+                            views against 1.0's
+``grade-signoff``           own checks and the sign-off command on the grade's
+                            configuration
+``grade-views``             1.2 views, built from the 1.2 layout
+``grade-views-update``      copies the 1.2 LEF, Liberty files and manifest into
+                            ``views/1v2/``
+``grade-measure-1v0``       1.0 layout timed at 0.8 ns, failing endpoints by unit
+``grade-measure``           the same for the 1.2 layout
+``grade-pictures``          layout and drop pictures of the 1.2 layout
+==========================  ======================================================
+
+One ``make signoff`` builds and signs off releases 1.0, 1.1 and 1.2.
+
+8.4 Sign-off
+============
+
+The main figures of the 1.2 layout, from run R13, are given below.
+
+======================================  ========================================
+Figure                                  Run R13, release 1.2
+======================================  ========================================
+Setup slack, func, SS / TT / FF         +29.4 / +116.6 /
+                                        +158.0 ps
+Hold slack, func, SS / TT / FF          +28.3 / +15.9 /
+                                        +9.0 ps
+Setup slack, shift, SS                  +623.8 ps
+Router and DRC violations               0 router, 0
+                                        judged DRC markers
+SLVT share of cells                     1.6% (design target 10%, limit 32%)
+Power, sustained workload, TT           124.1 mW (estimate)
+Static IR drop, VDD / VSS (%)           1.43 / 1.49
+                                        (estimate, limit 2%)
+Coverage, lines and branches            98.7% and
+                                        97.0%
+Mutants caught, all and control         93.3% and
+                                        90.0%
+Stall and branch-metric paths           106 items passed at SS and FF
+                                        at 0.8 ns (runs/1v2_acceptance_paths.txt),
+                                        worst setup +22.5 ps,
+                                        worst hold +15.3 ps
+Throughput, ready held high             100% of 1.5 bits per cycle per engine
+======================================  ========================================
+
+8.5 Open items
+==============
+
+The open items of sections 6 and 7.5 hold for release 1.2, except the
+placement of the 1.1 ECO's register-side cells, since the 1.2 layout is
+placed anew. The items below are restated or added.
+
+- The SRAM views are typical-only abstracts, so the power, the static drop
+  and every path that touches a macro at 0.8 ns are estimates. The SRAM
+  power rests on the assumed 3.5 mW per macro of release 1.0, although the
+  macros are now clocked 12.6% faster.
+- The worst hold slack of the 1.2 layout is +9.0 ps at FF.
+  The SoC must repeat its hold check at the block's boundary with the 1.2
+  views.

@@ -60,6 +60,12 @@ change to the signed-off layout of release 1.0, not by a new run of the
 flow. Detection, the schedule and the stream timing are those of 1.0. Text
 added in 1.1 is marked as such, and the rest holds for both releases.
 
+Release 1.2 is the 1.1 design laid out afresh for a core clock of 1.25 GHz
+(0.8000 ns) at the same corner, with 1.0's outline, pins and power grid. It
+detects 3.75 Gbit/s with two engines. Sections 8.3 and 9.7 give what
+changes with the clock, and every other section holds for release 1.2 as
+written for 1.1.
+
 ---------------------
 2 Detection function
 ---------------------
@@ -892,6 +898,41 @@ An RTL assertion proves the exception in every bench run. It checks that the
 level table holds its value at every clk edge at which the sequencer runs and
 at the two edges before it starts.
 
+8.3 Budgets of release 1.2
+==========================
+
+Added in 1.2. The core clock period is 0.8000 ns at SS, 0.63 V, 100 C. The
+uncertainty, the on-chip variation and the port budgets of section 8.1 hold
+in ns, because the port budgets stand for the neighbors' wire and logic
+delay and not for a share of the cycle. The time left inside the block on
+the main paths is given below, before the flop's own setup, as in
+section 8.1.
+
+==========================================  ==========  =================
+Path                                        Budget      Remark
+==========================================  ==========  =================
+flop to flop, clk                           773 ps      0.8 ns - 27 ps
+smp_data, smp_valid pin to first flop       413 ps
+stall flop (east) to smp_ready pin (west)   413 ps      crosses the die
+llr_ready pin to stall flop                 323 ps
+flop to llr_valid, llr_data pin             323 ps
+APB pin to flop, flop to pin                5.47 ns
+SRAM output to wrapper read register        533 ps      estimate
+wrapper request flop to SRAM input          723 ps      estimate
+level table to branch-metric lanes          1.573 ns    multicycle, 2 cycles
+==========================================  ==========  =================
+
+The path that comes closest to its budget is the select path from
+``llr_ready`` into the skid buffer entries, which falls under the
+``llr_ready`` row. Once the entry's setup and the early derate of the
+capture clock are counted, about 270 ps of its 323 ps remain from the pin.
+The maximum delays of the reset pins in func, and of the paths between the
+clocks in both modes, are one clk period, 800 ps. The multicycle path of
+section 8.2 is kept, since the table's quiet interval counts edges and
+holds at any period. The core-reset
+guard of section 6 stays 40 clk cycles, which take 32 ns. It still covers
+two pclk periods and the crossing for pclk periods up to about 15 ns.
+
 ------------------------------
 9 Floorplan and clock tree
 ------------------------------
@@ -1105,6 +1146,25 @@ The flops are named as synthesis names the registers of the patched RTL
 so that the equivalence checks match them by name. Each drives the mask to
 the output unit, about 90 um away, which is why the strongest scan flop is
 used.
+
+9.7 Layout of release 1.2
+=========================
+
+Added in 1.2. Release 1.2 is a new layout of the 1.1 RTL, made with 1.0's
+flow at the 0.8 ns clock. The die and core are given to the floorplan as
+1.0's (section 9.1), not derived again, because a derived core gains a row
+once the cell area outgrows 540 rows at 62%, and every channel, macro, pin,
+M7 band and bump would then move with it. The macro rows of section 9.2, the M7 bands and the power grid and
+feed of section 10 are therefore unchanged, and every signal pin is fixed at
+the layer, shape and place that the 1.0 layout gives it (section 9.3).
+
+Synthesis runs at its higher effort setting and gives 82,336 cells. Hold is
+repaired with the 10 ps margin of 1.0. SLVT is held to a design target of
+10% of cells and takes 1.6%. The clock tree keeps the structure of
+section 9.4, and its 40 ps skew bound is now 5% of the period. The
+``llr_ready`` select path met its 270 ps with SLVT input buffering and
+sizing, so the RTL is that of 1.1. The figures of the signed-off layout are
+given in Gonzalesa-DET Release Notes, section 8.4.
 
 -------------------------
 10 Power grid and feed

@@ -5,7 +5,8 @@ multi-beam optical archival drive. It detects a band of twelve tracks jointly,
 in four stripes of three tracks, with an 8-state trellis per stripe and two
 passes over each 768-step band block, and hands 5-bit LLRs to the LDPC
 decoder. It is one flat ASAP7 block at 1.11 GHz with two detector engines and
-eighteen fakeram_256x64 SRAMs.
+eighteen fakeram_256x64 SRAMs, and release 1.2 is its 1.25 GHz speed grade
+in the same outline, pins and LEF.
 
 ![Placement by unit, with the macros labelled by store and engine](runs/layout_placement.png)
 
@@ -15,6 +16,7 @@ eighteen fakeram_256x64 SRAMs.
 |---|---|---|---|
 | 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
 | 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl`, released as 69cc96a | R09 (recorded), R10 (clean checkout, release bars, both releases) |
+| 1.2 | the 1.1 detector at 1.25 GHz (clk 0.8 ns) | the flow run afresh from the 1.1 sources in 1.0's die, core, macro places and pins, [mk/grade.mk](mk/grade.mk) (layout of commit 02042c2) | R13 (recorded), R14 (clean checkout, release bars, all three releases) |
 
 Release 1.1 adds the erasure registers of the
 [interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
@@ -25,6 +27,20 @@ every 1.0 cell locked. Its own configuration,
 `signoff/gonzalesa_det_erasure.toml`, includes the same locked limits,
 judges the patched sources and freezes 1.0's ports, pins, outline and
 placement. Its figures are under "Release 1.1" below.
+
+Release 1.2 is the 1.1 detector for a core clock of 0.8 ns at SS, every
+other requirement unchanged, and a drop-in for 1.0's floorplan: the SoC
+takes new Liberty files, a new netlist and the faster clock, and the LEF
+is 1.0's byte for byte. `mk/grade.mk` copies the sources with the 1.1
+patches to `build/1g25/` and runs the whole build again there with the
+grade's settings (`flow/config_1g25.mk`, which gives the floorplan 1.0's
+die and core and fixes every pin at 1.0's place), design description
+(`grade/design_1g25.json`, clk at 0.8 ns) and constraints
+(`constraints/gonzalesa_det_1g25_*.sdc`, written from 1.0's by
+`scripts/grade_constraints.tcl`). Its configuration,
+`signoff/gonzalesa_det_1g25.toml`, includes the grade's locked limits and
+freezes 1.0's ports, pins, pin order and outline. Its figures are under
+"Release 1.2" below.
 
 ## Targets and results of release 1.0
 
@@ -84,6 +100,45 @@ the same figures ([runs/r10_release_1v1.rst](runs/r10_release_1v1.rst)).
 | Mutants, all / control | >= 85% / 70% | 93.3% / 90% | 93.3% / 90%, the same four survivors, proved on 1.1 too |
 | Faults in the erasure logic | each fails the bench | n/a | 7 of 7 caught (the command's draw put no mutant in the new logic) |
 
+## Release 1.2
+
+The figures below come from run R13 on the 1.2 layout
+([runs/r13_grade_signoff.rst](runs/r13_grade_signoff.rst), layout of
+commit 02042c2), the grade's configuration run with `--record`, and run
+R14 rebuilt all three releases from a clean checkout with the release bars
+([runs/r14_release_1v2.rst](runs/r14_release_1v2.rst)). The 1.0 and 1.1
+figures are those of R08 and R09 at 0.9009 ns. Slack in both modes is the
+worst of each corner; hold is the same in both modes.
+
+| Target | Specification or goal | Release 1.0 (R08) | Release 1.1 (R09) | Release 1.2 (R13) |
+|---|---|---|---|---|
+| Core clock, func | 0.9009 ns (1.0, 1.1), 0.8000 ns (1.2) | 0.9009 ns | 0.9009 ns | 0.8000 ns |
+| Setup slack, func, SS / TT / FF | >= 0 | +84.5 / +182.6 / +230.7 ps | +84.5 / +181.5 / +230.5 ps | +29.4 / +116.6 / +158.0 ps |
+| Setup slack, shift, SS / TT / FF | >= 0 at 10 ns | +711.7 ps at SS | not recorded | +623.8 / +680.3 / +708.4 ps |
+| Hold slack, func and shift, SS / TT / FF | >= 0 | +26.2 / +13.7 / +6.1 ps | +26.2 / +13.7 / +6.1 ps | +28.3 / +15.9 / +9.0 ps |
+| Power, sustained workload (TT) | (reported) | 119.62 mW | 119.32 mW | 124.1 mW (estimate) |
+| Static IR drop, VDD / VSS | <= 2% | 1.35% / 1.46% | 1.35% / 1.46% | 1.43% / 1.49% (estimate) |
+| Cells, synthesized / placed | estimate 84,000 | 82,688 / n/a | 83,065 / n/a | 82,336 / 92,396 |
+| SLVT share | <= 32% (1.2: design target 10%) | 0.3% | 0.3% | 1.6%, by unit in `make grade-checks` |
+| Throughput, ready held high | >= 99% of 1.5 bits per cycle per engine | 100% | 100% | 100% (3.75 Gbit/s) |
+| Coverage, lines / branches | >= 90% / 90% | 98.7% / 96.9% | 98.7% / 97.0% | 98.7% / 97.0% |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 90% | 93.3% / 90% | 93.3% / 90%, survivors 22, 30, 90, 95 as in 1.1 |
+| Die, pins, LEF | those of 1.0 | 295.92 x 147.96 um | unchanged | unchanged (frozen check, floorplan check, LEF byte-equal) |
+| Stall and branch-metric paths, SS and FF | single cycle | +81.5 ps setup, +12.5 ps hold | see runs/erasure_acceptance_paths.txt | +22.5 ps setup, +15.3 ps hold at 0.8 ns ([runs/1v2_acceptance_paths.txt](runs/1v2_acceptance_paths.txt)) |
+
+The grade's power and drop rest on the abstract, typical-only SRAM views
+and are estimates, as 1.0's are. The stall and branch-metric report reads
+the flow's parasitics, and the sign-off figures the command's own
+extraction. Run R11 ([runs/r11_grade_measure.rst](runs/r11_grade_measure.rst))
+timed 1.0's layout at 0.8 ns before any new layout (189 endpoints below zero,
+worst -18.0 ps), and run R12
+([runs/r12_grade_first_layout.rst](runs/r12_grade_first_layout.rst)) chose
+the synthesis effort, met the ready path's 270 ps budget without the
+late-select RTL change (237.3 ps from the pin), and found the pins that the
+pin placer had moved.
+
+![Placement of the 1.2 layout by unit](runs/1v2_layout_placement.png)
+
 ## Status
 
 The RTL is frozen at commit 93604fa, with `NUM_ENGINES` = 2, and the outline
@@ -138,9 +193,34 @@ paths); the bench avoids erasure writes whose setup phase falls within
 block's beats being pushed back to back, shown by the runs and not by a
 proof; the mask logic is in no pair proof; the sign-off command's mutant
 draw put no mutant in the new logic, so seven faults drawn by hand on it
-stand in (all caught); the GDS hash in each views manifest changes on
-every rebuild, since the GDS writer stamps dates (R10's GDS differed from
-R08's in those records only). No limit was found to misstate
+stand in (all caught). The GDS of every release is now written with its
+date stamps zeroed, so that a rebuild gives the same bytes and each views
+manifest's GDS hash is checked (R10's GDS differed from R08's in those
+records only).
+
+Release 1.2, closed: the grade's constraints, design description,
+settings and make rules; its layout from the 1.1 sources at 0.8 ns, with
+1.0's die, core, macro places, pins, grid and M7 bands; run R13, the
+grade's configuration with `--record`, in which every check passed; the
+own checks of the 1.2 layout (`make grade-checks`: floorplan and scan with
+die, core, macros and pins compared with 1.0's layout, SLVT by unit,
+bump map, clock-pin slew at every corner and mode, routing reports,
+equivalence to the grade's RTL, capture mode, scan shift through every
+chain, four-state start, stall and branch-metric paths at 0.8 ns at SS and
+FF, views with every pin equal to 1.0's and the manifest equal to the
+committed one); the 1.2 LEF (byte-equal to 1.0's) and Liberty in
+`views/1v2/`. The grade's RTL is the 1.1 RTL: the ready path met its 270 ps
+budget with sizing and SLVT drivers, so the late select of the plan was
+not made. The same four mutants survive as in 1.1, on the same RTL, where
+`make erasure-mutant-proofs` proves them; they were not proved again on
+the grade's copy.
+
+Open for 1.2: hold at FF has 9.0 ps of margin; the clock skew that the
+sign-off command reports (46.8 ps) is above the tree's 40 ps target,
+though the port-register skew is 18.0 ps and every check passes; the SRAM
+paths, power and drop are estimates on typical-only abstract views; the
+open items of 1.0 and 1.1 above hold, but for the ECO cell placement of
+1.1, which the fresh layout does not have. No limit was found to misstate
 the statement of work, and signoff/pending is empty.
 
 ## Building and testing
@@ -150,23 +230,30 @@ The test command, which CI runs, is
     make -j2 ci
 
 It runs the sign-off command on the sources of release 1.0 (lock, design,
-bench, coverage, mutants) and of release 1.1 (lock, design, bench), the
-flow at full size through detailed routing, the early sign-off on the
-placed layout, the project's own floorplan, SLVT, routing and equivalence
-checks, and the 1.1 ECO stage with its routing check and equivalence. The
-1.1 coverage, mutants, faults and whole sign-off, the capture and mutant
-proofs of 1.1 and the other own checks of its layout run only in `make
-signoff`. `.ci/run` passed in a clean clone of commit b2e3ac1 in 19 min
+bench, coverage, mutants) and of releases 1.1 and 1.2 (lock, design,
+bench), the model's tests, the 1.0 flow at full size through detailed
+routing, the early sign-off on the placed layout, the project's own
+floorplan, SLVT, routing and equivalence checks, the 1.1 ECO stage with
+its routing check and equivalence, and the 1.2 flow through detailed
+routing with the early sign-off and floorplan check of its placed layout,
+its routing check and equivalence. The 1.1 and 1.2 coverage, mutants and
+whole sign-off, and the other own checks of their layouts, run only in
+`make signoff`. `.ci/run` passed in a clean clone of commit b2e3ac1 in 19 min
 42 s, with another run beside it. `make signoff` rebuilds everything from a clean checkout to GDS,
-the 1.1 ECO included, and runs the whole sign-off of both configurations
-and the project's own checks of both layouts (`SIGNOFF_ARGS=--record`
+the 1.1 ECO and the 1.2 layout included, and runs the whole sign-off of
+the three configurations and the project's own checks of the three
+layouts (`SIGNOFF_ARGS=--record`
 records the figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies
 the release bars in a run of its own); `make final`, `make gds` and
 `make views` build the layout and the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF, SDC) under `build/`, and `make views-update` copies the LEF
 and Liberty into `views/`. `make acceptance`, `make risks`, `make
 scan-report`, `make power-report` and `make pictures` write the reports and
-pictures in `runs/` from a layout and a sign-off run.
+pictures in `runs/` from a layout and a sign-off run. The 1.2 grade has the
+same goals with the prefix `grade-` (`make grade-eco`, `grade-checks`,
+`grade-signoff`, `grade-views-update`, `grade-acceptance`,
+`grade-pictures`), and `make grade-measure-1v0` times 1.0's layout at
+0.8 ns.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, ABC,
@@ -183,12 +270,13 @@ settings are described in [tools/README.rst](tools/README.rst).
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, cases written by the model, bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, erasure ECO of 1.1, flow settings |
+| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, erasure ECO of 1.1, flow settings of 1.0 and of the 1.2 grade |
 | `eco/` | release 1.1: RTL and testbench patches, design description, cell estimate |
+| `grade/` | release 1.2: design description of the 1.25 GHz grade |
 | `tools/` | tool commands, synthesis and equivalence scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks, reports and pictures |
 | `mk/` | make rules of the reports, views and pictures |
-| `views/` | committed hand-off LEF and Liberty, and the manifest of the other views |
+| `views/` | committed hand-off LEF and Liberty, and the manifest of the other views; `views/1v1/` and `views/1v2/` for releases 1.1 and 1.2 |
 | `doc/` | specification, interface, integration guide, design review, release notes |
 | `runs/` | run table and run records |
