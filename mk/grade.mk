@@ -9,6 +9,7 @@ GRADE_HANDOFF    := $(BUILD)/gonzalesa_det_$(GRADE)
 GRADE_CONFIG     := signoff/gonzalesa_det_$(GRADE).toml
 GRADE_DESIGN     := grade/design_$(GRADE).json
 GRADE_PATCHES    := eco/erasure_rtl.patch eco/erasure_tb.patch
+GRADE_PERIOD_PS  := 800.0
 
 .PHONY: grade-sources
 
@@ -34,6 +35,34 @@ $(STAMPS)/grade_sources.done: $(STAMPS)/grade_sources.sha
 	  missing = [f for f in design["files"] + design["bench"]["files"] if not os.path.getsize(f)]; \
 	  sys.exit(" ".join(missing) or None)'
 	touch $@
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The grade's constraints are written from release 1.0's by
+# scripts/grade_constraints.tcl, and the committed files must be what it
+# writes now. The script must stop on a 1.0 file that writes the period out
+# where it does not replace it.
+GRADE_SDC_BAD := tests/cases/grade_constraints_bad
+
+.PHONY: grade-constraints grade-constraints-selftest
+grade-constraints:
+	rm -rf $(GRADE_BUILD)/constraints
+	tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD_PS) constraints $(GRADE_BUILD)/constraints
+	for mode in func shift flow; do \
+	  cmp -s $(GRADE_BUILD)/constraints/gonzalesa_det_$(GRADE)_$$mode.sdc constraints/gonzalesa_det_$(GRADE)_$$mode.sdc || \
+	    { echo "FAIL  constraints/gonzalesa_det_$(GRADE)_$$mode.sdc is not what scripts/grade_constraints.tcl writes"; exit 1; }; \
+	done
+	echo "PASS  the grade's constraints are those written from release 1.0's at $(GRADE_PERIOD_PS) ps"
+
+grade-constraints-selftest:
+	rm -rf $(GRADE_BUILD)/constraints_bad
+	if tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD_PS) $(GRADE_SDC_BAD) $(GRADE_BUILD)/constraints_bad \
+	     > $(GRADE_BUILD)/constraints_bad.log 2>&1; then \
+	  echo "FAIL  grade_constraints.tcl kept 1.0's period in a written-out bound"; exit 1; fi
+	grep -q 'the period 900.9 ps still appears' $(GRADE_BUILD)/constraints_bad.log
+	echo "PASS  grade_constraints.tcl stops where 1.0's period would stay"
 
 # ============================================================================
 # The grade's own build
@@ -126,7 +155,7 @@ grade-signoff: grade-checks
 .PHONY: ci-grade ci-grade-function ci-grade-flow
 ci-grade: ci-grade-function ci-grade-flow
 
-ci-grade-function: grade-sources
+ci-grade-function: grade-sources grade-constraints grade-constraints-selftest
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/grade
 
 # After release 1.1's stage, so that the two flows do not run side by side.
