@@ -304,10 +304,13 @@ is identified as given below.
 ==============================  ===============================================
 Item                            Value
 ==============================  ===============================================
-Release                         1.2
-Layout                          commit 02042c2
+Release                         1.2, commit a40a1e4
+Layout                          commit 02042c2 (equal in later commits)
 RTL                             the 1.1 RTL, unchanged
-Sign-off run                    R13, SIGNOFF PASS (30 checks passed)
+Sign-off runs                   R13, SIGNOFF PASS (30 checks passed);
+                                R14, a clean checkout of a40a1e4 with the
+                                release bars, SIGNOFF PASS for 1.0, 1.1
+                                and 1.2
 Core clock                      1.25 GHz (0.8000 ns) at SS, 0.63 V, 100 C
 Detected bit rate               3.75 Gbit/s, one band block per 3,072 cycles
 Cells                           82,336 after synthesis, 92,396

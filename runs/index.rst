@@ -36,6 +36,8 @@ R12a   8e69186    1.2 flow, default effort     +19.1      0        +8.9       20
 R12b   8e69186    1.2 flow, higher effort      +22.5      0        +9.3       86         0      n/a         r12_grade_first_layout
                   (flow's figures)
 R13    02042c2    1.2 sign-off, recorded       +29.4      0        +9.0       105        0      14,925      r13_grade_signoff
+R14    a40a1e4    release 1.0, 1.1 and 1.2,    +84.5 /    0        +6.1 /     84 /       0      14,972 /    r14_release_1v2
+                  clean checkout, all PASS     +29.4               +9.0       105               14,925
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -50,6 +52,7 @@ r06_signoff_report.txt        (report excerpt)      verdict, checks, timing, pow
 r07_release_report.txt        (report excerpt)      the same for the release run R07
 r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebuild R08
 r10_release_report.txt        (report excerpt)      both configurations of the release run R10
+r14_release_report.txt        (report excerpt)      the three configurations of the release run R14
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance

@@ -16,7 +16,7 @@ in the same outline, pins and LEF.
 |---|---|---|---|
 | 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
 | 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl`, released as 69cc96a | R09 (recorded), R10 (clean checkout, release bars, both releases) |
-| 1.2 | the 1.1 detector at 1.25 GHz (clk 0.8 ns) | the flow run afresh from the 1.1 sources in 1.0's die, core, macro places and pins, [mk/grade.mk](mk/grade.mk) (layout of commit 02042c2) | R13 (recorded), R14 (clean checkout, release bars, all three releases) |
+| 1.2 | the 1.1 detector at 1.25 GHz (clk 0.8 ns) | the flow run afresh from the 1.1 sources in 1.0's die, core, macro places and pins, [mk/grade.mk](mk/grade.mk) (layout of commit 02042c2), released as a40a1e4 | R13 (recorded), R14 (clean checkout, release bars, all three releases) |
 
 Release 1.1 adds the erasure registers of the
 [interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
@@ -214,6 +214,16 @@ budget with sizing and SLVT drivers, so the late select of the plan was
 not made. The same four mutants survive as in 1.1, on the same RTL, where
 `make erasure-mutant-proofs` proves them; they were not proved again on
 the grade's copy.
+
+Run R14, a clean checkout of commit a40a1e4 built with `make -j3 signoff
+SIGNOFF_ARGS=--release` (134 minutes), ended in SIGNOFF PASS for all three
+configurations (1.0: 30 passed, 1.1: 32, 1.2: 31, the lock check included),
+with every own check of the three layouts passing, every recorded figure
+equal to R06's, R09's and R13's, and the DEF, netlist and GDS of each
+layout byte-equal to the project checkout's builds
+([runs/r14_release_1v2.rst](runs/r14_release_1v2.rst)). Release 1.2 is
+that commit; later commits add the check of the grade's constraint files
+to CI and the run records, and change no design, layout or view file.
 
 Open for 1.2: hold at FF has 9.0 ps of margin; the clock skew that the
 sign-off command reports (46.8 ps) is above the tree's 40 ps target,
