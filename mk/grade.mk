@@ -148,10 +148,11 @@ grade-signoff: grade-checks
 # ============================================================================
 
 # The grade's sources and bench, and its flow through detailed routing with
-# the early sign-off and floorplan check on the placed layout, the routing
-# check, and equivalence of the flow's last netlist to the grade's RTL. Its
-# coverage, mutants, other own checks and whole sign-off run only in make
-# signoff.
+# the floorplan check on the placed layout, the routing check, and
+# equivalence of the flow's last netlist to the grade's RTL. Its early
+# sign-off is left out, which keeps CI near its 30 minutes, since the
+# routed layout is judged. Its coverage, mutants, other own checks and
+# whole sign-off run only in make signoff.
 .PHONY: ci-grade ci-grade-function ci-grade-flow
 ci-grade: ci-grade-function ci-grade-flow
 
@@ -160,7 +161,7 @@ ci-grade-function: grade-sources grade-constraints grade-constraints-selftest
 
 # After release 1.1's stage, so that the two flows do not run side by side.
 ci-grade-flow: ci-erasure grade-sources
-	$(GRADE_MAKE) -j1 ci-early ci-floorplan check-route eqcheck
+	$(GRADE_MAKE) -j1 ci-floorplan check-route eqcheck
 
 # ============================================================================
 # Pictures
