@@ -245,11 +245,13 @@ bench), the model's tests, the 1.0 flow at full size through detailed
 routing, the early sign-off on the placed layout, the project's own
 floorplan, SLVT, routing and equivalence checks, the 1.1 ECO stage with
 its routing check and equivalence, and the 1.2 flow through detailed
-routing with the early sign-off and floorplan check of its placed layout,
-its routing check and equivalence. The 1.1 and 1.2 coverage, mutants and
-whole sign-off, and the other own checks of their layouts, run only in
-`make signoff`. `.ci/run` passed in a clean clone of commit b2e3ac1 in 19 min
-42 s, with another run beside it. `make signoff` rebuilds everything from a clean checkout to GDS,
+routing with the floorplan check of its placed layout, its routing check
+and equivalence; the grade's early sign-off is left out of CI to keep it
+within 30 minutes (with it, `.ci/run` took 31 min 2 s alone in a clean
+clone of fe49d01). The 1.1 and 1.2 coverage, mutants and whole sign-off,
+and the other own checks of their layouts, run only in `make signoff`.
+`.ci/run` passed in a clean clone of commit b7c5ac4 in 25 min 55 s, with
+nothing else running. `make signoff` rebuilds everything from a clean checkout to GDS,
 the 1.1 ECO and the 1.2 layout included, and runs the whole sign-off of
 the three configurations and the project's own checks of the three
 layouts (`SIGNOFF_ARGS=--record`
