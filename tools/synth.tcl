@@ -22,11 +22,19 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# Views of hardened blocks, at the slow corner
+if {[info exists ::env(SYNTH_BLOCK_LIBS)] && $::env(SYNTH_BLOCK_LIBS) ne ""} {
+  read_liberty $::env(SYNTH_BLOCK_LIBS)
+}
+
 read_lef [list \
   $lef_dir/asap7_tech_1x_201209.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
   $lef_dir/fakeram_256x64.lef]
+if {[info exists ::env(SYNTH_BLOCK_LEFS)] && $::env(SYNTH_BLOCK_LEFS) ne ""} {
+  read_lef $::env(SYNTH_BLOCK_LEFS)
+}
 
 # Barred cells
 # DFFHQx4 and the other flops without a scan twin are barred, so every flop
@@ -34,8 +42,18 @@ read_lef [list \
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # Sources
-read_rtl -top $::env(SYNTH_TOP) -parameter NUM_ENGINES=$::env(NUM_ENGINES) \
-  -ignore_assertions {*}$::env(SYNTH_FILES)
+# A hardened block stays an instance of its own module. The engine level
+# takes no engine count.
+set rtl_options {}
+if {[info exists ::env(NUM_ENGINES)] && $::env(NUM_ENGINES) ne ""} {
+  lappend rtl_options -parameter NUM_ENGINES=$::env(NUM_ENGINES)
+}
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+  foreach block $::env(SYNTH_BLOCKS) {
+    lappend rtl_options -blackbox $block
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$rtl_options -ignore_assertions {*}$::env(SYNTH_FILES)
 
 # Units kept apart, for a count of cells by unit only
 if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
