@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 NUM_ENGINES ?= 2
+DESIGN_TOP  ?= gonzalesa_det
 THREADS     ?= 8
 FLOW_SDC    ?= constraints/gonzalesa_det_flow.sdc
 FLOW_CONFIG ?= flow/config.mk
@@ -31,8 +32,8 @@ OUT      := $(WORK)/$(VARIANT)
 STAMPS   := $(OUT)/stamps
 SYNTH    := $(OUT)/synth
 VIEWS    := $(OUT)/views
-RESULTS  := $(WORK)/results/asap7/gonzalesa_det/$(VARIANT)
-NETLIST  := $(SYNTH)/gonzalesa_det.v
+RESULTS  := $(WORK)/results/asap7/$(DESIGN_TOP)/$(VARIANT)
+NETLIST  := $(SYNTH)/$(DESIGN_TOP).v
 SDC      := $(abspath $(FLOW_SDC))
 HANDOFF  := $(BUILD)/gonzalesa_det
 
@@ -79,18 +80,27 @@ $(STAMPS)/$(1).sha: $(if $(2),$(STAMPS)/$(2).sha) FORCE | $(STAMPS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
+# A level that holds hardened blocks reads their views (SYNTH_BLOCKS,
+# SYNTH_BLOCK_LIBS, SYNTH_BLOCK_LEFS), and a level with scripts of its own
+# names them in FLOW_SCRIPTS.
+SYNTH_BLOCKS     ?=
+SYNTH_BLOCK_LIBS ?=
+SYNTH_BLOCK_LEFS ?=
+FLOW_SCRIPTS     ?=
+export SYNTH_BLOCKS SYNTH_BLOCK_LIBS SYNTH_BLOCK_LEFS
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BLOCK_LIBS) $(SYNTH_BLOCK_LEFS)
 # A speed grade's settings file includes release 1.0's, so both count.
 FLOW_CONFIGS     := $(sort flow/config.mk $(FLOW_CONFIG))
 
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOW_CONFIGS)
-PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS) $(PIN_REFERENCE_DEF)
-CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC)
-ROUTE_INPUTS     := $(FLOW_CONFIGS)
-FINAL_INPUTS     := $(FLOW_CONFIGS)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
+PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS) $(PIN_REFERENCE_DEF) $(FLOW_SCRIPTS)
+CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC) $(FLOW_SCRIPTS)
+ROUTE_INPUTS     := $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
+FINAL_INPUTS     := $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
 ECO_INPUTS       := flow/eco.tcl scripts/gds_fixed_stamps.py $(FLOW_CONFIGS) $(SDC)
 
-$(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
+$(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))$(if $(SYNTH_BLOCKS), blocks $(SYNTH_BLOCKS))))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
 $(eval $(call fingerprint,place,floorplan,$(PLACE_INPUTS),))
 $(eval $(call fingerprint,cts,place,$(CTS_INPUTS),))
@@ -119,7 +129,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	@test -f $(SDC) || { echo "Missing constraints $(FLOW_SDC)"; exit 1; }
 	mkdir -p $(SYNTH)
 	rm -f $(RESULTS)/1_*
-	SYNTH_TOP=gonzalesa_det NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(DESIGN_TOP) NUM_ENGINES=$(NUM_ENGINES) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(SDC) SYNTH_NETLIST=$(NETLIST) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
 	  $(call synthesize,$(SYNTH)/synth.log)
@@ -193,7 +203,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(HANDOFF_FILES)
 	rm -f $(addprefix $(RESULTS)/,$(ECO_FILES) 7_eco.gds)
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco run
 	for file in $(ECO_FILES); do test -s $(RESULTS)/$$file; done
-	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=gonzalesa_det \
+	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_TOP) \
 	  -rd in_def=$(RESULTS)/7_eco.def \
 	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# derivative.mk
+# Release 2.0, the three-engine detector in two levels
+# ----------------------------------------------------------------------------
+
+DERIVATIVE_BUILD   := $(BUILD)/3e
+ENGINE_HANDOFF     := $(BUILD)/gd_engine
+TOP3E_HANDOFF      := $(BUILD)/gonzalesa_det_3e
+ENGINE_CONFIG      := signoff/gd_engine.toml
+TOP3E_CONFIG       := signoff/gonzalesa_det_3e.toml
+DERIVATIVE_PATCHES := eco/erasure_rtl.patch eco/erasure_tb.patch derivative/engines3_rtl.patch
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# Both levels are built from a copy of rtl/ and tb/ with release 1.1's
+# patches applied, and release 2.0's own patch after them.
+DERIVATIVE_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) $(DERIVATIVE_PATCHES)
+
+$(eval $(call fingerprint,derivative_sources,,$(DERIVATIVE_SOURCE_INPUTS),))
+
+.PHONY: derivative-sources
+derivative-sources: $(STAMPS)/derivative_sources.done
+
+$(STAMPS)/derivative_sources.done: $(STAMPS)/derivative_sources.sha
+	rm -rf $(DERIVATIVE_BUILD)/rtl $(DERIVATIVE_BUILD)/tb
+	mkdir -p $(DERIVATIVE_BUILD)
+	cp -r rtl tb $(DERIVATIVE_BUILD)/
+	for file in $(DERIVATIVE_PATCHES); do \
+	  patch -s -d $(DERIVATIVE_BUILD) -p1 --no-backup-if-mismatch < $$file; done
+	python3 -c 'import json, os, sys; \
+	  files = [f for name in ("engine", "3e") for design in [json.load(open(f"derivative/design_{name}.json"))] \
+	           for f in design["files"] + design["bench"]["files"]]; \
+	  missing = [f for f in files if not os.path.getsize(f)]; sys.exit(" ".join(missing) or None)'
+	touch $@
+
+# ============================================================================
+# Engine level
+# ============================================================================
+
+# Each level runs the whole build in a make of its own, with its build
+# folder, design, settings and constraints: make engine-place,
+# engine-views, top3e-route and so on.
+ENGINE_FLOW_SCRIPTS := $(sort $(wildcard flow/engine/*.tcl flow/derivative/*.tcl))
+TOP3E_FLOW_SCRIPTS  := $(sort $(wildcard flow/top3e/*.tcl flow/derivative/*.tcl))
+
+ENGINE_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/engine HANDOFF=$(ENGINE_HANDOFF) \
+                DESIGN_TOP=gd_engine NUM_ENGINES= VARIANT=base \
+                FLOW_CONFIG=flow/config_engine.mk DESIGN_JSON=derivative/design_engine.json \
+                FLOW_SDC=constraints/gd_engine_flow.sdc MODE_SDC=constraints/gd_engine \
+                FLOW_SCRIPTS="$(ENGINE_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(ENGINE_CONFIG)
+
+engine-%: derivative-sources
+	$(ENGINE_MAKE) $*
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+# The top reads the engine's views from its hand-off folder.
+ENGINE_VIEWS := $(ENGINE_HANDOFF)/views
+
+TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=$(TOP3E_HANDOFF) \
+               DESIGN_TOP=gonzalesa_det NUM_ENGINES=3 VARIANT=engines3 \
+               FLOW_CONFIG=flow/config_3e.mk DESIGN_JSON=derivative/design_3e.json \
+               FLOW_SDC=constraints/gonzalesa_det_3e_flow.sdc MODE_SDC=constraints/gonzalesa_det_3e \
+               FLOW_SCRIPTS="$(TOP3E_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(TOP3E_CONFIG) \
+               SYNTH_BLOCKS=gd_engine SYNTH_BLOCK_LIBS=$(abspath $(ENGINE_VIEWS))/gd_engine_SS.lib \
+               SYNTH_BLOCK_LEFS=$(abspath $(ENGINE_VIEWS))/gd_engine.lef \
+               ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
+
+top3e-%: derivative-sources
+	$(TOP3E_MAKE) $*
