@@ -328,6 +328,12 @@ xcheck-run:
 # Whole sign-off
 # ============================================================================
 
+# Release 1.0's stall and branch-metric report, rewritten from its layout
+# once the repair round has run, as 1.1's and 1.2's are
+.PHONY: acceptance-1v0
+acceptance-1v0: eco
+	$(MAKE) --no-print-directory acceptance
+
 # From a clean checkout this builds the 1.0 layout and its repair round,
 # the 1.1 erasure ECO on it, the 1.25 GHz grade's layout, the project's own
 # checks of all three, and then runs the sign-off command on each. Every
@@ -336,8 +342,8 @@ SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views erasure-checks \
-         grade-checks
+signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views acceptance-1v0 \
+         erasure-checks grade-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS) || status=1; \

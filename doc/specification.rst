@@ -1330,3 +1330,148 @@ Skid occupancy                     No overflow and no third entry in use
 Sample half release                No release of a half that holds no block
                                    (``gd_input_writer``).
 =================================  ========================================================
+
+-----------------------------------
+14 Release 2.0, three engines
+-----------------------------------
+
+14.1 Levels
+===========
+
+Added in 2.0. Release 2.0 is the detector of release 1.1, the erasure mask
+included, with three engines. It detects 4.5 bits per cycle, one band block
+every 2,048 cycles, or 5.0 Gbit/s at 1.11 GHz. Every requirement of
+sections 1 to 13 holds unchanged. A flat block of three engines would hold
+about 120,000 cells, more than one sign-off level of the flow takes, so the
+engine is laid out once as a level of its own and placed three times in the
+top.
+
+The table below lists the two levels.
+
+=====================  ==========================  =========================================
+Level                  Module                      Contents
+=====================  ==========================  =========================================
+``gd_engine``          ``gd_engine``               both branch-metric lanes, both
+                                                   recursions, reversal buffer, LLR unit,
+                                                   alpha store with its two macros, control
+``gonzalesa_det_3e``   ``gonzalesa_det``,          input writer, sample buffer (8 macros),
+                       ``NUM_ENGINES`` = 3         sequencer, reliability store (6 macros),
+                                                   output unit, registers, APB slave,
+                                                   resets, and ``g_engine[0..2].u_engine``
+=====================  ==========================  =========================================
+
+The sources are the 1.1 sources with one patch of release 2.0. It sets the
+default of ``NUM_ENGINES`` to 3, instantiates the engines without parameter
+overrides, since a hardened engine has one layout, and gives ``gd_engine``
+the ports of its four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``, the
+outputs tied low in RTL). The top wires engine e's chains to the block's
+chains 4e to 4e+3, and its ``scan_out`` takes the engines' outputs, which
+are low, so the block's function is that of 1.1 at three engines.
+
+14.2 First synthesis
+====================
+
+The first synthesis of each level, run R15, gives the figures below. The
+engine was synthesized alone with its own constraints, and the top with the
+engine as a black box. Areas count each flop at the size of the scan flop
+that replaces it after the floorplan.
+
+==============================  =========  ========  ============  ===========  =========
+Level                           Cells      Flops     Cell area     SRAMs        Ceiling
+==============================  =========  ========  ============  ===========  =========
+``gd_engine``                   35,577     6,843     5,830 um2     2            72,000
+``gonzalesa_det_3e``, own       13,880     4,667     2,685 um2     14           30,000
+Whole block                     120,611    25,196    20,175 um2    20
+==============================  =========  ========  ============  ===========  =========
+
+The whole block, with the twenty SRAMs at 702.24 um2 each, takes
+34,219 um2. The figures by unit are given in the run record of R15.
+
+14.3 Outline
+============
+
+The outline follows section 9.1 with the area of both levels. At 62% the
+core needs 55,193 um2, which with the die twice as wide as tall and a
+margin of 1.08 um gives a core of 613 rows.
+
+=================  =====================================
+Item               Value
+=================  =====================================
+Die                335.340 x 167.670 um
+Core               333.180 x 165.510 um, from (1.08, 1.08)
+Utilization        62.05% at the floorplan
+M7 bands           8 bands of 219 tracks (14.016 um)
+=================  =====================================
+
+Data flows west to east. The eight sample macros stand in three columns in
+the west, and the six reliability macros in two columns of three in the
+east, macro e of each half in engine e's row. The three engines are stacked
+between them, each 207.360 by 55.080 um, placed unrotated at the same x
+offset. The engines take nearly the whole core height, so the APB, test,
+clock and reset pins of the south edge keep 1.0's order but stand below the
+west and east regions.
+
+The engine's outline follows from what the macro columns and their pin
+channels leave. It holds its 5,830 um2 of cells at about 60% of the area
+that the alpha pair and its keep-outs leave, against about 46% in 1.0.
+The first placed layout of both levels gives the channel widths, and the
+outline is fixed at the RTL freeze (section 14.9).
+
+14.4 Engine pins
+================
+
+The engine's pin budgets are given below as the top's share of each path,
+from the mean clock arrival at the engine's registers. The engine keeps the
+rest of the 873.9 ps between two edges less the uncertainty, before the
+flop's setup.
+
+=====================================  ==========  ==========  ====================================
+Pins                                   Top's       Engine's    Inside the engine
+=====================================  ==========  ==========  ====================================
+``cyc``, ``fwd_samples``,              500 ps      374 ps      a flop at the pin
+``fwd_ibits``, ``fwd_tag``,
+``llr_shift``
+``run``, ``rst``, ``fwd_valid``        300 ps      574 ps      to every clock-gate enable and
+                                                               synchronous reset of the row
+``levels``                             900 ps      875 ps      two cycles to the branch-metric
+                                                               lanes (section 8.2)
+``llr_valid``, ``llr_window``,         500 ps      374 ps      from a flop at the pin
+``llr_step``, ``llr_value``,
+``llr_tag``
+``scan_in``, ``scan_out``              90.1 ps                 no function in ``func``
+=====================================  ==========  ==========  ====================================
+
+Only ``run``, ``rst``, ``fwd_valid`` and ``levels`` reach logic without a
+flop at the pin. A registered input needs little inside the engine, while
+the top's share holds the launch flop, the sequencer's or the reliability
+store's output logic and a channel of at most 60 um. The gate enables are
+the other way round. In 1.0 the stall reached every clock-gate enable of an
+engine with 159.9 ps to spare on a die of 296 um, while 2.0's engine spreads
+the same fan-out over a row of 207 um. The top's part of it is the stall
+flop at the east edge and at most about 110 um of wire to the farthest
+engine's ``run`` pin, about 150 ps at SS. The level table gets a whole cycle
+at the top, because its 1,152 wires cross the west channel. The first flat
+timing run of both layouts sets these budgets again, and the engine is then
+rebuilt on them.
+
+14.5 Supply drop
+================
+
+The statement's 2% per rail is shared between the levels, because an engine
+cell sees the top's drop at the engine's supply pins and the engine's own
+drop below them. The split comes from 1.0's flat sign-off voltages on the
+sustained workload, where the grid above the cells accounts for up to
+1.03% and the spread inside a 10 um tile for 0.17% to 0.26%.
+
+===========================================  =========  ===========================
+Drop                                         Limit      Checked by
+===========================================  =========  ===========================
+``gd_engine``, from its pins to every cell   0.7%       sign-off of the engine
+top, from bumps to every top cell and macro  2.0%       sign-off of the top
+top, from bumps to each engine's pins        1.3%       drop-sum script
+engine pins plus engine, each copy           2.0%       drop-sum script
+===========================================  =========  ===========================
+
+The engine's grid ends at M7, with its strap pairs at the places of the top's
+M7 pairs, and the top's M8 and M9 mesh feeds them through vias. The engine's
+own analysis is fed only at those vias.
