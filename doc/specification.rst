@@ -1406,16 +1406,22 @@ M7 bands           8 bands of 219 tracks (14.016 um)
 Data flows west to east. The eight sample macros stand in three columns in
 the west, and the six reliability macros in two columns of three in the
 east, macro e of each half in engine e's row. The three engines are stacked
-between them, each 207.360 by 55.080 um, placed unrotated at the same x
-offset. The engines take nearly the whole core height, so the APB, test,
-clock and reset pins of the south edge keep 1.0's order but stand below the
-west and east regions.
+between them, each 207.360 by 53.460 um, placed unrotated at the same x
+offset and stacked against the north edge of the core. A channel of about
+4.9 um runs under them along the south edge, from the west region to the
+east region. It carries the clock trunk, the nets between the two halves
+and their buffers, because the engines' abstract closes M1 to M7 over
+their area but for the reserved M7 bands and a strip of 0.36 um along each
+pin edge. The pins lie on M4 and M6 in that strip, which holds no other
+engine metal from M3 to M7, so the top's wires reach them along their
+tracks and its vias land on them.
 
-The engine's outline follows from what the macro columns and their pin
-channels leave. It holds its 5,830 um2 of cells at about 60% of the area
-that the alpha pair and its keep-outs leave, against about 46% in 1.0.
-The first placed layout of both levels gives the channel widths, and the
-outline is fixed at the RTL freeze (section 14.9).
+The engine's outline follows from what the macro columns, their pin
+channels and the south channel leave. It holds its 5,830 um2 of cells at
+about 63% of the area that the alpha pair and its keep-outs leave, against
+about 46% in 1.0. A first layout at a height of 55.080 um, which left the
+two halves joined only through the core's margins, gave the present
+height. The outline is fixed at the RTL freeze (section 14.9).
 
 14.4 Engine pins
 ================
