@@ -67,9 +67,12 @@ equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1
 # Simulation runs of the own checks
 # ============================================================================
 
-# Compiles and runs one testbench in four states.
+# Compiles and runs one testbench in four states. The build takes threads
+# of its own unless SIM_BUILD_THREADS caps them.
 #   $(1) file list, $(2) top, $(3) log, $(4) more options and plusargs
-sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(4) > $(3) 2>&1
+SIM_BUILD_THREADS ?=
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1$(if $(SIM_BUILD_THREADS), \
+            --build-threads $(SIM_BUILD_THREADS)) $(4) > $(3) 2>&1
 
 # Options of a netlist run with the kit's cell models: no delays or checks.
 SIM_NETLIST    := -nospecify
@@ -83,3 +86,4 @@ sim_random_start = --two-state=random:$(1) --two-state-module gonzalesa_det
 # ============================================================================
 
 include tools/eqcheck_jobs.mk
+include tools/derivative_jobs.mk
