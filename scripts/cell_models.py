@@ -48,7 +48,8 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the kit's Verilog cell models")
     parser.add_argument("--suffix", action="append", required=True, help="cell name suffix to write, such as L or SL")
     parser.add_argument("--flop-delay-ns", default="0.02", help="clock-to-output delay of flops")
-    parser.add_argument("--netlist", help="fail unless every cell of this netlist has a model")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="fail unless every cell of this netlist has a model (repeatable)")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
 
@@ -77,10 +78,10 @@ def main():
             parts.append(body + "\n")
             written.add(name)
 
-    if options.netlist:
-        missing = sorted(masters_of(options.netlist) - written)
+    for netlist in options.netlist:
+        missing = sorted(masters_of(netlist) - written)
         if missing:
-            sys.exit(f"no model for {len(missing)} cells of {options.netlist}: {', '.join(missing[:8])}")
+            sys.exit(f"no model for {len(missing)} cells of {netlist}: {', '.join(missing[:8])}")
 
     os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
     with open(options.output, "w") as text:
