@@ -69,13 +69,13 @@ set clk_edge [at_mean_arrival clk]
 
 # registered inputs, west edge
 set registered_inputs [get_ports {cyc[*] fwd_samples[*] fwd_ibits[*] fwd_tag[*] llr_shift[*]}]
-set_input_delay  {*}$clk_edge -max 500 $registered_inputs
+set_input_delay  {*}$clk_edge -max 620 $registered_inputs
 set_input_delay  {*}$clk_edge -min 0   $registered_inputs
 
 # Stall, core reset and input valid reach clock-gate enables and
 # synchronous resets through the engine without a register at the pin.
 set enable_inputs [get_ports {run rst fwd_valid}]
-set_input_delay  {*}$clk_edge -max 300 $enable_inputs
+set_input_delay  {*}$clk_edge -max 420 $enable_inputs
 set_input_delay  {*}$clk_edge -min 0   $enable_inputs
 
 # level table, west edge, two cycles (see below)
@@ -87,9 +87,9 @@ set llr_outputs [get_ports {llr_valid llr_window llr_step[*] llr_value[*] llr_ta
 set_output_delay {*}$clk_edge -max 500 $llr_outputs
 set_output_delay {*}$clk_edge -min 0   $llr_outputs
 
-# Scan ports carry nothing in functional mode. They keep a tenth of the
-# period so that the chain ends stay near the pins.
-set scan_budget [expr {0.1 * $clk_period}]
+# Scan ports carry nothing in functional mode. They keep a quarter of the
+# period, since the top's chain registers stand across its channels.
+set scan_budget [expr {0.25 * $clk_period}]
 set_input_delay  {*}$clk_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$clk_edge -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports {scan_out[*]}]

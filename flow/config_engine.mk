@@ -88,8 +88,9 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 40 -max_sink_slew 5
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Flat timing reads hold inside the engine 4 to 6 ps worse than the engine
-# alone, which this margin covers on top of the flow's own error.
-export HOLD_SLACK_MARGIN      = 10
+# alone, which 10 ps cover on top of the flow's own error. The routed engine
+# ends up to 2 ps short of the margin at the fast corner, so it is 12.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 
 # ============================================================================

@@ -40,14 +40,14 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name     = ["cyc*", "fwd_samples*", "fwd_ibits*", "fwd_tag*", "llr_shift*"]
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.62]
 driver   = "BUFx2_ASAP7_75t_L"
 
 # stall, core reset and input valid, into clock-gate enables
 [[timing.port]]
 name     = ["run", "rst", "fwd_valid"]
 modes    = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.42]
 driver   = "BUFx2_ASAP7_75t_L"
 
 # level table, two cycles to the branch-metric lanes
@@ -64,13 +64,13 @@ modes     = ["func"]
 output_ns = [0.0, 0.5]
 load_ff   = 3.0
 
-# Scan ports carry nothing in functional mode. They keep a tenth of
-# the period so that the chain ends stay near the pins.
+# Scan ports carry nothing in functional mode. They keep a quarter of
+# the period, since the top's chain registers stand across its channels.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
-input_pct  = [0.0, 10.0]
-output_pct = [0.0, 10.0]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 3.0
 

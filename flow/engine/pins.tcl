@@ -119,7 +119,8 @@ proc spread {pins edge top bottom} {
 
 # North to south, buses bit 0 first. The west edge takes clock, controls,
 # scan inputs, samples and the level table over its full height. The east
-# pins stand above the alpha pair.
+# pins keep to the stretch above the alpha pair's top edge, where the top
+# reaches them, although the pair no longer stands at that edge.
 set west {}
 foreach name {clk rst scan_en scan_in cyc fwd_valid fwd_samples fwd_tag llr_shift levels} {
   lappend west {*}[port_bits $name]
