@@ -29,9 +29,24 @@ set_thread_count $::env(ACCEPTANCE_THREADS)
 foreach library $::env(ACCEPTANCE_LIBS) {
   read_liberty $library
 }
-read_verilog $::env(ACCEPTANCE_NETLIST)
+foreach netlist $::env(ACCEPTANCE_NETLIST) {
+  read_verilog $netlist
+}
 link_design gonzalesa_det
 read_spef $::env(ACCEPTANCE_SPEF)
+
+# A hardened block is linked from its own netlist, and each of its
+# instances reads the block's parasitics. Names are then looked up through
+# the hierarchy, and ::flat_timing has the top's constraints state the level
+# table's multicycle into the block's lanes.
+set scope {}
+if {[info exists ::env(ACCEPTANCE_BLOCK)]} {
+  foreach cell [get_cells -filter "ref_name == $::env(ACCEPTANCE_BLOCK)" *] {
+    read_spef -path [get_full_name $cell] $::env(ACCEPTANCE_BLOCK_SPEF)
+  }
+  set scope -hierarchical
+  set ::flat_timing 1
+}
 
 # ============================================================================
 # Constraints
@@ -98,8 +113,8 @@ set stall_port  [get_ports -quiet $port_pattern]
 set lanes       [registers_matching $lane_patterns]
 set acs         [registers_matching $acs_patterns]
 set level_table [registers_matching $level_patterns]
-set macros      [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
-set gates       [get_cells -quiet -filter "is_clock_gate == 1" *]
+set macros      [get_cells -quiet {*}$scope -filter "ref_name == fakeram_256x64" *]
+set gates       [get_cells -quiet {*}$scope -filter "is_clock_gate == 1" *]
 
 say "Objects found by name"
 foreach {label objects} [list "stall flop" $stall_flop "stall port" $stall_port \
@@ -157,14 +172,47 @@ set groups [list \
 # Timing
 # ============================================================================
 
+# Arrival and pin of each point of a path. In a session that links both
+# levels the path points were seen to go unreadable after some searches,
+# so the path is then printed again and its points read from the text.
+proc path_points {end side} {
+  set points {}
+  if {![catch {
+    foreach point [get_property $end points] {
+      lappend points [list [get_property $point arrival] [get_full_name [get_property $point pin]]]
+    }
+  }]} {
+    return $points
+  }
+
+  set start [get_property $end startpoint]
+  set from  [expr {[get_property $start is_port] ? $start : [get_cells -of_objects $start]}]
+  with_output_to_variable text {
+    report_checks -path_delay $side -from $from -to [get_property $end endpoint] -digits 3 -no_line_splits
+  }
+  set points {}
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> arrival pin]} {
+      lappend points [list $arrival $pin]
+    }
+  }
+
+  # The launching register's clock pin heads the printed path.
+  set first [lsearch -exact -index 1 $points [get_full_name $start]]
+  lrange $points [expr {max($first, 0)}] end
+}
+
 # The three largest steps of a path, in path order
-proc key_points {end} {
-  set points [get_property $end points]
+proc key_points {end side} {
+  set points [path_points $end $side]
   set steps {}
   set before 0.0
   foreach point $points {
-    set arrival [get_property $point arrival]
-    lappend steps [list [expr {$arrival - $before}] [get_full_name [get_property $point pin]]]
+    lassign $point arrival pin
+    lappend steps [list [expr {$arrival - $before}] $pin]
     set before $arrival
   }
   set largest [lrange [lsort -real -decreasing -index 0 [lrange $steps 1 end]] 0 2]
@@ -215,7 +263,7 @@ proc endpoint_paths {side source target} {
          [get_property $worst required] [get_property $worst arrival]] \
       "from [get_full_name [get_property $worst startpoint]]" \
       "to   [get_full_name [get_property $worst endpoint]]" \
-      [key_points $worst]]
+      [key_points $worst $side]]
   }
   list $slacks $path
 }
@@ -371,7 +419,7 @@ foreach register $acs {
 }
 set loads [dict create]
 dict for {pin slack} [lindex [dict get $timing constrained lanes.out max] 0] {
-  regsub -all {\[[0-9]+\]} [join [lrange [split [file dirname $pin] .] 0 2] .] {} unit
+  regsub -all {\[[0-9]+\]} [join [lrange [split [string map {/ .} [file dirname $pin]] .] 0 2] .] {} unit
   if {[dict exists $state_units [file dirname $pin]]} {
     set unit "state units"
   } elseif {[llength [get_ports -quiet $pin]]} {
