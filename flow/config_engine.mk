@@ -87,6 +87,11 @@ export CTS_SRAM_GATE          = ICGx8DC_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -max_sink_slew 55 -distance_between_buffers 60 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Timing repair may take out the buffer that a pin drives, which left two
+# cyc inputs driving logic straight from the pin. Every input and output
+# keeps its buffer.
+export SKIP_BUFFER_REMOVAL    = 1
+
 # Flat timing reads hold inside the engine 4 to 6 ps worse than the engine
 # alone, which 10 ps cover on top of the flow's own error. The routed engine
 # ends up to 2 ps short of the margin at the fast corner, so it is 12.
