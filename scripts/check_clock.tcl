@@ -14,6 +14,9 @@ proc read_views {corner} {
     read_lef $lef_folder/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
   read_lef $lef_folder/fakeram_256x64.lef
+  foreach block [blocks] {
+    read_lef $block.lef
+  }
   if {$corner eq ""} {
     return
   }
@@ -27,6 +30,15 @@ proc read_views {corner} {
     }
   }
   read_liberty $lib_folder/fakeram_256x64.lib
+  foreach block [blocks] {
+    read_liberty ${block}_$corner.lib
+  }
+}
+
+# Hardened blocks of the layout, each given by the common stem of its LEF
+# and its Liberty files, such as build/gd_engine/views/gd_engine
+proc blocks {} {
+  expr {[info exists ::env(CHECK_CLOCK_BLOCKS)] ? $::env(CHECK_CLOCK_BLOCKS) : {}}
 }
 
 # ============================================================================
@@ -93,7 +105,7 @@ if {[info exists ::env(CHECK_CLOCK_RESULT)]} {
 
   # registers on the ports' timing paths
   set port_registers {}
-  set skipped {clk pclk rst_n presetn scan_en test_mode}
+  set skipped $::env(CHECK_CLOCK_SKIP)
   foreach port [get_ports *] {
     if {[get_name $port] in $skipped} {
       continue
@@ -188,6 +200,9 @@ if {[info exists ::env(CHECK_CLOCK_RESULT)]} {
 # layout is extracted once with the kit's rules.
 #   tclsh scripts/check_clock.tcl -def final.def -spef final.spef \
 #     -mode func=constraints/gonzalesa_det_func.sdc -out build/clock
+# A level with hardened blocks names each with -block, the ports that are
+# no budgeted data (clocks, resets, test controls) go with -skip, and -key
+# puts the level's name in front of the result keys.
 
 set def ""
 set spef ""
@@ -195,6 +210,9 @@ set out build/clock
 set modes {}
 set corners {SS TT FF}
 set pending signoff/pending
+set blocks {}
+set skip {clk pclk rst_n presetn scan_en test_mode}
+set prefix clock
 foreach {flag value} $argv {
   switch -- $flag {
     -def     { set def $value }
@@ -203,6 +221,9 @@ foreach {flag value} $argv {
     -mode    { lassign [split $value =] mode sdc; dict set modes $mode $sdc }
     -corners { set corners $value }
     -pending { set pending $value }
+    -block   { lappend blocks [file normalize $value] }
+    -skip    { set skip $value }
+    -key     { set prefix $value }
     default  { puts stderr "unknown option $flag"; exit 2 }
   }
 }
@@ -231,7 +252,7 @@ if {$pending ne "none" && [file exists $pending]} {
   set file [open $pending]
   foreach line [split [read $file] "\n"] {
     set key [lindex [regexp -inline {^\S+} $line] 0]
-    if {[string match clock/* $key]} {
+    if {[string match $prefix/* $key]} {
       dict set rows $key [string trim [string range $line [string length $key] end]]
     }
   }
@@ -239,19 +260,30 @@ if {$pending ne "none" && [file exists $pending]} {
 }
 
 if {$def eq "" || ![file exists $def] || ![dict size $modes]} {
-  verdict clock/read 0 "give -def with a routed DEF and at least one -mode NAME=SDC"
+  verdict $prefix/read 0 "give -def with a routed DEF and at least one -mode NAME=SDC"
   puts "$passed passed, $failed failed"
   exit 1
 }
 file mkdir $out
 set script [file normalize [info script]]
 set env(CHECK_CLOCK_DEF) [file normalize $def]
+set env(CHECK_CLOCK_BLOCKS) $blocks
+set env(CHECK_CLOCK_SKIP) $skip
+foreach block $blocks {
+  foreach file [concat $block.lef [lmap corner $corners {format %s_%s.lib $block $corner}]] {
+    if {![file exists $file]} {
+      verdict $prefix/read 0 "no view $file of a hardened block"
+      puts "$passed passed, $failed failed"
+      exit 1
+    }
+  }
+}
 
 if {$spef eq ""} {
   set spef [file normalize $out/extracted.spef]
   set env(CHECK_CLOCK_EXTRACT) $spef
   if {[catch {exec openroad -no_init -threads 1 -exit $script > $out/extract.log 2>@1}] || ![file exists $spef]} {
-    verdict clock/extraction 0 "extraction failed, see $out/extract.log"
+    verdict $prefix/extraction 0 "extraction failed, see $out/extract.log"
     puts "$passed passed, $failed failed"
     exit 1
   }
@@ -271,7 +303,7 @@ dict for {mode sdc} $modes {
     set env(CHECK_CLOCK_RESULT) $result_file
     set log $out/$mode.$corner.log
     if {[catch {exec openroad -no_init -threads 1 -exit $script > $log 2>@1}] || ![file exists $result_file]} {
-      verdict clock/$mode/$corner 0 "the session failed, see $log"
+      verdict $prefix/$mode/$corner 0 "the session failed, see $log"
       continue
     }
     set file [open $result_file]
@@ -284,15 +316,15 @@ dict for {mode sdc} $modes {
           $port_registers $port_gap $port_spread $tree_pins $slew_worst \
           [expr {$slew_limit eq "" ? "-" : $slew_limit}]]
         if {$unreached} {
-          verdict clock/arrival/$mode/$corner/$clock 0 \
+          verdict $prefix/arrival/$mode/$corner/$clock 0 \
             "$unreached register clock pins have no arrival of $clock: [join $unreached_examples {, }]"
         }
         set text [format "worst %.1f ps at %s" $slew_worst $slew_pin]
         if {$slew_limit eq ""} {
-          verdict clock/slew/$mode/$corner/$clock 1 "$text; the SDC sets no clock-path limit"
+          verdict $prefix/slew/$mode/$corner/$clock 1 "$text; the SDC sets no clock-path limit"
         } else {
           set examples [join [lmap one $slew_examples {format "%s %.1f" {*}$one}] ", "]
-          verdict clock/slew/$mode/$corner/$clock [expr {$slew_over == 0}] \
+          verdict $prefix/slew/$mode/$corner/$clock [expr {$slew_over == 0}] \
             "$text, limit $slew_limit ps, $slew_over of $tree_pins pins over[expr {$slew_over ? ": $examples" : ""}]"
         }
       }

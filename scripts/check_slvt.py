@@ -169,21 +169,39 @@ def main():
     parser.add_argument("--top", default="gonzalesa_det")
     parser.add_argument("--target", type=float, help="design target in percent, reported beside the limit")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' for none")
+    parser.add_argument("--key", default="slvt", help="name of the result and of its pending row")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="a hardened block left out of the count, as the SRAMs are")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="a hardened block whose own netlist is counted into each of its instances")
     options = parser.parse_args()
 
-    key = "slvt"
+    key = options.key
+    macros = MACROS | set(options.macro)
     try:
         if options.netlist.endswith(".def"):
+            if options.block:
+                raise Unreadable("a DEF can't take the netlists of hardened blocks")
             instances = components_of(options.netlist)
         else:
             modules = modules_of(options.netlist)
+            for block in options.block:
+                name, _, path = block.partition("=")
+                found = modules_of(path)
+                if name not in found:
+                    raise Unreadable(f"{path}: no module {name}")
+                modules.update(found)
             if options.top not in modules:
                 raise Unreadable(f"{options.netlist}: no module {options.top}")
+            for block in options.block:
+                name = block.partition("=")[0]
+                if not any(master == name for master, _, _ in modules[options.top]):
+                    raise Unreadable(f"{options.netlist}: module {options.top} has no instance of {name}")
             instances = top_instances(modules, options.top)
         masters = Counter()
         for _, leaves, _ in instances:
             masters.update(leaves)
-        unknown = sorted(master for master in masters if not KIT_CELL.match(master) and master not in MACROS)
+        unknown = sorted(master for master in masters if not KIT_CELL.match(master) and master not in macros)
         if unknown:
             raise Unreadable(f"cells of no known library: {', '.join(unknown[:5])}")
 
@@ -195,7 +213,7 @@ def main():
         for index, (_, leaves, _) in enumerate(instances):
             source = "name" if index in named else "beside" if index in units else "none"
             for master, count in leaves.items():
-                if master in MACROS or PHYSICAL.match(master):
+                if master in macros or PHYSICAL.match(master):
                     continue
                 flavor = KIT_CELL.match(master)[1]
                 by_flavor[flavor] += count

@@ -1,0 +1,10 @@
+# Exchanges the places of the engine's clk and rst pins, the first two of
+# its west edge. The DEF is read twice, first to find both places.
+BEGIN { first = "clk"; second = "rst" }
+/^PINS / { pins = 1 }
+/^END PINS/ { pins = 0 }
+pins && $1 == "-" { pin = $2 }
+pins && $1 == "+" && ($2 == "FIXED" || $2 == "PLACED") && (pin == first || pin == second) {
+  if (FNR == NR) { place[pin] = $0 } else { print place[pin == first ? second : first]; next }
+}
+FNR != NR { print }
