@@ -33,7 +33,8 @@ SIM_THREADS     := $(CHECK_THREADS)
 .PHONY: ci ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
         route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
 
-ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-grade
+ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-grade-function \
+    ci-derivative
 
 # ============================================================================
 # Sources
@@ -176,8 +177,8 @@ own-checks: eco
 # Routing reports
 # ============================================================================
 
-FLOW_REPORTS    := $(WORK)/reports/asap7/gonzalesa_det/$(VARIANT)
-FLOW_LOGS       := $(WORK)/logs/asap7/gonzalesa_det/$(VARIANT)
+FLOW_REPORTS    := $(WORK)/reports/asap7/$(DESIGN_TOP)/$(VARIANT)
+FLOW_LOGS       := $(WORK)/logs/asap7/$(DESIGN_TOP)/$(VARIANT)
 FINAL_NETLIST   := $(RESULTS)/6_final.v
 
 check-route: final
@@ -335,17 +336,19 @@ acceptance-1v0: eco
 	$(MAKE) --no-print-directory acceptance
 
 # From a clean checkout this builds the 1.0 layout and its repair round,
-# the 1.1 erasure ECO on it, the 1.25 GHz grade's layout, the project's own
-# checks of all three, and then runs the sign-off command on each. Every
-# run is made even if an earlier one fails.
+# the 1.1 erasure ECO on it, the 1.25 GHz grade's layout and both levels of
+# release 2.0, the project's own checks of all of them, and then runs the
+# sign-off command on each configuration. Every run is made even if an
+# earlier one fails.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
 signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift xcheck views acceptance-1v0 \
-         erasure-checks grade-checks
+         erasure-checks grade-checks derivative-layouts
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_$(GRADE) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory derivative-signoff || status=1; \
 	exit $$status

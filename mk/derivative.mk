@@ -72,3 +72,64 @@ TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=
 
 top3e-%: derivative-sources
 	$(TOP3E_MAKE) $*
+
+# The top synthesizes against the engine's Liberty and places its abstract,
+# so the engine's views come first.
+top3e-%: engine-views
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# Both layouts and the engine's views, then the own checks that read the
+# layouts alone, then the sign-off command on the engine and on the top,
+# whose levels check needs the engine's PASS. Flat timing, the stall and
+# branch-metric report and the drop sum read both sign-off runs' netlists,
+# parasitics and voltages, so they come last. Every run is made even if an
+# earlier one fails.
+DERIVATIVE_LAYOUT_CHECKS := derivative-checks derivative-layout-checks top3e-scan-check \
+                            engine-check-route top3e-check-route engine-pin-access
+
+# Each own check of release 2.0 on its bad inputs, the flat ones on the
+# sign-off runs' files
+DERIVATIVE_SELFTESTS     := derivative-selftests derivative-layout-selftests top3e-scan-check-selftest \
+                            engine-pin-access-selftest engine-view-strips-selftest \
+                            derivative-flat-timing-selftest derivative-acceptance-selftest \
+                            derivative-drop-sum-selftest
+
+.PHONY: derivative-layouts derivative-signoff
+derivative-layouts: engine-views top3e-gds top3e-final
+
+derivative-signoff: derivative-layouts
+	status=0; \
+	$(MAKE) --no-print-directory -j1 -k $(DERIVATIVE_LAYOUT_CHECKS) || status=1; \
+	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gd_engine $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(TOP3E_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_3e $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k derivative-flat-timing derivative-acceptance derivative-drop-sum || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(DERIVATIVE_SELFTESTS) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Both levels' sources and bench, the proof of 2.0 against 1.1, and each
+# level's flow through detailed routing with the early sign-off of its
+# placed layout, the routing check and equivalence of its routed netlist.
+# The engine runs to its views, which the top reads. Coverage, mutants,
+# the other own checks and both whole sign-off runs are left to make
+# signoff.
+.PHONY: ci-derivative ci-derivative-function ci-derivative-flow
+ci-derivative: ci-derivative-function ci-derivative-flow
+
+ci-derivative-function: derivative-sources
+	signoff run $(ENGINE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/engine
+	signoff run $(TOP3E_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/top3e
+	$(MAKE) --no-print-directory derivative-equiv-1v1
+
+# After release 1.1's stage, so that no two flows run side by side.
+ci-derivative-flow: ci-erasure derivative-sources
+	$(ENGINE_MAKE) -j1 ci-early check-route
+	$(MAKE) --no-print-directory -j1 derivative-eqcheck-engine engine-views
+	$(TOP3E_MAKE) -j1 ci-early check-route
+	$(MAKE) --no-print-directory -j1 derivative-eqcheck-top

@@ -160,6 +160,8 @@ ci-grade-function: grade-sources grade-constraints grade-constraints-selftest
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/grade
 
 # After release 1.1's stage, so that the two flows do not run side by side.
+# CI runs ci-grade-function alone since release 2.0's levels joined it, and
+# the grade's layout is built and checked by make signoff.
 ci-grade-flow: ci-erasure grade-sources
 	$(GRADE_MAKE) -j1 ci-floorplan check-route eqcheck
 
