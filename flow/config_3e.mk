@@ -77,3 +77,7 @@ export ENGINE_FEED_BUFFER  ?= BUFx12f_ASAP7_75t_L
 export ENGINE_FEED_SEGMENT ?= 45
 export ENGINE_TAP_BUFFERS  ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                               BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+# Timing repair may take out the buffer that a port drives, which left
+# paddr[8] on logic straight from the pin. Every port keeps its buffer.
+export SKIP_BUFFER_REMOVAL = 1

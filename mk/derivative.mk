@@ -74,8 +74,9 @@ top3e-%: derivative-sources
 	$(TOP3E_MAKE) $*
 
 # The top synthesizes against the engine's Liberty and places its abstract,
-# so the engine's views come first.
-top3e-%: engine-views
+# so the engine's views come first, and it takes release 1.0's pin order
+# from 1.0's layout.
+top3e-%: engine-views $(STAMPS)/eco.done
 
 # ============================================================================
 # Sign-off of both levels

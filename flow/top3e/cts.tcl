@@ -168,7 +168,7 @@ proc feed_chain {name source from to stages master tap} {
     $inst setLocation [expr {round($x - [$cell getWidth] / 2.0)}] [expr {round($y - [$cell getHeight] / 2.0)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_$stage"]
+    set net [odb::dbNet_create $block "${name}_net_$stage"]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend cells $inst
