@@ -655,7 +655,7 @@ class ChainNetlist(base.Netlist):
                     found.append(instance)
                 elif self.master(instance).name in self.blocks and pin.startswith("scan_in["):
                     found.append(f"BLOCK {instance} {pin}")
-                elif level < depth and self.is_repeater(instance):
+                elif level < depth and (self.is_repeater(instance) or self.scan_gated(instance, pin)):
                     output = self.signal_pins(instance, "OUTPUT")[0]
                     following = self.net_of.get((instance, output))
                     if following:
@@ -663,6 +663,26 @@ class ChainNetlist(base.Netlist):
             found += [f"PIN {pin}" for instance, pin in self.layout.nets.get(current, []) if instance == "PIN"
                       and pin.startswith("scan_out")]
         return found
+
+    def scan_gated(self, instance, pin):
+        """A two-input AND whose other input comes from scan_en, which holds a block's chain input low outside shift."""
+        if not self.master(instance).name.startswith("AND2x"):
+            return False
+        others = [other for other in self.signal_pins(instance, "INPUT") if other != pin]
+        return len(others) == 1 and self.from_port(self.net_of.get((instance, others[0])), "scan_en")
+
+    def from_port(self, net, port):
+        """Whether the net comes from the input port through repeaters only."""
+        for _ in range(64):
+            if net is None:
+                return False
+            if ("PIN", port) in self.layout.nets.get(net, []):
+                return True
+            driver = self.driver.get(net)
+            if driver is None or not self.is_repeater(driver[0]):
+                return False
+            net = self.net_of.get((driver[0], self.signal_pins(driver[0], "INPUT")[0]))
+        return False
 
     def clock_root_of(self, instance, pin):
         """The port that clocks a block's clock pin, through buffers and clock gates."""

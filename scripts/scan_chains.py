@@ -141,6 +141,30 @@ class Block:
         return self.walks[pin_name]
 
 
+# A two-input AND whose other input comes from scan_en passes the chain:
+# such a gate holds a block's chain input low outside shift.
+GATE = re.compile(r"^AND2x")
+
+
+def from_scan_enable(net, inputs, drivers, cells):
+    for _ in range(64):
+        if net == "scan_en":
+            return True
+        if net in inputs or net not in drivers:
+            return False
+        name, _ = drivers[net]
+        master, connections = cells[name]
+        if not PASSING.match(master) and master != "assign":
+            return False
+        net = connections.get("A", "")
+    return False
+
+
+def enabled_by_scan(connections, inputs, drivers, cells):
+    pins = [connections.get("A", ""), connections.get("B", "")]
+    return sum(from_scan_enable(net, inputs, drivers, cells) for net in pins) == 1
+
+
 def walk_from(net, inputs, drivers, cells, blocks, passed=None):
     length = 0
     invert = 0
@@ -170,6 +194,9 @@ def walk_from(net, inputs, drivers, cells, blocks, passed=None):
             net = connections.get("SI", "")
         elif PASSING.match(master) or master == "assign":
             net = connections.get("A", "")
+        elif GATE.match(master) and enabled_by_scan(connections, inputs, drivers, cells):
+            net = next(net for pin_name, net in connections.items()
+                       if pin_name in ("A", "B") and not from_scan_enable(net, inputs, drivers, cells))
         elif INVERTING.match(master):
             invert ^= 1
             net = connections.get("A", "")

@@ -83,9 +83,34 @@ def walk(netlist, start, aliases):
             net = pins["SI"]
         elif cell.passes() is not None:
             net = next(value for key, value in pins.items() if key != pin)
+        elif cell.name.startswith("AND2x") and sum(from_scan_enable(netlist, pins.get(key), aliases)
+                                                   for key in ("A", "B")) == 1:
+            net = next(pins[key] for key in ("A", "B") if not from_scan_enable(netlist, pins.get(key), aliases))
         else:
             return list(reversed(flops)), ("logic", f"{cell.name} {name}")
     return list(reversed(flops)), ("loop", net)
+
+
+def from_scan_enable(netlist, net, aliases):
+    """Whether a net comes from the scan_en port through buffers alone:
+    a two-input AND with such an input holds a block's chain input low
+    outside shift, and passes the chain."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if net == "scan_en":
+            return True
+        if net not in netlist.driver and net in aliases:
+            net = aliases[net]
+            continue
+        if net in netlist.inputs or net not in netlist.driver:
+            return False
+        name, pin = netlist.driver[net]
+        cell, pins = netlist.instances[name]
+        if cell.name == BLOCK or cell.passes() != 0:
+            return False
+        net = next(value for key, value in pins.items() if key != pin)
+    return False
 
 
 def first_stages(netlist, clocks):

@@ -283,20 +283,34 @@ proc scan::stitch {} {
     set before [lreverse $before]
 
     # port, flops, engine input
-    set old [net_of $engine_in]
-    $engine_in disconnect
+    # The RTL gates each engine chain input with scan_en. The gate stays,
+    # and its data input moves from the port to the chain's last top flop.
+    set gate [driver [net_of $engine_in]]
+    if {$gate eq ""} {
+      utl::error FLW 928 "[$engine getName]/scan_in\[$bit\] has no driver."
+    }
+    set data ""
+    foreach iterm [[$gate getInst] getITerms] {
+      if {[$iterm isInputSignal] && [origin $iterm] eq [list port "scan_in\[$number\]"]} {
+        set data $iterm
+      }
+    }
+    if {$data eq ""} {
+      utl::error FLW 929 "[$engine getName]/scan_in\[$bit\] is not gated from scan_in\[$number\]."
+    }
+    set old [net_of $data]
+    $data disconnect
     if {$old ne ""} {
       remove_unloaded $old
     }
-    set net [thread [in_order $before $follower] [port_net $number]]
-    $engine_in connect $net
+    $data connect [thread [in_order $before $follower] [port_net $number]]
 
     # engine output, flops, port
-    set net [net_of $engine_out]
-    if {$net eq ""} {
-      set net [odb::dbNet_create $block "[$engine getName]__scan_out_$bit"]
-      $engine_out connect $net
-    }
+    # The engine's output gets a net of its own. Its net from synthesis is
+    # the port's, and a netlist would write it under the port's name.
+    $engine_out disconnect
+    set net [odb::dbNet_create $block "[$engine getName]__scan_out_$bit"]
+    $engine_out connect $net
     set net [thread [in_order $after $follower] $net]
     drive_port $number $net
     set first [llength [in_order $before $follower]]
