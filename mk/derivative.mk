@@ -129,7 +129,7 @@ ci-derivative-function: derivative-sources
 	$(MAKE) --no-print-directory derivative-equiv-1v1
 
 # After release 1.1's stage, so that no two flows run side by side.
-ci-derivative-flow: ci-erasure derivative-sources
+ci-derivative-flow: ci-erasure derivative-sources $(STAMPS)/eco.done
 	$(ENGINE_MAKE) -j1 ci-early check-route
 	$(MAKE) --no-print-directory -j1 derivative-eqcheck-engine engine-views
 	$(TOP3E_MAKE) -j1 ci-early check-route
