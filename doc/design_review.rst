@@ -473,3 +473,107 @@ period still keeps qualified data ahead of the two-flop control, the 32 ns
 core-reset guard still covers two pclk periods and the crossing, and hold
 does not depend on the period. With the outline fixed, the LEF and the
 power grid come out equal to 1.0's.
+
+The plan of the three-engine derivative of release 2.0 was read the same
+way, against the statement of work, the 1.0 architecture, the RTL of the
+top and the engine, run R01 and 1.0's power report and drop. Rows T1 to T8
+below give its findings. Make goals are named as such, and checks of the
+sign-off command by their name in signoff/gd_engine.toml and
+signoff/gonzalesa_det_3e.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The engine's four chains would get ports in the layout only, while
+       its RTL has ``scan_en`` alone. A hardened block's LEF pins are held
+       to its RTL, so the top would fail ``macros``, its netlist would not
+       elaborate against the engine's RTL, and equivalence would find
+       unmatched ports.
+     - Serious
+     - Release 2.0's patch gives ``gd_engine`` the ports ``scan_in[3:0]``
+       and ``scan_out[3:0]``, outputs tied low in RTL, and the top wires
+       them to its chains 0 to 11. The patched top is proved equal to the
+       1.1 RTL at three engines.
+     - ``macros`` of the top (R19, passed), make derivative-equiv-1v1
+       (three proofs, exit 0), derivative-eqcheck-engine and
+       derivative-eqcheck-top (exit 0). The engines' chain inputs are also
+       gated by ``scan_en`` in the RTL, so that the top's ``rtl`` and
+       ``equiv`` checks see the same pin values before and after
+       stitching (R19).
+   * - T2
+     - A locked 1.4% for the engine left 0.6% from the bumps to the
+       engine's pins, while 1.0's grid above the cells alone takes up to
+       1.03%. A grid ending at M6 and fed along every strap would also
+       leave the M6 drop between the top's M7 pairs uncounted at both
+       levels.
+     - Serious
+     - Engine 0.7% (locked), top 2.0% for its own cells (locked), the top's
+       drop at each engine's pins at most 1.3% and the sum for each copy at
+       most 2.0%. The engine's grid ends at M7 with its pairs at the top's
+       places, and its analysis is fed only where the top feeds it.
+     - ``ir`` of both levels (R18 0.52%, R19 1.03%), make
+       derivative-drop-sum (top at the engines' pins at most 1.015%, sum
+       at most 1.54%)
+   * - T3
+     - ``rst`` and ``fwd_valid`` reach clock-gate enables like ``run``, yet
+       were planned as registered, and budgets taken from a flat run of
+       both layouts would leave the engine's first layout with 456
+       unconstrained ports.
+     - Serious
+     - First budgets in the engine's constraints before its synthesis
+       (specification, section 14.4), with ``run``, ``rst`` and
+       ``fwd_valid`` as single-cycle paths to gate enables, and the engine
+       rebuilt once on budgets corrected by the first flat run.
+     - make derivative-flat-timing at SS and FF (budgets raised once by
+       run R17; on R18 and R19 the top's share of ``fwd_valid`` at engines
+       1 and 2 is still 27 and 65 ps over its 420 ps, an open item), make
+       derivative-acceptance (106 passed)
+   * - T4
+     - The stock tree builder puts SRAMs and hardened blocks on one macro
+       tree, which in the kit's trials clocked a block's flops 85 ps after
+       the top's. At FF that is about 49 ps against 33.9 ps of level-table
+       hold in 1.0.
+     - Serious
+     - The engines' and SRAMs' clock pins are kept off the macro tree, and
+       each engine's clock pin is driven from a tap that arrives at the
+       top's mean leaf arrival less the engine's insertion delay.
+     - skew and hold on the crossing paths in make derivative-flat-timing
+       at SS and FF (R19: crossing hold at least 42.3 ps at FF; the
+       engines' registers 9 to 27 ps after the top's mean at FF and 18 to
+       40 ps at SS, an open item)
+   * - T5
+     - The flop counts were low: the top holds about 4,670 flops, not
+       4,150, and the block about 25,200.
+     - Minor
+     - Corrected in the plan.
+     - run R15 (4,667 and 25,196)
+   * - T6
+     - The outline arithmetic did not count scan flops as 1.0 does.
+     - Minor
+     - About 34,140 um2 and a core of about 55,060 um2, replaced by the
+       first synthesis.
+     - run R15 (34,219 um2, core 55,145 um2 at 62.05%), the floorplan
+       check's utilization and the die area at the freeze
+   * - T7
+     - Rows of 230 by 50 um put the engine's cells at about 60% of their
+       free area, where the kit's trials lost 130 ps in legalization from
+       65%.
+     - Minor
+     - Rows taken as large as the top's spare area allows.
+     - the engine's placement density in its floorplan check and its
+       first placed timing (R16: about 65% of the free area, cells moved
+       0.2 um on average in legalization, setup met)
+   * - T8
+     - Dropping older releases' layout stages from CI would drop 1.0's flow
+       and the 1.1 ECO stage with it.
+     - Minor
+     - CI keeps 1.0's flow and the 1.1 ECO stage beside both levels of
+       2.0, and saves time in checks that make signoff repeats.
+     - the CI time in the README

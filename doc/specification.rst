@@ -1429,36 +1429,42 @@ height. The outline is fixed at the RTL freeze (section 14.9).
 The engine's pin budgets are given below as the top's share of each path,
 from the mean clock arrival at the engine's registers. The engine keeps the
 rest of the 873.9 ps between two edges less the uncertainty, before the
-flop's setup.
+flop's setup. The first budgets were set before the engine's first
+synthesis, and the first flat timing of both layouts (run R17) raised
+three of them.
 
-=====================================  ==========  ==========  ====================================
-Pins                                   Top's       Engine's    Inside the engine
-=====================================  ==========  ==========  ====================================
-``cyc``, ``fwd_samples``,              500 ps      374 ps      a flop at the pin
+=====================================  ==========  ==========  ==========  ==================================
+Pins                                   First       Top's       Engine's    Inside the engine
+=====================================  ==========  ==========  ==========  ==================================
+``cyc``, ``fwd_samples``,              500 ps      620 ps      254 ps      a flop at the pin
 ``fwd_ibits``, ``fwd_tag``,
 ``llr_shift``
-``run``, ``rst``, ``fwd_valid``        300 ps      574 ps      to every clock-gate enable and
-                                                               synchronous reset of the row
-``levels``                             900 ps      875 ps      two cycles to the branch-metric
-                                                               lanes (section 8.2)
-``llr_valid``, ``llr_window``,         500 ps      374 ps      from a flop at the pin
+``run``, ``rst``, ``fwd_valid``        300 ps      420 ps      454 ps      to every clock-gate enable and
+                                                                           synchronous reset of the row
+``levels``                             900 ps      900 ps      875 ps      two cycles to the branch-metric
+                                                                           lanes (section 8.2)
+``llr_valid``, ``llr_window``,         500 ps      500 ps      374 ps      from a flop at the pin
 ``llr_step``, ``llr_value``,
 ``llr_tag``
-``scan_in``, ``scan_out``              90.1 ps                 no function in ``func``
-=====================================  ==========  ==========  ====================================
+``scan_in``, ``scan_out``              90.1 ps     225.2 ps                no function in ``func``
+=====================================  ==========  ==========  ==========  ==================================
 
 Only ``run``, ``rst``, ``fwd_valid`` and ``levels`` reach logic without a
 flop at the pin. A registered input needs little inside the engine, while
 the top's share holds the launch flop, the sequencer's or the reliability
-store's output logic and a channel of at most 60 um. The gate enables are
+store's output logic and the wire from its channel. The gate enables are
 the other way round. In 1.0 the stall reached every clock-gate enable of an
 engine with 159.9 ps to spare on a die of 296 um, while 2.0's engine spreads
-the same fan-out over a row of 207 um. The top's part of it is the stall
-flop at the east edge and at most about 110 um of wire to the farthest
-engine's ``run`` pin, about 150 ps at SS. The level table gets a whole cycle
-at the top, because its 1,152 wires cross the west channel. The first flat
-timing run of both layouts sets these budgets again, and the engine is then
-rebuilt on them.
+the same fan-out over a row of 207 um. The level table gets a whole cycle
+at the top, because its 1,152 wires cross the west channel.
+
+The first flat run measured the top's share at SS at up to 576 ps on the
+registered inputs, 387 ps on ``fwd_valid``, whose sequencer stands in the
+east while the pin is on the engine's west edge, and 136 ps on the scan
+inputs, which the top's chain registers drive across a channel. The
+budgets above leave about 40 ps over those figures, and the engine was
+rebuilt on them. The flat timing script (section 14.8) checks every
+budget on every layout.
 
 14.5 Supply drop
 ================
@@ -1481,3 +1487,88 @@ engine pins plus engine, each copy           2.0%       drop-sum script
 The engine's grid ends at M7, with its strap pairs at the places of the top's
 M7 pairs, and the top's M8 and M9 mesh feeds them through vias. The engine's
 own analysis is fed only at those vias.
+
+14.6 Clock tree
+===============
+
+Each level builds its own tree with the settings of section 9.4. The
+engine's tree is built once and reaches its registers, from the ``clk``
+pin, 251 ps later at SS, 187 ps at TT and 151 ps at FF (mean arrivals of
+the engine's sign-off run R18).
+
+At the top, the tree drives the top's own registers, and the SRAMs' clock
+pins join its register tree after it is built, as in 1.0. The engines'
+clock pins are kept off the stock macro tree. Each one is fed by a buffer
+chain of its own from an early net of the top's tree, tuned so that its
+arrival equals the top's mean register arrival less the engine's mean
+insertion delay, which the engine's views give for each corner
+(``gd_engine_SS.arrival``, ``gd_engine_FF.arrival``). The engines'
+registers then stand within the tree's skew target of the top's
+registers, so that the crossing paths (samples, level table, ``run``,
+``rst``, LLRs) see no more skew than the top's own paths. The taps are set
+on the placed layout, and the flat timing of section 14.8 measures the
+balance after routing.
+
+14.7 Scan
+=========
+
+The block keeps the sixteen chains of section 12 at its ports. Each engine
+has four chains of its own, stitched by location inside its layout from
+``scan_in[k]`` to ``scan_out[k]`` (1,710 or 1,711 flops each). Chain c of
+the block, for c from 0 to 11, passes through chain c mod 4 of engine
+c div 4, with a few top flops before and after the engine. Chains 12 to 14
+hold the rest of the top's clk flops, and chain 15 the pclk flops. No chain
+ends on a synchronizer's first stage. The scan shift simulation runs every
+chain of the flat netlist, both levels' netlists together.
+
+14.8 Checks of the hierarchy
+============================
+
+The sign-off command judges each level on its own, the top with the
+engine's Liberty views, which leave out the paths inside the engine. The
+project's own checks below cover the rest.
+
+================================  ===============================================
+Check                             What it holds
+================================  ===============================================
+Flat timing                       the whole block from both netlists, each engine
+                                  copy with its own parasitics, both modes, SS,
+                                  TT and FF: no negative slack, skew and hold on
+                                  the crossing paths, the level table's two
+                                  cycles, and every budget of section 14.4
+Stall and branch-metric paths     acceptance item 2 from the flat session at SS
+                                  and FF
+Drop sum                          the top's drop at each engine's supply pins
+                                  at most 1.3%, and that plus the engine's own
+                                  at most 2.0%, per rail and copy
+Floorplan and scan                each level's outline, pins, macros, M7 bands
+                                  and chains, the top's 62% over the whole block
+SLVT                              each level and the whole block under 32%
+Clock-pin slew                    every corner and mode at both levels
+Equivalence                       each level's netlist to its RTL, functional
+                                  and capture mode, and 2.0's RTL to 1.1's
+Scan shift, four-state start      every chain of the flat netlist, and the 2.0
+                                  RTL from unknown and random states
+================================  ===============================================
+
+14.9 RTL freeze
+===============
+
+The RTL of release 2.0 is frozen at the commit that declares it in the
+README: the 1.1 sources with ``derivative/engines3_rtl.patch``, which sets
+``NUM_ENGINES`` to 3, instantiates the engines without parameter overrides,
+gives ``gd_engine`` its scan ports and holds their inputs low outside
+shift (``scan_in & scan_en``). The outline is fixed with it.
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Block die                   335.340 x 167.670 um (56,226 um2), 2:1
+Block core                  (1.080, 1.080) to (334.260, 166.590),
+                            333.180 x 165.510 um, 613 rows
+Starting utilization        62.3% at the floorplan of the frozen netlist
+Engine die                  207.360 x 53.460 um, core inset 0.216 um
+                            and one row
+Engine places               x 72.576, y 5.952, 59.520 and 113.088, R0
+South channel               4.872 um, 18 rows, under the engines
+==========================  ==============================================

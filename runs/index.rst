@@ -9,11 +9,15 @@ Gonzalesa-DET Runs
 ==========================
 
 Each run that decided something is listed below, with the stage it reached.
-Slack is at the SS corner against the 0.9009 ns clock, and from R11 on
-against the 1.25 GHz grade's 0.8 ns clock (WNS and TNS of setup,
+Slack is at the SS corner against the 0.9009 ns clock, from R11 to R14
+against the 1.25 GHz grade's 0.8 ns clock, and from R15 on at 0.9009 ns
+again, for release 2.0's levels, where two figures give the level's own
+and the flat block's (WNS and TNS of setup,
 worst hold at any corner where the run timed more than one). Overflow is the
 global router's, in tracks, before detailed routing. DRC is the router's
 count after detailed routing. Area is the standard-cell area without macros.
+A run whose commit is none was made from files that changed again before
+they were first committed.
 
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 Run    Commit     Stage reached                WNS (ps)   TNS      Hold (ps)  Overflow   DRC    Area (um2)  Record
@@ -38,6 +42,15 @@ R12b   8e69186    1.2 flow, higher effort      +22.5      0        +9.3       86
 R13    02042c2    1.2 sign-off, recorded       +29.4      0        +9.0       105        0      14,925      r13_grade_signoff
 R14    a40a1e4    release 1.0, 1.1 and 1.2,    +84.5 /    0        +6.1 /     84 /       0      14,972 /    r14_release_1v2
                   clean checkout, all PASS     +29.4               +9.0       105               14,925
+R15    ff7d600    2.0 synthesis, engine and    -7.6 /     n/a      n/a        n/a        n/a    5,830 /     r15_derivative_first_synthesis
+                  top (engine black box)       n/a                                              2,685
+R16a   none       2.0 engine, 55.08 um rows    +82.7      0        +10.3      n/a        0      n/a         r16_engine_layout
+R16b   cee49dc    2.0 engine, 53.46 um rows    +73.5      0        +10.9      n/a        0      n/a         r16_engine_layout
+R17    none       2.0 first flat timing        +41.6      0        -0.4       n/a        n/a    n/a         r17_first_flat_timing
+                  (flow's top parasitics)
+R18    edd84f1    2.0 engine sign-off, PASS    +24.4      0        +10.4      n/a        0      6,170       r18_engine_signoff
+R19    50d2aa4    2.0 top sign-off (levels     +43.6 /    0        +7.9 /     123        0      4,000       r19_top_signoff
+                  failed), flat timing         +13.6               -2.3
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -58,6 +71,10 @@ erasure_acceptance_paths.txt  make                  stall and branch-metric path
                               erasure-acceptance
 1v2_acceptance_paths.txt      make grade-checks     stall and branch-metric paths of the 1.2 layout at
                                                     0.8 ns, R13 layout
+2v0_acceptance_paths.txt      make                  stall and branch-metric paths of the flat 2.0 block,
+                              derivative-acceptance both levels' R18 and R19 sign-off runs
+2v0_top_layout.png            make top3e-pictures   the routed 2.0 top of R19, engines as abstracts,
+                              STAGE=6_final         scaled to 1,400 pixels wide
 1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop
 1v2_layout_routing_m5_m6.png                        of the 1.2 layout, R13 layout and sign-off run
 1v2_ir_drop.png

@@ -6,7 +6,9 @@ in four stripes of three tracks, with an 8-state trellis per stripe and two
 passes over each 768-step band block, and hands 5-bit LLRs to the LDPC
 decoder. It is one flat ASAP7 block at 1.11 GHz with two detector engines and
 eighteen fakeram_256x64 SRAMs, and release 1.2 is its 1.25 GHz speed grade
-in the same outline, pins and LEF.
+in the same outline, pins and LEF. Release 2.0, in progress, is the
+three-engine derivative: the engine hardened as a level of its own and
+placed three times in a new top, twenty SRAMs, 4.5 bits per cycle.
 
 ![Placement by unit, with the macros labelled by store and engine](runs/layout_placement.png)
 
@@ -17,6 +19,7 @@ in the same outline, pins and LEF.
 | 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
 | 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl`, released as 69cc96a | R09 (recorded), R10 (clean checkout, release bars, both releases) |
 | 1.2 | the 1.1 detector at 1.25 GHz (clk 0.8 ns) | the flow run afresh from the 1.1 sources in 1.0's die, core, macro places and pins, [mk/grade.mk](mk/grade.mk) (layout of commit 02042c2), released as a40a1e4 | R13 (recorded), R14 (clean checkout, release bars, all three releases) |
+| 2.0 (first pass, RTL frozen) | the 1.1 detector with three engines, the engine a hardened level (`gd_engine`) in a new top (`gonzalesa_det_3e`) | both levels' flows from the 2.0 patch, [mk/derivative.mk](mk/derivative.mk) | R18 (engine, SIGNOFF PASS), R19 (top) |
 
 Release 1.1 adds the erasure registers of the
 [interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
@@ -139,6 +142,49 @@ pin placer had moved.
 
 ![Placement of the 1.2 layout by unit](runs/1v2_layout_placement.png)
 
+## Release 2.0, first pass
+
+Release 2.0 is the 1.1 detector with `NUM_ENGINES` at 3, every other
+requirement unchanged, at clk 0.9009 ns. Flat, three engines exceed what
+one sign-off level takes, so `gd_engine` is laid out once and placed three
+times in the top, `gonzalesa_det_3e`, a new block with a new outline and
+LEF and 1.0's ports, pin sides and pin order. Nothing under `rtl/` or
+`tb/` changes: `mk/derivative.mk` copies the sources with release 1.1's
+patches and `derivative/engines3_rtl.patch` to `build/3e/`, which sets the
+engine count, drops the engines' parameter overrides and gives the engine
+its scan ports, gated by `scan_en`. The engine has its own design
+description, constraints (`constraints/gd_engine_*.sdc`, with the pin
+budgets of the specification's section 14.4), flow (`flow/config_engine.mk`,
+`flow/engine/`), views (`make engine-views`) and configuration
+(`signoff/gd_engine.toml`); the top likewise (`constraints/gonzalesa_det_3e_*.sdc`,
+`flow/config_3e.mk`, `flow/top3e/`, `signoff/gonzalesa_det_3e.toml`). The
+specification's section 14 gives the partition, outline, budgets, drop
+split, clock, scan and the freeze.
+
+The figures below come from the sign-off runs R18 (engine) and R19 (top,
+its last full run) on the layouts that commit 50d2aa4 builds, and from
+the project's flat timing and drop sum on both runs.
+
+| Target | Specification or goal | Engine (R18) | Top (R19) | Whole block (own checks) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | **PASS**, 27 passed | 28 passed, `levels` failed (engine run older than the RTL change; rerun) | flat timing 248 of 252 items |
+| Setup slack, func, SS / TT / FF | >= 0 | +24.4 / +96.3 / +136.4 ps | +43.6 / +148.2 / +203.8 ps | +13.6 / +127.0 / +187.6 ps |
+| Hold slack, SS / TT / FF | >= 0 | +29.5 / +17.5 / +10.4 ps | +23.5 / +13.3 / +7.9 ps | +9.0 / +2.0 / **-2.3 ps** (`scan_out[13]`) |
+| Static drop, VDD / VSS | engine 0.7%, top 2.0%, sum 2.0% | 0.46% / 0.52% | 1.03% / 1.02% | sum at most 1.54% (engine 1, VSS) |
+| Power, sustained workload | (reported) | 26.2 mW | 141.4 mW, engines included (estimate) | |
+| Cells, synthesized | ceilings 72,000 / 30,000 | 35,548 | 13,831 | 120,455 |
+| Die | 2:1, 62% over the block | 207.360 x 53.460 um | 335.340 x 167.670 um, 62.3% | |
+| Throughput, ready held high | >= 99% of 1.5 bits per cycle per engine | 100% | 100% (4.5 bits per cycle, 5.0 Gbit/s) | |
+| Coverage, lines / branches | >= 90% / 90% | 98.8% / 97.8% | 98.7% / 97.0% | |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 90% | 93.3% / 85% | |
+| Stall and branch-metric paths | single cycle at SS and FF | | | 106 passed, stall port +13.6 ps at SS ([runs/2v0_acceptance_paths.txt](runs/2v0_acceptance_paths.txt)) |
+
+Runs R15 to R19 record the first synthesis, the engine's layouts, the
+first flat timing with the budgets it raised, and both levels' sign-off
+([runs/index.rst](runs/index.rst)).
+
+![The routed 2.0 top of R19: sample macros west, the three engines as abstracts over the south channel, reliability macros east](runs/2v0_top_layout.png)
+
 ## Status
 
 The RTL is frozen at commit 93604fa, with `NUM_ENGINES` = 2, and the outline
@@ -233,6 +279,53 @@ open items of 1.0 and 1.1 above hold, but for the ECO cell placement of
 1.1, which the fresh layout does not have. No limit was found to misstate
 the statement of work, and signoff/pending is empty.
 
+Release 2.0, first pass. The RTL of 2.0 is frozen at commit 50d2aa4
+(the 1.1 sources with `derivative/engines3_rtl.patch` as of that commit),
+and with it the outline: a block die of 335.340 x 167.670 um with its core
+from (1.080, 1.080) to (334.260, 166.590), 62.3% at the floorplan over the
+whole block, and an engine die of 207.360 x 53.460 um placed at x 72.576
+(specification, sections 14.3 and 14.9).
+
+Closed for 2.0: the 2.0 patch, proved equal to the 1.1 RTL at three
+engines (`make derivative-equiv-1v1`, three proofs, exit 0); the locked
+bench on the 2.0 sources, every run bit-exact with 4.5 bits per cycle; both
+levels' design descriptions, constraints, flows, views and configurations;
+the first synthesis (R15), the engine's layouts (R16), the first flat
+timing and the budgets it raised (R17); the engine's sign-off run R18,
+**SIGNOFF PASS**; the top's sign-off run R19, in which every check passed
+but `levels`, because the engine's run predated the RTL change that gates
+its chain inputs (the engine's configuration was run again on the
+unchanged layout; see the closing lines below). The project's own checks
+ran on the R18 and R19 layouts: equivalence of each level's netlist in
+functional and capture mode, scan shift through all 16 chains of the flat
+netlist, the four-state start, floorplan and scan of both levels, SLVT
+(engine 0.9%, top 11.9%, block 2.9%), clock-pin slew at both levels, the
+scan stitching plan, pin access of the engine's abstract, the drop sum,
+and the stall and branch-metric report from the flat session; each of them
+was seen to fail on its bad inputs. Releases 1.0, 1.1 and 1.2 rebuilt with
+every 2.0 change in place gave DEF, netlist and GDS byte-equal to their
+released layouts.
+
+Open for 2.0: flat timing fails four of its 252 items on R18 and R19 (the
+whole block's hold at FF, -2.3 ps at the output `scan_out[13]` in both
+modes, because the engines' registers are clocked 9 to 27 ps after the
+top's at FF and move the mean clock arrival that port delays count from;
+and the top's share of `fwd_valid` at engines 1 and 2, 447.4 and 485.1 ps
+against 420 ps); the engines' clock feeds are tuned on the placed top and
+not again after routing; the top's hold at FF has 7.9 ps of margin; the
+engine's drop is fed along its M7 pairs, so the M7 drop between the top's
+vias counts at neither level, and the drop sum reads one voltage for each
+engine supply pin; the surviving mutants of both levels (engine 16, 92,
+109; top 12, 22, 90, 94, 97) have no proof yet unless listed below; the
+engine's and top's GDS are not yet written with zeroed date stamps, so
+their rebuild is not byte-compared; SRAM power, timing and drop are
+estimates, as in 1.x. `make signoff` now builds and signs off all five
+configurations, but no clean checkout has run it end to end with 2.0 in it.
+The flat checks' misses are not in signoff/pending: the locked list
+allows only rows that begin with 'tool:' there, and these are the
+project's own checks, not the sign-off command's. No limit was found to
+misstate the statement of work.
+
 ## Building and testing
 
 The test command, which CI runs, is
@@ -240,21 +333,24 @@ The test command, which CI runs, is
     make -j2 ci
 
 It runs the sign-off command on the sources of release 1.0 (lock, design,
-bench, coverage, mutants) and of releases 1.1 and 1.2 (lock, design,
-bench), the model's tests, the 1.0 flow at full size through detailed
-routing, the early sign-off on the placed layout, the project's own
-floorplan, SLVT, routing and equivalence checks, the 1.1 ECO stage with
-its routing check and equivalence, and the 1.2 flow through detailed
-routing with the floorplan check of its placed layout, its routing check
-and equivalence; the grade's early sign-off is left out of CI to keep it
-within 30 minutes (with it, `.ci/run` took 31 min 2 s alone in a clean
-clone of fe49d01). The 1.1 and 1.2 coverage, mutants and whole sign-off,
-and the other own checks of their layouts, run only in `make signoff`.
-`.ci/run` passed in a clean clone of commit b7c5ac4 in 25 min 55 s, with
-nothing else running. `make signoff` rebuilds everything from a clean checkout to GDS,
-the 1.1 ECO and the 1.2 layout included, and runs the whole sign-off of
-the three configurations and the project's own checks of the three
-layouts (`SIGNOFF_ARGS=--record`
+bench, coverage, mutants), of releases 1.1 and 1.2 (lock, design, bench)
+and of both levels of release 2.0 (lock, design, bench), the proof of the
+2.0 RTL against 1.1's, the model's tests, the 1.0 flow at full size
+through detailed routing, the early sign-off on the placed layout, the
+project's own floorplan, SLVT, routing and equivalence checks, the 1.1 ECO
+stage with its routing check and equivalence, and both levels of 2.0
+through detailed routing, each with the early sign-off of its placed
+layout, the routing check and equivalence of its routed netlist (the
+engine runs on to its views, which the top reads). Release 1.2's flow left
+CI when 2.0's levels joined it, as did the grade's early sign-off before;
+the grade's layout and every check of it run in `make signoff`. The 1.1,
+1.2 and 2.0 coverage, mutants and whole sign-off, and the other own checks
+of their layouts, run only in `make signoff`. The CI time is given under
+Status.
+`make signoff` rebuilds everything from a clean checkout to GDS,
+the 1.1 ECO, the 1.2 layout and both levels of 2.0 included, and runs the
+whole sign-off of the five configurations and the project's own checks of
+every layout (`SIGNOFF_ARGS=--record`
 records the figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies
 the release bars in a run of its own); `make final`, `make gds` and
 `make views` build the layout and the hand-off views (GDS, LEF, Liberty,
@@ -265,7 +361,11 @@ pictures in `runs/` from a layout and a sign-off run. The 1.2 grade has the
 same goals with the prefix `grade-` (`make grade-eco`, `grade-checks`,
 `grade-signoff`, `grade-views-update`, `grade-acceptance`,
 `grade-pictures`), and `make grade-measure-1v0` times 1.0's layout at
-0.8 ns.
+0.8 ns. Release 2.0's levels run with the prefixes `engine-` and `top3e-`
+(`make engine-views`, `top3e-gds`, `engine-check-route`), its own checks
+as `derivative-checks`, `derivative-layout-checks`, `derivative-flat-timing`,
+`derivative-acceptance` and `derivative-drop-sum`, and both levels' layouts,
+checks and sign-off runs as `make derivative-signoff`.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, ABC,
@@ -282,9 +382,10 @@ settings are described in [tools/README.rst](tools/README.rst).
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | model tests, cases written by the model, bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, erasure ECO of 1.1, flow settings of 1.0 and of the 1.2 grade |
+| `flow/` | floorplan, pins, power grid, M7 reservation, scan, clock tree, ECO, erasure ECO of 1.1, flow settings of 1.0 and of the 1.2 grade; `flow/engine/`, `flow/top3e/` and `flow/derivative/` for 2.0's levels |
 | `eco/` | release 1.1: RTL and testbench patches, design description, cell estimate |
 | `grade/` | release 1.2: design description of the 1.25 GHz grade |
+| `derivative/` | release 2.0: the three-engine RTL patch, design descriptions of the engine and the top |
 | `tools/` | tool commands, synthesis and equivalence scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks, reports and pictures |
