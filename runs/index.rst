@@ -49,8 +49,8 @@ R16b   cee49dc    2.0 engine, 53.46 um rows    +73.5      0        +10.9      n/
 R17    none       2.0 first flat timing        +41.6      0        -0.4       n/a        n/a    n/a         r17_first_flat_timing
                   (flow's top parasitics)
 R18    edd84f1    2.0 engine sign-off, PASS    +24.4      0        +10.4      n/a        0      6,170       r18_engine_signoff
-R19    50d2aa4    2.0 top sign-off (levels     +43.6 /    0        +7.9 /     123        0      4,000       r19_top_signoff
-                  failed), flat timing         +13.6               -2.3
+R19    50d2aa4    2.0 top sign-off, PASS,      +43.6 /    0        +7.9 /     123        0      4,000       r19_top_signoff
+                  flat timing                  +13.6               -2.3
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and

@@ -10,7 +10,8 @@ R19 Top sign-off and flat timing
 
 The top level (``signoff/gonzalesa_det_3e.toml``) was laid out five times
 in this run, about five minutes each, and the sign-off command ran on the
-last two layouts (10 to 11 threads, about 17 minutes each).
+last two layouts (10 to 11 threads, about 17 minutes each), twice on the
+last.
 
 The first of those runs stopped in its netlist reader::
 
@@ -41,9 +42,10 @@ On the last layout every check passed but ``levels``::
 
 The engine's run (R18) had read the top's RTL as part of its bench before
 the gating change, so the engine's configuration was run again on its
-unchanged layout.
-
-The figures of that run (28 passed, levels failed) are given below.
+unchanged layout (SIGNOFF PASS, 27 passed, every recorded figure equal),
+and then the top's, with ``--record``, which ended in **SIGNOFF PASS
+gonzalesa_det_3e: 29 passed**. Its figures equal those of the run before,
+and are given below.
 
 ===============================  ==========================================
 Figure                           Value

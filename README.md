@@ -19,7 +19,7 @@ placed three times in a new top, twenty SRAMs, 4.5 bits per cycle.
 | 1.0 | the detector | flow from RTL (commit 88347f2, released as 55ad59f) | R06, R07 (release bars), R08 |
 | 1.1 | 1.0 with the per-track erasure mask (ERASE_LOW, ERASE_HIGH) | functional ECO on the 1.0 layout, [eco/](eco/README.rst) and `flow/erasure.tcl`, released as 69cc96a | R09 (recorded), R10 (clean checkout, release bars, both releases) |
 | 1.2 | the 1.1 detector at 1.25 GHz (clk 0.8 ns) | the flow run afresh from the 1.1 sources in 1.0's die, core, macro places and pins, [mk/grade.mk](mk/grade.mk) (layout of commit 02042c2), released as a40a1e4 | R13 (recorded), R14 (clean checkout, release bars, all three releases) |
-| 2.0 (first pass, RTL frozen) | the 1.1 detector with three engines, the engine a hardened level (`gd_engine`) in a new top (`gonzalesa_det_3e`) | both levels' flows from the 2.0 patch, [mk/derivative.mk](mk/derivative.mk) | R18 (engine, SIGNOFF PASS), R19 (top) |
+| 2.0 (first pass, RTL frozen) | the 1.1 detector with three engines, the engine a hardened level (`gd_engine`) in a new top (`gonzalesa_det_3e`) | both levels' flows from the 2.0 patch, [mk/derivative.mk](mk/derivative.mk) | R18 (engine), R19 (top), both SIGNOFF PASS |
 
 Release 1.1 adds the erasure registers of the
 [interface](doc/interface.rst) (section 3.1). Nothing under `rtl/` or
@@ -162,12 +162,12 @@ specification's section 14 gives the partition, outline, budgets, drop
 split, clock, scan and the freeze.
 
 The figures below come from the sign-off runs R18 (engine) and R19 (top,
-its last full run) on the layouts that commit 50d2aa4 builds, and from
+both with `--record`) on the layouts that commit 50d2aa4 builds, and from
 the project's flat timing and drop sum on both runs.
 
 | Target | Specification or goal | Engine (R18) | Top (R19) | Whole block (own checks) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **PASS**, 27 passed | 28 passed, `levels` failed (engine run older than the RTL change; rerun) | flat timing 248 of 252 items |
+| Verdict | SIGNOFF PASS | **PASS**, 27 passed | **PASS**, 29 passed | flat timing 248 of 252 items |
 | Setup slack, func, SS / TT / FF | >= 0 | +24.4 / +96.3 / +136.4 ps | +43.6 / +148.2 / +203.8 ps | +13.6 / +127.0 / +187.6 ps |
 | Hold slack, SS / TT / FF | >= 0 | +29.5 / +17.5 / +10.4 ps | +23.5 / +13.3 / +7.9 ps | +9.0 / +2.0 / **-2.3 ps** (`scan_out[13]`) |
 | Static drop, VDD / VSS | engine 0.7%, top 2.0%, sum 2.0% | 0.46% / 0.52% | 1.03% / 1.02% | sum at most 1.54% (engine 1, VSS) |
@@ -292,10 +292,9 @@ bench on the 2.0 sources, every run bit-exact with 4.5 bits per cycle; both
 levels' design descriptions, constraints, flows, views and configurations;
 the first synthesis (R15), the engine's layouts (R16), the first flat
 timing and the budgets it raised (R17); the engine's sign-off run R18,
-**SIGNOFF PASS**; the top's sign-off run R19, in which every check passed
-but `levels`, because the engine's run predated the RTL change that gates
-its chain inputs (the engine's configuration was run again on the
-unchanged layout; see the closing lines below). The project's own checks
+**SIGNOFF PASS**; the top's sign-off run R19, **SIGNOFF PASS** (29
+passed, its `levels` check on the engine's run again after the RTL change
+that gates the engines' chain inputs). The project's own checks
 ran on the R18 and R19 layouts: equivalence of each level's netlist in
 functional and capture mode, scan shift through all 16 chains of the flat
 netlist, the four-state start, floorplan and scan of both levels, SLVT
@@ -304,7 +303,10 @@ scan stitching plan, pin access of the engine's abstract, the drop sum,
 and the stall and branch-metric report from the flat session; each of them
 was seen to fail on its bad inputs. Releases 1.0, 1.1 and 1.2 rebuilt with
 every 2.0 change in place gave DEF, netlist and GDS byte-equal to their
-released layouts.
+released layouts. `.ci/run` passed in a clean clone of commit f54c894 in
+28 min 17 s, with both levels' sign-off runs on the same machine beside it;
+it was not timed alone, and the 1.2 flow and its checks left CI to make
+room for 2.0's two flows.
 
 Open for 2.0: flat timing fails four of its 252 items on R18 and R19 (the
 whole block's hold at FF, -2.3 ps at the output `scan_out[13]` in both
@@ -320,7 +322,9 @@ engine supply pin; the surviving mutants of both levels (engine 16, 92,
 engine's and top's GDS are not yet written with zeroed date stamps, so
 their rebuild is not byte-compared; SRAM power, timing and drop are
 estimates, as in 1.x. `make signoff` now builds and signs off all five
-configurations, but no clean checkout has run it end to end with 2.0 in it.
+configurations, but no clean checkout has run it end to end with 2.0 in it;
+the five configurations' runs of this pass were made in the project
+checkout.
 The flat checks' misses are not in signoff/pending: the locked list
 allows only rows that begin with 'tool:' there, and these are the
 project's own checks, not the sign-off command's. No limit was found to
