@@ -318,7 +318,10 @@ not again after routing; the top's hold at FF has 7.9 ps of margin; the
 engine's drop is fed along its M7 pairs, so the M7 drop between the top's
 vias counts at neither level, and the drop sum reads one voltage for each
 engine supply pin; the surviving mutants of both levels (engine 16, 92,
-109; top 12, 22, 90, 94, 97) have no proof yet unless listed below; the
+109; top 12, 22, 90, 94, 97; both levels pass the mutant bars) have no
+landed proof: proofs of them were written in this pass but their make run
+did not finish and they are not committed, and the top's 97 was left
+undecided by the checker, which counts as a failure; the
 engine's and top's GDS are not yet written with zeroed date stamps, so
 their rebuild is not byte-compared; SRAM power, timing and drop are
 estimates, as in 1.x. `make signoff` now builds and signs off all five
