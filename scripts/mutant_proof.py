@@ -182,6 +182,18 @@ def main():
 
     sizes = re.findall(r"lat\s*=\s*(\d+)", output)
     reduced = sizes[-1] if len(sizes) > 1 else "?"
+
+    # PDR calls a miter undecided when signal correspondence has already
+    # merged every register, so what is left is proved combinationally.
+    if reduced == "0" and "Property proved" not in output and not re.search(r"was asserted in frame", output):
+        combinational = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger}; scorr; iprove"],
+                                       capture_output=True, text=True, timeout=options.timeout)
+        output += combinational.stdout + combinational.stderr
+        if re.search(r"^UNSATISFIABLE", combinational.stdout, re.M):
+            output += "\nProperty proved by signal correspondence alone.\n"
+        with open(os.path.join(work, "proof.log"), "w") as text:
+            text.write(output)
+        seconds = time.time() - start
     summary = f"{name}: unit {top}, {latches} registers and {gates} gates, {reduced} registers after merging, {seconds:.0f} s"
     if "Property proved" in output:
         print(f"PASS  {summary}: no output differs")
