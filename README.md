@@ -317,11 +317,12 @@ against 420 ps); the engines' clock feeds are tuned on the placed top and
 not again after routing; the top's hold at FF has 7.9 ps of margin; the
 engine's drop is fed along its M7 pairs, so the M7 drop between the top's
 vias counts at neither level, and the drop sum reads one voltage for each
-engine supply pin; the surviving mutants of both levels (engine 16, 92,
-109; top 12, 22, 90, 94, 97; both levels pass the mutant bars) have no
-landed proof: proofs of them were written in this pass but their make run
-did not finish and they are not committed, and the top's 97 was left
-undecided by the checker, which counts as a failure; the
+engine supply pin; of the surviving mutants (both levels pass the mutant bars),
+`make derivative-mutant-proofs` (exit 0) proves the top's 12, 22, 90 and
+94, and shows the engine's 16, 92 and 109 change only `llr_value` while
+`llr_valid` is 0 after a core reset, with no valid LLR or top output
+changed (pair proofs, with mutant 16's SRAM contents argued as in 1.0),
+while the top's 97 is undecided by the checker, which counts as a failure; the
 engine's and top's GDS are not yet written with zeroed date stamps, so
 their rebuild is not byte-compared; SRAM power, timing and drop are
 estimates, as in 1.x. `make signoff` now builds and signs off all five
