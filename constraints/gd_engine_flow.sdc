@@ -75,9 +75,14 @@ set_input_delay  {*}$clk_edge -min 0   $registered_inputs
 
 # Stall, core reset and input valid reach clock-gate enables and
 # synchronous resets through the engine without a register at the pin.
-set enable_inputs [get_ports {run rst fwd_valid}]
-set_input_delay  {*}$clk_edge -max 420 $enable_inputs
+# The top's core reset fans out over the whole block, and its input valid
+# comes from the sequencer in the top's south-east corner, so the top
+# keeps the larger share of both.
+set enable_inputs [get_ports {run rst}]
+set_input_delay  {*}$clk_edge -max 470 $enable_inputs
 set_input_delay  {*}$clk_edge -min 0   $enable_inputs
+set_input_delay  {*}$clk_edge -max 540 [get_ports fwd_valid]
+set_input_delay  {*}$clk_edge -min 0   [get_ports fwd_valid]
 
 # level table, west edge, two cycles (see below)
 set_input_delay  {*}$clk_edge -max 900 [get_ports {levels[*]}]

@@ -36,7 +36,7 @@ PAIR_STEP_UM = 6.75
 PAIR_TOLERANCE_UM = 0.005
 
 # Engine pins from north to south, buses bit 0 first
-ENGINE_WEST = ["clk", "rst", "scan_en", "scan_in", "cyc", "fwd_valid", "fwd_samples", "fwd_tag", "llr_shift", "levels"]
+ENGINE_WEST = ["scan_en", "scan_in", "fwd_samples", "levels", "cyc", "fwd_tag", "llr_shift", "rst", "fwd_valid", "clk"]
 ENGINE_EAST = ["run", "fwd_ibits", "llr_valid", "llr_window", "llr_step", "llr_value", "llr_tag", "scan_out"]
 
 ROUTE_STARTS = {"ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"}

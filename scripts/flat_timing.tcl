@@ -323,7 +323,8 @@ set setup_uncertainty 27.0
 set budgets [dict create \
   func [dict create \
     registered [dict create direction input  pins {cyc fwd_samples fwd_ibits fwd_tag llr_shift} top 620.0 cycles 1 untimed 0] \
-    enables    [dict create direction input  pins {run rst fwd_valid}                           top 420.0 cycles 1 untimed 0] \
+    enables    [dict create direction input  pins {run rst}                                     top 470.0 cycles 1 untimed 0] \
+    valid      [dict create direction input  pins {fwd_valid}                                   top 540.0 cycles 1 untimed 0] \
     levels     [dict create direction input  pins {levels}                                      top 900.0 cycles 2 untimed 0] \
     scan_in    [dict create direction input  pins {scan_in}                                     top 225.2 cycles 1 untimed 1] \
     llr        [dict create direction output pins {llr_valid llr_window llr_step llr_value llr_tag} top 500.0 cycles 1 untimed 0] \

@@ -43,11 +43,18 @@ modes    = ["func"]
 input_ns = [0.0, 0.62]
 driver   = "BUFx2_ASAP7_75t_L"
 
-# stall, core reset and input valid, into clock-gate enables
+# stall and core reset, into clock-gate enables
 [[timing.port]]
-name     = ["run", "rst", "fwd_valid"]
+name     = ["run", "rst"]
 modes    = ["func"]
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.47]
+driver   = "BUFx2_ASAP7_75t_L"
+
+# input valid, into the input gate's enable
+[[timing.port]]
+name     = ["fwd_valid"]
+modes    = ["func"]
+input_ns = [0.0, 0.54]
 driver   = "BUFx2_ASAP7_75t_L"
 
 # level table, two cycles to the branch-metric lanes

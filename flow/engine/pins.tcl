@@ -117,12 +117,14 @@ proc spread {pins edge top bottom} {
 # Edges
 # ============================================================================
 
-# North to south, buses bit 0 first. The west edge takes clock, controls,
-# scan inputs, samples and the level table over its full height. The east
-# pins keep to the stretch above the alpha pair's top edge, where the top
-# reaches them, although the pair no longer stands at that edge.
+# North to south, buses bit 0 first. The west edge takes scan inputs,
+# samples and the level table over its full height, and the sequencer's
+# controls and the clock at its south end, because the top's sequencer,
+# core reset and clock port reach the engines along the south channel.
+# The east pins keep to the stretch above the alpha pair's top edge, where
+# the top reaches them, although the pair no longer stands at that edge.
 set west {}
-foreach name {clk rst scan_en scan_in cyc fwd_valid fwd_samples fwd_tag llr_shift levels} {
+foreach name {scan_en scan_in fwd_samples levels cyc fwd_tag llr_shift rst fwd_valid clk} {
   lappend west {*}[port_bits $name]
 }
 set east {}

@@ -1,6 +1,6 @@
-# Exchanges the places of the engine's clk and rst pins, the first two of
-# its west edge. The DEF is read twice, first to find both places.
-BEGIN { first = "clk"; second = "rst" }
+# Exchanges the places of the engine's fwd_valid and clk pins, the last two
+# of its west edge. The DEF is read twice, first to find both places.
+BEGIN { first = "fwd_valid"; second = "clk" }
 /^PINS / { pins = 1 }
 /^END PINS/ { pins = 0 }
 pins && $1 == "-" { pin = $2 }
