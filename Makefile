@@ -89,16 +89,21 @@ SYNTH_BLOCK_LEFS ?=
 FLOW_SCRIPTS     ?=
 export SYNTH_BLOCKS SYNTH_BLOCK_LIBS SYNTH_BLOCK_LEFS
 
+# A level whose clock tree or ECO reads a block's views names those files
+# in FLOW_VIEW_INPUTS, and one with an ECO of its own gives it in ECO_SCRIPT.
+FLOW_VIEW_INPUTS ?=
+ECO_SCRIPT       ?= flow/eco.tcl
+
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BLOCK_LIBS) $(SYNTH_BLOCK_LEFS)
 # A speed grade's settings file includes release 1.0's, so both count.
 FLOW_CONFIGS     := $(sort flow/config.mk $(FLOW_CONFIG))
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
 PLACE_INPUTS     := flow/pins.tcl flow/scan.tcl $(FLOW_CONFIGS) $(PIN_REFERENCE_DEF) $(FLOW_SCRIPTS)
-CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC) $(FLOW_SCRIPTS)
+CTS_INPUTS       := flow/cts.tcl $(FLOW_CONFIGS) $(SDC) $(FLOW_SCRIPTS) $(FLOW_VIEW_INPUTS)
 ROUTE_INPUTS     := $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
 FINAL_INPUTS     := $(FLOW_CONFIGS) $(FLOW_SCRIPTS)
-ECO_INPUTS       := flow/eco.tcl scripts/gds_fixed_stamps.py $(FLOW_CONFIGS) $(SDC)
+ECO_INPUTS       := $(ECO_SCRIPT) scripts/gds_fixed_stamps.py $(FLOW_CONFIGS) $(SDC) $(if $(filter-out flow/eco.tcl,$(ECO_SCRIPT)),$(FLOW_SCRIPTS) $(FLOW_VIEW_INPUTS))
 
 $(eval $(call fingerprint,synth,,$(SYNTH_INPUTS),$(NUM_ENGINES) $(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))$(if $(SYNTH_BLOCKS), blocks $(SYNTH_BLOCKS))))
 $(eval $(call fingerprint,floorplan,synth,$(FLOORPLAN_INPUTS),))
@@ -201,7 +206,7 @@ flow_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): *//p')
 # same GDS and the views manifest can keep its hash.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(HANDOFF_FILES)
 	rm -f $(addprefix $(RESULTS)/,$(ECO_FILES) 7_eco.gds)
-	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=7_eco run
 	for file in $(ECO_FILES); do test -s $(RESULTS)/$$file; done
 	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_TOP) \
 	  -rd in_def=$(RESULTS)/7_eco.def \

@@ -70,6 +70,10 @@ export PIN_ORDER_DEF ?= $(BLOCK_ROOT)/build/gonzalesa_det/final.def
 export PRE_CTS_TCL  = $(TOP3E_TCL)/cts.tcl
 export POST_CTS_TCL = $(TOP3E_TCL)/cts.tcl
 
+# Buffer between the root's net, which feeds the engines, and the top's
+# own tree
+export CTS_TRUNK_BUFFER    ?= BUFx12f_ASAP7_75t_L
+
 # Each engine's clk pin is fed by a chain of these buffers, no further
 # apart than the segment (um), and one of the taps, whose sizes set the
 # arrival more finely than the number of stages does.
@@ -77,6 +81,14 @@ export ENGINE_FEED_BUFFER  ?= BUFx12f_ASAP7_75t_L
 export ENGINE_FEED_SEGMENT ?= 45
 export ENGINE_TAP_BUFFERS  ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                               BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+# A feed whose transition passes this at the slow corner (ps) is not
+# taken: the ECO tries chains with fewer stages than the segment gives.
+export ENGINE_FEED_SLEW    ?= 40
+
+# The ECO sizes the taps again where an engine's skew, extracted after its
+# feed was built anew, passes this (ps).
+export ENGINE_FEED_TOLERANCE ?= 2
 
 # Timing repair may take out the buffer that a port drives, which left
 # paddr[8] on logic straight from the pin. Every port keeps its buffer.

@@ -42,14 +42,16 @@ $(STAMPS)/derivative_sources.done: $(STAMPS)/derivative_sources.sha
 # Each level runs the whole build in a make of its own, with its build
 # folder, design, settings and constraints: make engine-place,
 # engine-views, top3e-route and so on.
-ENGINE_FLOW_SCRIPTS := $(sort $(wildcard flow/engine/*.tcl flow/derivative/*.tcl))
-TOP3E_FLOW_SCRIPTS  := $(sort $(wildcard flow/top3e/*.tcl flow/derivative/*.tcl))
+# The ECO script of both levels counts for their ECO stage alone.
+DERIVATIVE_ECO      := flow/derivative/eco.tcl
+ENGINE_FLOW_SCRIPTS := $(sort $(filter-out $(DERIVATIVE_ECO),$(wildcard flow/engine/*.tcl flow/derivative/*.tcl)))
+TOP3E_FLOW_SCRIPTS  := $(sort $(filter-out $(DERIVATIVE_ECO),$(wildcard flow/top3e/*.tcl flow/derivative/*.tcl)))
 
 ENGINE_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/engine HANDOFF=$(ENGINE_HANDOFF) \
                 DESIGN_TOP=gd_engine NUM_ENGINES= VARIANT=base \
                 FLOW_CONFIG=flow/config_engine.mk DESIGN_JSON=derivative/design_engine.json \
                 FLOW_SDC=constraints/gd_engine_flow.sdc MODE_SDC=constraints/gd_engine \
-                FLOW_SCRIPTS="$(ENGINE_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(ENGINE_CONFIG)
+                FLOW_SCRIPTS="$(ENGINE_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(ENGINE_CONFIG) ECO_SCRIPT=$(DERIVATIVE_ECO)
 
 engine-%: derivative-sources
 	$(ENGINE_MAKE) $*
@@ -68,7 +70,8 @@ TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=
                FLOW_SCRIPTS="$(TOP3E_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(TOP3E_CONFIG) \
                SYNTH_BLOCKS=gd_engine SYNTH_BLOCK_LIBS=$(abspath $(ENGINE_VIEWS))/gd_engine_SS.lib \
                SYNTH_BLOCK_LEFS=$(abspath $(ENGINE_VIEWS))/gd_engine.lef \
-               ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS))
+               ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) ECO_SCRIPT=$(DERIVATIVE_ECO) \
+               FLOW_VIEW_INPUTS="$(foreach corner,SS FF,$(abspath $(ENGINE_VIEWS))/gd_engine_$(corner).arrival)"
 
 top3e-%: derivative-sources
 	$(TOP3E_MAKE) $*
@@ -99,7 +102,7 @@ DERIVATIVE_SELFTESTS     := derivative-selftests derivative-layout-selftests top
                             derivative-drop-sum-selftest
 
 .PHONY: derivative-layouts derivative-signoff
-derivative-layouts: engine-views top3e-gds top3e-final
+derivative-layouts: engine-views top3e-eco
 
 derivative-signoff: derivative-layouts
 	status=0; \

@@ -110,7 +110,7 @@ endef
 # all are there, so that a failed run leaves no mix of two layouts.
 engine-view-set: $(ENGINE_VIEW_DIR)/views.done
 
-$(ENGINE_VIEW_DIR)/views.done: $(STAMPS)/gds.done $(HANDOFF_FILES) $(ENGINE_VIEW_INPUTS)
+$(ENGINE_VIEW_DIR)/views.done: $(STAMPS)/eco.done $(ENGINE_VIEW_INPUTS)
 	rm -rf $(ENGINE_VIEW_WORK)
 	mkdir -p $(ENGINE_VIEW_WORK) $(ENGINE_VIEW_LOGS) $(ENGINE_VIEW_DIR)
 	$(call engine_abstract,$(HANDOFF)/final.odb,engine-views,routed)
