@@ -157,12 +157,24 @@ derivative-mutant-proofs: derivative-sources
 	echo "PASS  top mutants $(DERIVATIVE_TOP_PROVED): no output of the top changes"
 
 # Mutant 97 adds reads of reliability macro 3 while nothing addresses it.
-# With the store's inputs free its read register can be taken by a neighbor
-# reader that the run stopped in mid-request, which the sequencer never
-# does, so the proof is on the whole top. It has not been decided.
+# The store is proved in two steps. store_schedule shows, under the
+# sequencer with the engines' ports free, that run and stall are never high
+# together, that no neighbor read is in flight while the sequencer is
+# stopped and not stalled, and that no engine read and write hit a macro
+# together. store_97 takes these as assumptions and shows the store's
+# outputs and macro pins of both copies alike, by signal correspondence.
+# It also assumes that no write hits macro 3 while the drain reads it,
+# which the RTL only checks in simulation, so the target still fails.
+DERIVATIVE_97_PROOFS := $(DERIVATIVE_MUTANT_CASES)/store/store_schedule.pair $(DERIVATIVE_MUTANT_CASES)/store/store_97.pair
+
+derivative-mutant-97: PAIR_TIMEOUT_S = 1200
 derivative-mutant-97: derivative-sources
 	mkdir -p $(DERIVATIVE_MUTANT_OUT)
-	$(call derivative_mutant_proof,$(DERIVATIVE_MUTANT_CASES)/mutant_97.proof,$(DERIVATIVE_MUTANT_OUT)/mutant_97,3e)
+	$(call derivative_proofs,$(DERIVATIVE_97_PROOFS),$(DERIVATIVE_MUTANT_OUT)/mutant_97,$(DERIVATIVE_MUTANT_OUT)/mutant_97.txt,pair)
+	test "$$(grep -c '^PASS' $(DERIVATIVE_MUTANT_OUT)/mutant_97.txt)" -eq $(words $(DERIVATIVE_97_PROOFS)) || \
+	  { echo "FAIL  mutant 97: $$(grep -c '^PASS' $(DERIVATIVE_MUTANT_OUT)/mutant_97.txt) of $(words $(DERIVATIVE_97_PROOFS)) proofs passed"; exit 1; }
+	echo "FAIL  mutant 97: no output of the store changes, but only while no write hits macro 3 during a drain read, which no proof covers"
+	exit 1
 
 # ============================================================================
 # Self-tests
@@ -171,8 +183,9 @@ derivative-mutant-97: derivative-sources
 # With no mutant the engine's ports must agree. Each miter must find a
 # mutant that changes an output, and each pair harness must end in a
 # counterexample on a mutant that changes what it asserts. The schedule's
-# new properties, and the relaxed relation of mutant 109, must each fail at
-# their own assertion.
+# new properties, the relaxed relation of mutant 109 and the store's
+# schedule must each fail at their own assertion, and signal correspondence
+# must leave a store whose macro 3 never reads undecided.
 DERIVATIVE_HARNESS := $(DERIVATIVE_MUTANT_CASES)/engine_pair.sv
 
 #   $(1) harness, $(2) text on the assertion's first line, with no quote,
@@ -209,4 +222,11 @@ derivative-mutant-proofs-selftest: derivative-sources
 	$(call derivative_visible_at,schedule_reading_visible,u_engine.u_alpha_store.reading_q || alpha_full)
 	$(call derivative_visible_at,schedule_select_visible,llr_step_taken && alpha_extra[u_engine)
 	$(call derivative_visible_at,engine_109_visible,entry_stale || a.u_reversal.g_entry)
+	grep -q "^FAIL  store_schedule_visible: .*assertion at store_pair.sv:$(call harness_line,$(DERIVATIVE_MUTANT_CASES)/store_pair.sv,run || stall || )," \
+	  $(DERIVATIVE_MUTANT_OUT)/visible.txt || { echo "FAIL  store_schedule_visible did not fail at its own assertion"; exit 1; }
+	if $(call derivative_pair_proof,$(DERIVATIVE_MUTANT_CASES)/store/store_97_bad.pair,$(DERIVATIVE_MUTANT_OUT)/store_97_bad) \
+	     > $(DERIVATIVE_MUTANT_OUT)/store_97_bad.txt; then \
+	  echo "FAIL  signal correspondence proved a store whose macro 3 never reads"; exit 1; fi
+	cat $(DERIVATIVE_MUTANT_OUT)/store_97_bad.txt
+	grep -q '^FAIL  store_97_bad: .*undecided' $(DERIVATIVE_MUTANT_OUT)/store_97_bad.txt
 	echo "PASS  both miters find their visible mutants, and each of the $(words $(DERIVATIVE_VISIBLE)) pair harnesses its own"

@@ -22,21 +22,29 @@ from proof_settings import fail, read_keyed
 #   parameter NAME=VALUE  a parameter of the top (optional)
 #   define    NAME        a macro of the harness (optional)
 #   cut       NET         a net of the flattened top driven by a free word
-#   engine    pdr | induction
+#   engine    pdr | induction | scorr
 #   depth     STEPS       steps of the induction (with engine induction)
+#   reads     free        the macros' read words are free nets (optional)
 #
 # The copy is the RTL folder (rtl/ unless --rtl names another) with the
 # patch applied and every gd_ name turned into gm_, so the harness can
 # instantiate a unit of the RTL (gd_) and the copy (gm_) side by side.
 # Without a patch the copy is the RTL under other names.
 #
+# With engine scorr, SymbiYosys only builds the model (a BMC of one step),
+# and ABC's signal correspondence, which takes the assumptions as
+# constraints in every step, must turn every assertion into a constant.
+# It merges the registers that both copies share, which the property
+# search alone learns one clause at a time. What it leaves is reported
+# undecided, never as a counterexample.
+#
 # The clock gates' latches and all clocks are modelled at both edges of
 # every clock (multiclock), every register starts at 0 and every input of
 # the harness is free in every step. Only a proof passes: a counterexample,
 # an undecided or unfinished proof, and a harness without assertions fail.
 
-KEYS = ("harness", "top", "unit", "patch", "parameter", "define", "cut", "engine", "depth")
-SINGLE = ("harness", "top", "patch", "engine", "depth")
+KEYS = ("harness", "top", "unit", "patch", "parameter", "define", "cut", "engine", "depth", "reads")
+SINGLE = ("harness", "top", "patch", "engine", "depth", "reads")
 
 # The SRAM macro: its read word is a free word in every step. The harnesses
 # that hold macros assume the read words of both copies equal and assert
@@ -55,6 +63,12 @@ module fakeram_256x64 (
 endmodule
 """
 
+# The frontend reads the undriven variable above as a constant x, so that
+# every read word is undefined and an assumption on it folds away. With
+# 'reads free' the word is an undriven net instead, which the proof drives
+# freely, so the harness's assumptions on read words take effect.
+BOX_FREE = BOX.replace("(* anyseq *) logic [63:0] free_word;", "(* anyseq *) wire [63:0] free_word;")
+
 
 def read_settings(path):
     settings = read_keyed(path, KEYS)
@@ -65,10 +79,12 @@ def read_settings(path):
         if not settings[key]:
             fail(f"{path}: no {key}")
     engine = settings["engine"][0]
-    if engine not in ("pdr", "induction"):
-        fail(f"{path}: engine is pdr or induction, not {engine}")
+    if engine not in ("pdr", "induction", "scorr"):
+        fail(f"{path}: engine is pdr, induction or scorr, not {engine}")
     if (engine == "induction") != bool(settings["depth"]):
         fail(f"{path}: a depth goes with engine induction, and only with it")
+    if settings["reads"] and settings["reads"][0] != "free":
+        fail(f"{path}: reads is free, not {settings['reads'][0]}")
     return settings
 
 
@@ -96,10 +112,13 @@ def sby_file(settings, files, engine, solver):
     top = settings["top"][0]
     options = " ".join([f"-G {item}" for item in settings["parameter"]] +
                        [f"-D {item}" for item in settings["define"]])
-    lines = ["[options]", "mode prove", "multiclock on"]
+    lines = ["[options]", "mode bmc" if engine == "scorr" else "mode prove", "multiclock on"]
     if engine == "induction":
         lines.append(f"depth {settings['depth'][0]}")
-    lines += ["", "[engines]", f"smtbmc {solver}" if engine == "induction" else "abc pdr", "", "[script]",
+    if engine == "scorr":
+        lines.append("depth 1")
+    engines = {"induction": f"smtbmc {solver}", "pdr": "abc pdr", "scorr": "abc bmc3"}
+    lines += ["", "[engines]", engines[engine], "", "[script]",
               f"read_slang {options} --top {top} {' '.join(files)}",
               f"prep -top {top}",
               "flatten"]
@@ -111,6 +130,36 @@ def sby_file(settings, files, engine, solver):
     lines += ["memory_map", "opt_clean", "techmap", "opt -fast", "setundef -anyseq", "setundef -init -zero",
               "select -assert-min 1 t:$check", "", "[files]", ""]
     return "\n".join(lines)
+
+
+# Signal correspondence on the model, with the assumptions as constraints.
+# Returns the log, whose last line says whether every bad-state output of
+# the reduced model is the constant 0.
+def merge_proof(model, work, timeout):
+    reduced = os.path.join(work, "merged.aig")
+    if not os.path.isfile(model):
+        return "\nno model was built\n"
+    try:
+        run = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; strash; print_stats; scorr -c; print_stats; "
+                              f"write_aiger -s {reduced}"], capture_output=True, text=True, timeout=timeout)
+        output = "\n" + run.stdout + run.stderr
+    except subprocess.TimeoutExpired:
+        return f"\nsignal correspondence: time-out after {timeout} s\n"
+    if not os.path.isfile(reduced):
+        return output + "\nno reduced model was written\n"
+
+    # Header: aig M I L O A B C, then one line per latch, output, bad state
+    # and constraint.
+    with open(reduced, "rb") as text:
+        lines = text.read().split(b"\n")
+    header = lines[0].split()
+    latches, outputs = int(header[3]), int(header[4])
+    bad = int(header[6]) if len(header) > 6 else 0
+    literals = lines[1 + latches + outputs:1 + latches + outputs + bad]
+    left = sum(1 for literal in literals if int(literal) != 0)
+    if bad and not left:
+        return output + f"\nAll {bad} assertions merged into constants, {latches} registers left\n"
+    return output + f"\n{left} of {bad} assertions left after merging, {latches} registers left\n"
 
 
 def main():
@@ -138,7 +187,7 @@ def main():
     copy = make_copy(work, options.rtl, settings["patch"][0] if settings["patch"] else None)
     box = os.path.join(work, "fakeram_256x64.sv")
     with open(box, "w") as text:
-        text.write(BOX)
+        text.write(BOX_FREE if settings["reads"] else BOX)
 
     files = [os.path.abspath(model) for model in options.model] + [box]
     for unit in settings["unit"]:
@@ -159,6 +208,9 @@ def main():
         output = run.stdout + run.stderr
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode() + f"\ntime-out after {options.timeout} s\n"
+    if engine == "scorr" and re.search(r"DONE \(PASS, rc=0\)", output):
+        output += merge_proof(os.path.join(work, name, "model", "design_aiger.aig"), work,
+                              max(1, options.timeout - int(time.time() - start)))
     with open(os.path.join(work, "proof.log"), "w") as text:
         text.write(output)
     seconds = time.time() - start
@@ -175,7 +227,11 @@ def main():
                f"{' (' + options.solver + ')' if engine == 'induction' else ''}, {seconds:.0f} s")
     if checks == 0:
         fail(f"{summary}: no assertion was read, see {work}/proof.log")
-    if re.search(r"DONE \(PASS, rc=0\)", output):
+    if engine == "scorr":
+        if re.search(r"^All \d+ assertions merged into constants", output, re.M):
+            print(f"PASS  {summary}: proved")
+            return
+    elif re.search(r"DONE \(PASS, rc=0\)", output):
         print(f"PASS  {summary}: proved")
         return
     if re.search(r"DONE \(FAIL, rc=2\)", output):
