@@ -1,18 +1,18 @@
 name,figure,value
 gd_engine,bench_throughput_pct,100
-gd_engine,cell_area_um2,6169.83
+gd_engine,cell_area_um2,6183.73
 gd_engine,core_area_um2,10950.6
 gd_engine,die_area_um2,11085.5
 gd_engine,excepted_endpoints,2688
 gd_engine,exceptions,5
-gd_engine,hold_slack_ns,0.010413
+gd_engine,hold_slack_ns,0.008258
 gd_engine,multicycles,3
 gd_engine,period_ns,0.9009
-gd_engine,power_mw,26.1958
-gd_engine,setup_slack_ns,0.024371
-gd_engine,synth_cells,35548
+gd_engine,power_mw,25.8832
+gd_engine,setup_slack_ns,0.005442
+gd_engine,synth_cells,35570
 gd_engine,timed_endpoints,27896
-gd_engine,wire_length_um,243426
+gd_engine,wire_length_um,240439
 gonzalesa_det,bench_throughput_pct,100
 gonzalesa_det,cell_area_um2,14972.1
 gonzalesa_det,core_area_um2,42830.2
@@ -44,20 +44,20 @@ gonzalesa_det_1g25,synth_cells,82336
 gonzalesa_det_1g25,timed_endpoints,74535
 gonzalesa_det_1g25,wire_length_um,821734
 gonzalesa_det_3e,bench_throughput_pct,100
-gonzalesa_det_3e,cell_area_um2,4000.3
+gonzalesa_det_3e,cell_area_um2,4034.43
 gonzalesa_det_3e,core_area_um2,55144.6
 gonzalesa_det_3e,die_area_um2,56226.5
 gonzalesa_det_3e,excepted_endpoints,2532
 gonzalesa_det_3e,exceptions,15
-gonzalesa_det_3e,hold_slack_ns,0.007918
+gonzalesa_det_3e,hold_slack_ns,0.008296
 gonzalesa_det_3e,max_delays_ns,0.9009
 gonzalesa_det_3e,multicycles,3
 gonzalesa_det_3e,period_ns,0.9009
-gonzalesa_det_3e,power_mw,141.415
-gonzalesa_det_3e,setup_slack_ns,0.043621
-gonzalesa_det_3e,synth_cells,13831
+gonzalesa_det_3e,power_mw,140.461
+gonzalesa_det_3e,setup_slack_ns,0.054865
+gonzalesa_det_3e,synth_cells,13861
 gonzalesa_det_3e,timed_endpoints,23510
-gonzalesa_det_3e,wire_length_um,377294
+gonzalesa_det_3e,wire_length_um,383722
 gonzalesa_det_erasure,bench_throughput_pct,100
 gonzalesa_det_erasure,cell_area_um2,14989.6
 gonzalesa_det_erasure,core_area_um2,42830.2
