@@ -518,9 +518,9 @@ signoff/gonzalesa_det_3e.toml.
        drop at each engine's pins at most 1.3% and the sum for each copy at
        most 2.0%. The engine's grid ends at M7 with its pairs at the top's
        places, and its analysis is fed only where the top feeds it.
-     - ``ir`` of both levels (R18 0.52%, R19 1.03%), make
-       derivative-drop-sum (top at the engines' pins at most 1.015%, sum
-       at most 1.54%)
+     - ``ir`` of both levels (R20: engine 0.50%, top 1.26%), make
+       derivative-drop-sum (R20: top at the engines' pins at most 1.003%,
+       sum at most 1.476%)
    * - T3
      - ``rst`` and ``fwd_valid`` reach clock-gate enables like ``run``, yet
        were planned as registered, and budgets taken from a flat run of
@@ -530,11 +530,12 @@ signoff/gonzalesa_det_3e.toml.
      - First budgets in the engine's constraints before its synthesis
        (specification, section 14.4), with ``run``, ``rst`` and
        ``fwd_valid`` as single-cycle paths to gate enables, and the engine
-       rebuilt once on budgets corrected by the first flat run.
-     - make derivative-flat-timing at SS and FF (budgets raised once by
-       run R17; on R18 and R19 the top's share of ``fwd_valid`` at engines
-       1 and 2 is still 27 and 65 ps over its 420 ps, an open item), make
-       derivative-acceptance (106 passed)
+       rebuilt on budgets corrected by the flat runs.
+     - make derivative-flat-timing at SS and FF (budgets raised by run
+       R17, and for ``run``, ``rst`` and ``fwd_valid`` by run R20 with
+       those pins moved to the south end of the west edge; R20: every
+       budget met, 261 items passed), make derivative-acceptance (106
+       passed)
    * - T4
      - The stock tree builder puts SRAMs and hardened blocks on one macro
        tree, which in the kit's trials clocked a block's flops 85 ps after
@@ -543,11 +544,12 @@ signoff/gonzalesa_det_3e.toml.
      - Serious
      - The engines' and SRAMs' clock pins are kept off the macro tree, and
        each engine's clock pin is driven from a tap that arrives at the
-       top's mean leaf arrival less the engine's insertion delay.
+       top's mean leaf arrival less the engine's insertion delay, tuned
+       again on the routed top's extracted wires by its ECO stage.
      - skew and hold on the crossing paths in make derivative-flat-timing
-       at SS and FF (R19: crossing hold at least 42.3 ps at FF; the
-       engines' registers 9 to 27 ps after the top's mean at FF and 18 to
-       40 ps at SS, an open item)
+       at SS and FF (R20: the engines' registers -2.6 to +5.2 ps from the
+       top's mean at FF and -2.6 to +1.3 ps at SS; on R18 and R19 they
+       came 9 to 40 ps late)
    * - T5
      - The flop counts were low: the top holds about 4,670 flops, not
        4,150, and the block about 25,200.

@@ -1430,8 +1430,9 @@ The engine's pin budgets are given below as the top's share of each path,
 from the mean clock arrival at the engine's registers. The engine keeps the
 rest of the 873.9 ps between two edges less the uncertainty, before the
 flop's setup. The first budgets were set before the engine's first
-synthesis, and the first flat timing of both layouts (run R17) raised
-three of them.
+synthesis, the first flat timing of both layouts (run R17) raised three of
+them, and the flat timing of the first signed-off layouts (run R20) two
+more.
 
 =====================================  ==========  ==========  ==========  ==================================
 Pins                                   First       Top's       Engine's    Inside the engine
@@ -1439,8 +1440,9 @@ Pins                                   First       Top's       Engine's    Insid
 ``cyc``, ``fwd_samples``,              500 ps      620 ps      254 ps      a flop at the pin
 ``fwd_ibits``, ``fwd_tag``,
 ``llr_shift``
-``run``, ``rst``, ``fwd_valid``        300 ps      420 ps      454 ps      to every clock-gate enable and
+``run``, ``rst``                       300 ps      470 ps      404 ps      to every clock-gate enable and
                                                                            synchronous reset of the row
+``fwd_valid``                          300 ps      540 ps      334 ps      to the input gate's enable
 ``levels``                             900 ps      900 ps      875 ps      two cycles to the branch-metric
                                                                            lanes (section 8.2)
 ``llr_valid``, ``llr_window``,         500 ps      500 ps      374 ps      from a flop at the pin
@@ -1465,6 +1467,18 @@ inputs, which the top's chain registers drive across a channel. The
 budgets above leave about 40 ps over those figures, and the engine was
 rebuilt on them. The flat timing script (section 14.8) checks every
 budget on every layout.
+
+On the signed-off layouts of runs R18 and R19 the top's share of
+``fwd_valid`` came to 485 ps at the third engine, whose pin then stood at
+the north end of its west edge, 390 um of wire from the sequencer. The
+clock, ``rst``, ``fwd_valid`` and the sequencer's registered inputs were
+moved to the south end of the west edge, next to the channel along which
+the top's nets arrive, and the top's share of ``rst``, whose core reset
+fans out over the whole block, then came to 437 ps. An engine laid out
+with 540 ps at the top for ``fwd_valid`` and 420 ps for ``rst`` met its
+paths from those pins with 108 and 77 ps to spare, so ``fwd_valid`` keeps
+the budget of its own, ``run`` and ``rst`` were raised to 470 ps, and the
+engine was rebuilt on them (run R20).
 
 14.5 Supply drop
 ================
@@ -1493,21 +1507,31 @@ own analysis is fed only at those vias.
 
 Each level builds its own tree with the settings of section 9.4. The
 engine's tree is built once and reaches its registers, from the ``clk``
-pin, 251 ps later at SS, 187 ps at TT and 151 ps at FF (mean arrivals of
-the engine's sign-off run R18).
+pin, 272 ps later at SS, 203 ps at TT and 164 ps at FF (mean arrivals of
+the engine's sign-off run R20, with the ``clk`` pin driven by a BUFx2).
 
 At the top, the tree drives the top's own registers, and the SRAMs' clock
 pins join its register tree after it is built, as in 1.0. The engines'
 clock pins are kept off the stock macro tree. Each one is fed by a buffer
 chain of its own from an early net of the top's tree, tuned so that its
 arrival equals the top's mean register arrival less the engine's mean
-insertion delay, which the engine's views give for each corner
-(``gd_engine_SS.arrival``, ``gd_engine_FF.arrival``). The engines'
-registers then stand within the tree's skew target of the top's
-registers, so that the crossing paths (samples, level table, ``run``,
-``rst``, LLRs) see no more skew than the top's own paths. The taps are set
-on the placed layout, and the flat timing of section 14.8 measures the
-balance after routing.
+insertion delay. The engine's views give that delay for each corner
+against the transition at the ``clk`` pin (``gd_engine_SS.arrival``,
+``gd_engine_FF.arrival``), since the tap's few ps of slew add to it. The
+top's own tree starts one buffer after the root's net, which the feeds
+take the clock from, so that the third engine's pin, about 150 um from the
+root along the channel and the west edge, can be reached in time.
+
+The feeds are first tuned on estimated wires at the tree step. Extracted,
+the top's tree reaches its registers about 20 ps sooner at SS than
+estimated, and the feeds do not. The ECO stage on the routed top therefore
+measures each engine's skew on the extracted wires, builds the feeds again
+to the estimate's error, measures again and sizes the taps, and routes
+only the nets it touched. The engines' registers then stand within a few
+ps of the top's registers, so that the crossing paths (samples, level
+table, ``run``, ``rst``, LLRs) and the block's mean clock arrival, which
+the port budgets count from, are not moved by the engines. The flat
+timing of section 14.8 measures the balance on the signed-off layouts.
 
 14.7 Scan
 =========

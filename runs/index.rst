@@ -51,6 +51,9 @@ R17    none       2.0 first flat timing        +41.6      0        -0.4       n/
 R18    edd84f1    2.0 engine sign-off, PASS    +24.4      0        +10.4      n/a        0      6,170       r18_engine_signoff
 R19    50d2aa4    2.0 top sign-off, PASS,      +43.6 /    0        +7.9 /     123        0      4,000       r19_top_signoff
                   flat timing                  +13.6               -2.3
+R20    494fd2f    2.0 engine and top rebuilt   +5.4 /     0        +8.3 /     9 / 85     0      6,184 /     r20_flat_closure
+                  and signed off, PASS, flat   +54.9 /             +8.3 /                       4,034
+                  timing 261 of 261            +20.3               +8.2
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -72,8 +75,8 @@ erasure_acceptance_paths.txt  make                  stall and branch-metric path
 1v2_acceptance_paths.txt      make grade-checks     stall and branch-metric paths of the 1.2 layout at
                                                     0.8 ns, R13 layout
 2v0_acceptance_paths.txt      make                  stall and branch-metric paths of the flat 2.0 block,
-                              derivative-acceptance both levels' R18 and R19 sign-off runs
-2v0_top_layout.png            make top3e-pictures   the routed 2.0 top of R19, engines as abstracts,
+                              derivative-acceptance both levels' R20 sign-off runs
+2v0_top_layout.png            make top3e-pictures   the routed 2.0 top of R20, engines as abstracts,
                               STAGE=6_final         scaled to 1,400 pixels wide
 1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop
 1v2_layout_routing_m5_m6.png                        of the 1.2 layout, R13 layout and sign-off run

@@ -161,29 +161,30 @@ budgets of the specification's section 14.4), flow (`flow/config_engine.mk`,
 specification's section 14 gives the partition, outline, budgets, drop
 split, clock, scan and the freeze.
 
-The figures below come from the sign-off runs R18 (engine) and R19 (top,
-both with `--record`) on the layouts that commit 50d2aa4 builds, and from
-the project's flat timing and drop sum on both runs.
+The figures below come from the sign-off runs of R20 (both with
+`--record`) on the layouts that commit 494fd2f builds, and from the
+project's flat timing and drop sum on both runs.
 
-| Target | Specification or goal | Engine (R18) | Top (R19) | Whole block (own checks) |
+| Target | Specification or goal | Engine (R20) | Top (R20) | Whole block (own checks) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **PASS**, 27 passed | **PASS**, 29 passed | flat timing 248 of 252 items |
-| Setup slack, func, SS / TT / FF | >= 0 | +24.4 / +96.3 / +136.4 ps | +43.6 / +148.2 / +203.8 ps | +13.6 / +127.0 / +187.6 ps |
-| Hold slack, SS / TT / FF | >= 0 | +29.5 / +17.5 / +10.4 ps | +23.5 / +13.3 / +7.9 ps | +9.0 / +2.0 / **-2.3 ps** (`scan_out[13]`) |
-| Static drop, VDD / VSS | engine 0.7%, top 2.0%, sum 2.0% | 0.46% / 0.52% | 1.03% / 1.02% | sum at most 1.54% (engine 1, VSS) |
-| Power, sustained workload | (reported) | 26.2 mW | 141.4 mW, engines included (estimate) | |
-| Cells, synthesized | ceilings 72,000 / 30,000 | 35,548 | 13,831 | 120,455 |
+| Verdict | SIGNOFF PASS | **PASS**, 27 passed | **PASS**, 29 passed | flat timing 261 of 261 items |
+| Setup slack, func, SS / TT / FF | >= 0 | +5.4 / +99.1 / +132.0 ps | +54.9 / +152.8 / +205.6 ps | +20.3 / +130.0 / +187.8 ps |
+| Hold slack, SS / TT / FF | >= 0 | +22.5 / +13.0 / +8.3 ps | +26.4 / +14.4 / +8.3 ps | +25.7 / +14.1 / +8.2 ps |
+| Engines' registers against the top's mean | (balanced, review row T4) | | | -2.6 to +1.3 ps at SS, -2.6 to +5.2 ps at FF |
+| Static drop, VDD / VSS | engine 0.7%, top 2.0%, sum 2.0% | 0.50% / 0.46% | 1.26% / 1.10% | top at pins at most 1.003%, sum at most 1.476% |
+| Power, sustained workload | (reported) | 25.9 mW | 140.5 mW, engines included (estimate) | |
+| Cells, synthesized | ceilings 72,000 / 30,000 | 35,570 | 13,861 | 120,551 over all levels |
 | Die | 2:1, 62% over the block | 207.360 x 53.460 um | 335.340 x 167.670 um, 62.3% | |
 | Throughput, ready held high | >= 99% of 1.5 bits per cycle per engine | 100% | 100% (4.5 bits per cycle, 5.0 Gbit/s) | |
 | Coverage, lines / branches | >= 90% / 90% | 98.8% / 97.8% | 98.7% / 97.0% | |
-| Mutants, all / control | >= 85% / 70% | 96.7% / 90% | 93.3% / 85% | |
-| Stall and branch-metric paths | single cycle at SS and FF | | | 106 passed, stall port +13.6 ps at SS ([runs/2v0_acceptance_paths.txt](runs/2v0_acceptance_paths.txt)) |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 90% (survivors 16, 92, 109) | 93.3% / 85% (survivors 12, 22, 90, 94, 97) | |
+| Stall and branch-metric paths | single cycle at SS and FF | | | 106 passed ([runs/2v0_acceptance_paths.txt](runs/2v0_acceptance_paths.txt)) |
 
-Runs R15 to R19 record the first synthesis, the engine's layouts, the
-first flat timing with the budgets it raised, and both levels' sign-off
-([runs/index.rst](runs/index.rst)).
+Runs R15 to R20 record the first synthesis, the engine's layouts, the
+first flat timing with the budgets it raised, both levels' first sign-off,
+and the rebuild that met the flat timing ([runs/index.rst](runs/index.rst)).
 
-![The routed 2.0 top of R19: sample macros west, the three engines as abstracts over the south channel, reliability macros east](runs/2v0_top_layout.png)
+![The routed 2.0 top of R20: sample macros west, the three engines as abstracts over the south channel, reliability macros east](runs/2v0_top_layout.png)
 
 ## Status
 
@@ -291,48 +292,52 @@ engines (`make derivative-equiv-1v1`, three proofs, exit 0); the locked
 bench on the 2.0 sources, every run bit-exact with 4.5 bits per cycle; both
 levels' design descriptions, constraints, flows, views and configurations;
 the first synthesis (R15), the engine's layouts (R16), the first flat
-timing and the budgets it raised (R17); the engine's sign-off run R18,
-**SIGNOFF PASS**; the top's sign-off run R19, **SIGNOFF PASS** (29
-passed, its `levels` check on the engine's run again after the RTL change
-that gates the engines' chain inputs). The project's own checks
-ran on the R18 and R19 layouts: equivalence of each level's netlist in
+timing and the budgets it raised (R17); the first sign-off of both levels
+(R18, R19), whose flat timing failed 4 of 252 items. Run R20 rebuilt both
+levels: the engine's clock and sequencer pins moved to the south end of
+its west edge, `fwd_valid` got a budget of its own (540 ps at the top) and
+`run` and `rst` 470 ps, the engine's views give its insertion against the
+clock pin's transition, the top's tree starts one buffer after the root's
+net, and a new ECO stage on each routed level (`make engine-eco`,
+`top3e-eco`, flow/derivative/eco.tcl) tunes the engines' clock feeds again
+on extracted wires, puts back a port buffer that timing repair had
+absorbed, and writes the GDS with zeroed date stamps. Both levels are
+**SIGNOFF PASS** on R20 (engine 27 passed, top 29 passed, its `levels`
+check on the engine's run), and every own check passed on the R20 layouts
+and runs: flat timing 261 of 261 items, the stall and branch-metric report
+(106 passed), the drop sum, equivalence of each level's netlist in
 functional and capture mode, scan shift through all 16 chains of the flat
 netlist, the four-state start, floorplan and scan of both levels, SLVT
-(engine 0.9%, top 11.9%, block 2.9%), clock-pin slew at both levels, the
-scan stitching plan, pin access of the engine's abstract, the drop sum,
-and the stall and branch-metric report from the flat session; each of them
-was seen to fail on its bad inputs. Releases 1.0, 1.1 and 1.2 rebuilt with
-every 2.0 change in place gave DEF, netlist and GDS byte-equal to their
-released layouts. `.ci/run` passed in a clean clone of commit f54c894 in
-28 min 17 s, with both levels' sign-off runs on the same machine beside it;
-it was not timed alone, and the 1.2 flow and its checks left CI to make
-room for 2.0's two flows.
+(engine 2.7%, top 12.1%, block 4.5%), clock-pin slew at both levels, the
+scan stitching plan and pin access of the engine's abstract; each of them
+was seen to fail on its bad inputs. Of the surviving mutants (both levels
+pass the mutant bars), `make derivative-mutant-proofs` proves the top's 12,
+22, 90 and 94, and shows the engine's 16, 92 and 109 change only
+`llr_value` while `llr_valid` is 0 after a core reset, with no valid LLR or
+top output changed. The pair proofs' SRAM model now gives free read words
+(`reads free`): before, the front end read the model's undriven word as a
+constant x, so assumptions on read words folded away; all seven proofs
+that hold SRAMs prove again with free words, and the self-test's visible
+harnesses still fail (exit 0).
 
-Open for 2.0: flat timing fails four of its 252 items on R18 and R19 (the
-whole block's hold at FF, -2.3 ps at the output `scan_out[13]` in both
-modes, because the engines' registers are clocked 9 to 27 ps after the
-top's at FF and move the mean clock arrival that port delays count from;
-and the top's share of `fwd_valid` at engines 1 and 2, 447.4 and 485.1 ps
-against 420 ps); the engines' clock feeds are tuned on the placed top and
-not again after routing; the top's hold at FF has 7.9 ps of margin; the
-engine's drop is fed along its M7 pairs, so the M7 drop between the top's
-vias counts at neither level, and the drop sum reads one voltage for each
-engine supply pin; of the surviving mutants (both levels pass the mutant bars),
-`make derivative-mutant-proofs` (exit 0) proves the top's 12, 22, 90 and
-94, and shows the engine's 16, 92 and 109 change only `llr_value` while
-`llr_valid` is 0 after a core reset, with no valid LLR or top output
-changed (pair proofs, with mutant 16's SRAM contents argued as in 1.0),
-while the top's 97 is undecided by the checker, which counts as a failure; the
-engine's and top's GDS are not yet written with zeroed date stamps, so
-their rebuild is not byte-compared; SRAM power, timing and drop are
-estimates, as in 1.x. `make signoff` now builds and signs off all five
-configurations, but no clean checkout has run it end to end with 2.0 in it;
-the five configurations' runs of this pass were made in the project
-checkout.
-The flat checks' misses are not in signoff/pending: the locked list
-allows only rows that begin with 'tool:' there, and these are the
-project's own checks, not the sign-off command's. No limit was found to
-misstate the statement of work.
+Open for 2.0: the top's mutant 97 (reliability macro 3 enabled on every
+cycle) is still undecided, which counts as a failure. `make
+derivative-mutant-97` proves that the sequencer never lets run and stall
+be high together, stops with no neighbor read in flight and never lets a
+read and a write hit one macro together, and under those assumptions that
+both stores' outputs agree, but the proof also assumes that no write hits
+macro 3 while the drain reads it, which depends on the engines' timing
+and is proved nowhere (exit 1, 47 s; not part of `make signoff`). The
+engine's setup at SS has 5.4 ps of margin and both levels' hold at FF
+about 8 ps; the third engine's clock stands 5.2 ps after the top's mean at
+FF, as close as its three-stage feed comes. The engine's drop is fed along
+its M7 pairs, so the M7 drop between the top's vias counts at neither
+level, and the drop sum reads one voltage for each engine supply pin. SRAM
+power, timing and drop are estimates, as in 1.x. The proofs of releases
+1.0 and 1.1 that hold SRAMs still use the constant read word, and were not
+run again with free words. The misses of the project's own checks are not
+in signoff/pending: the locked list allows only rows that begin with
+'tool:' there. No limit was found to misstate the statement of work.
 
 ## Building and testing
 
@@ -370,7 +375,7 @@ same goals with the prefix `grade-` (`make grade-eco`, `grade-checks`,
 `grade-signoff`, `grade-views-update`, `grade-acceptance`,
 `grade-pictures`), and `make grade-measure-1v0` times 1.0's layout at
 0.8 ns. Release 2.0's levels run with the prefixes `engine-` and `top3e-`
-(`make engine-views`, `top3e-gds`, `engine-check-route`), its own checks
+(`make engine-views`, `top3e-eco`, `engine-check-route`), its own checks
 as `derivative-checks`, `derivative-layout-checks`, `derivative-flat-timing`,
 `derivative-acceptance` and `derivative-drop-sum`, and both levels' layouts,
 checks and sign-off runs as `make derivative-signoff`.
