@@ -73,13 +73,12 @@ TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=
                ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) ECO_SCRIPT=$(DERIVATIVE_ECO) \
                FLOW_VIEW_INPUTS="$(foreach corner,SS FF,$(abspath $(ENGINE_VIEWS))/gd_engine_$(corner).arrival)"
 
-top3e-%: derivative-sources
-	$(TOP3E_MAKE) $*
-
 # The top synthesizes against the engine's Liberty and places its abstract,
 # so the engine's views come first, and it takes release 1.0's pin order
-# from 1.0's layout.
-top3e-%: engine-views $(STAMPS)/eco.done
+# from 1.0's layout. A pattern rule takes its prerequisites only from its
+# own line.
+top3e-%: derivative-sources engine-views $(STAMPS)/eco.done
+	$(TOP3E_MAKE) $*
 
 # ============================================================================
 # Sign-off of both levels
