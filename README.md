@@ -318,7 +318,9 @@ top output changed. The pair proofs' SRAM model now gives free read words
 (`reads free`): before, the front end read the model's undriven word as a
 constant x, so assumptions on read words folded away; all seven proofs
 that hold SRAMs prove again with free words, and the self-test's visible
-harnesses still fail (exit 0).
+harnesses still fail (exit 0). `.ci/run` passed in a clean clone of commit
+1c5e2c6 in 32 min 21 s, with an empty home folder; it ran at low priority
+beside a clean `make -j3 signoff`, so it was not timed alone.
 
 Open for 2.0: the top's mutant 97 (reliability macro 3 enabled on every
 cycle) is still undecided, which counts as a failure. `make
@@ -333,9 +335,11 @@ about 8 ps; the third engine's clock stands 5.2 ps after the top's mean at
 FF, as close as its three-stage feed comes. The engine's drop is fed along
 its M7 pairs, so the M7 drop between the top's vias counts at neither
 level, and the drop sum reads one voltage for each engine supply pin. SRAM
-power, timing and drop are estimates, as in 1.x. The proofs of releases
-1.0 and 1.1 that hold SRAMs still use the constant read word, and were not
-run again with free words. The misses of the project's own checks are not
+power, timing and drop are estimates, as in 1.x. Release 1.0's pair
+proofs that hold SRAMs (engine, engine_22, schedule) read free words too,
+and prove again on the 1.0 and the 1.1 RTL (`make pair-proofs
+pair-proofs-selftest erasure-pair-proofs erasure-pair-proofs-selftest`,
+exit 0). The misses of the project's own checks are not
 in signoff/pending: the locked list allows only rows that begin with
 'tool:' there. No limit was found to misstate the statement of work.
 
