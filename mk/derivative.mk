@@ -62,6 +62,7 @@ engine-%: derivative-sources
 
 # The top reads the engine's views from its hand-off folder.
 ENGINE_VIEWS := $(ENGINE_HANDOFF)/views
+uppercase     = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=$(TOP3E_HANDOFF) \
                DESIGN_TOP=gonzalesa_det NUM_ENGINES=3 VARIANT=engines3 \
@@ -71,6 +72,8 @@ TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=
                SYNTH_BLOCKS=gd_engine SYNTH_BLOCK_LIBS=$(abspath $(ENGINE_VIEWS))/gd_engine_SS.lib \
                SYNTH_BLOCK_LEFS=$(abspath $(ENGINE_VIEWS))/gd_engine.lef \
                ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) ECO_SCRIPT=$(DERIVATIVE_ECO) \
+               VIEW_LIMITS=signoff/gonzalesa_det_3e.limits.toml VIEW_RELEASE=views/2v0 VIEW_REFERENCE= \
+               $(foreach corner,ss tt ff,VIEW_BLOCK_LIBS_$(corner)=$(abspath $(ENGINE_VIEWS))/gd_engine_$(call uppercase,$(corner)).lib) \
                FLOW_VIEW_INPUTS="$(foreach corner,SS FF,$(abspath $(ENGINE_VIEWS))/gd_engine_$(corner).arrival)"
 
 # The top synthesizes against the engine's Liberty and places its abstract,
@@ -91,7 +94,7 @@ top3e-%: derivative-sources engine-views $(STAMPS)/eco.done
 # parasitics and voltages, so they come last. Every run is made even if an
 # earlier one fails.
 DERIVATIVE_LAYOUT_CHECKS := derivative-checks derivative-layout-checks top3e-scan-check \
-                            engine-check-route top3e-check-route engine-pin-access
+                            engine-check-route top3e-check-route engine-pin-access top3e-check-views
 
 # Each own check of release 2.0 on its bad inputs, the flat ones on the
 # sign-off runs' files

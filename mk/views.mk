@@ -21,6 +21,11 @@ VIEW_RELEASE   := views
 VIEW_MANIFEST  := $(VIEW_RELEASE)/MANIFEST
 VIEW_REFERENCE :=
 
+# Timing views of hardened blocks inside the layout, by corner
+VIEW_BLOCK_LIBS_ss ?=
+VIEW_BLOCK_LIBS_tt ?=
+VIEW_BLOCK_LIBS_ff ?=
+
 VIEW_INPUTS    := scripts/write_views.tcl scripts/view_lef.py mk/views.mk $(FLOW_CONFIGS) \
                   $(foreach mode,$(VIEW_MODES),$(MODE_SDC)_$(mode).sdc)
 
@@ -56,7 +61,9 @@ $(VIEW_DIR)/views.done: $(VIEW_STAMP) $(VIEW_INPUTS)
 	ss="$(call flow_setting,WC_NLDM_LIB_FILES)" && tt="$(call flow_setting,TC_NLDM_LIB_FILES)" && \
 	ff="$(call flow_setting,BC_NLDM_LIB_FILES)" && macros="$(call flow_setting,ADDITIONAL_LIBS)" && \
 	test -n "$$ss" && test -n "$$tt" && test -n "$$ff" && test -n "$$macros" && \
-	printf "VIEW_LIBS_%s='%s'\n" ss "$$ss $$macros" tt "$$tt $$macros" ff "$$ff $$macros" > $(VIEW_WORK)/libraries.env
+	printf "VIEW_LIBS_%s='%s'\n" ss "$$ss $$macros$(if $(VIEW_BLOCK_LIBS_ss), $(VIEW_BLOCK_LIBS_ss))" \
+	  tt "$$tt $$macros$(if $(VIEW_BLOCK_LIBS_tt), $(VIEW_BLOCK_LIBS_tt))" \
+	  ff "$$ff $$macros$(if $(VIEW_BLOCK_LIBS_ff), $(VIEW_BLOCK_LIBS_ff))" > $(VIEW_WORK)/libraries.env
 
 	cp $(VIEW_LAYOUT)/final.gds  $(VIEW_WORK)/gonzalesa_det.gds
 	cp $(VIEW_LAYOUT)/final.spef $(VIEW_WORK)/gonzalesa_det.spef
