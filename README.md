@@ -320,7 +320,11 @@ constant x, so assumptions on read words folded away; all seven proofs
 that hold SRAMs prove again with free words, and the self-test's visible
 harnesses still fail (exit 0). `.ci/run` passed in a clean clone of commit
 1c5e2c6 in 32 min 21 s, with an empty home folder; it ran at low priority
-beside a clean `make -j3 signoff`, so it was not timed alone.
+beside a clean `make -j3 signoff`, so it was not timed alone. The 2.0
+block's hand-off views (LEF, Liberty at SS, TT and FF, and the manifest of
+its GDS, netlists, SPEF and SDC) stand in `views/2v0/`, written from the
+R20 layout by `make top3e-views` and checked by `make top3e-check-views`
+(12 items passed, input hold at FF 2.3 ps on `llr_ready`).
 
 Open for 2.0: the top's mutant 97 (reliability macro 3 enabled on every
 cycle) is still undecided, which counts as a failure. `make
@@ -379,7 +383,7 @@ same goals with the prefix `grade-` (`make grade-eco`, `grade-checks`,
 `grade-signoff`, `grade-views-update`, `grade-acceptance`,
 `grade-pictures`), and `make grade-measure-1v0` times 1.0's layout at
 0.8 ns. Release 2.0's levels run with the prefixes `engine-` and `top3e-`
-(`make engine-views`, `top3e-eco`, `engine-check-route`), its own checks
+(`make engine-views`, `top3e-eco`, `top3e-views`, `top3e-check-views`, `engine-check-route`), its own checks
 as `derivative-checks`, `derivative-layout-checks`, `derivative-flat-timing`,
 `derivative-acceptance` and `derivative-drop-sum`, and both levels' layouts,
 checks and sign-off runs as `make derivative-signoff`.
@@ -407,6 +411,6 @@ settings are described in [tools/README.rst](tools/README.rst).
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks, reports and pictures |
 | `mk/` | make rules of the reports, views and pictures |
-| `views/` | committed hand-off LEF and Liberty, and the manifest of the other views; `views/1v1/` and `views/1v2/` for releases 1.1 and 1.2 |
+| `views/` | committed hand-off LEF and Liberty, and the manifest of the other views; `views/1v1/`, `views/1v2/` and `views/2v0/` for releases 1.1, 1.2 and 2.0 |
 | `doc/` | specification, interface, integration guide, design review, release notes |
 | `runs/` | run table and run records |
