@@ -30,12 +30,14 @@ DERIVATIVE_MAKE     = $(MAKE) --no-print-directory $(DERIVATIVE_LIMITS)
         derivative-xcheck derivative-xcheck-selftest
 
 derivative-checks: derivative-equiv-1v1 derivative-bench derivative-eqcheck-engine derivative-capture-engine \
-                   derivative-eqcheck-top derivative-capture-top derivative-scan-shift derivative-xcheck
+                   derivative-eqcheck-top derivative-capture-top derivative-scan-shift derivative-xcheck \
+                   derivative-mutant-proofs derivative-mutant-97
 
 derivative-selftests: derivative-equiv-1v1-selftest derivative-bench-selftest \
                       derivative-eqcheck-engine-selftest derivative-capture-engine-selftest \
                       derivative-eqcheck-top-selftest derivative-capture-top-selftest \
-                      derivative-scan-selftest derivative-scan-standin derivative-xcheck-selftest
+                      derivative-scan-selftest derivative-scan-standin derivative-xcheck-selftest \
+                      derivative-mutant-proofs-selftest
 
 # ============================================================================
 # The three-engine RTL against release 1.1

@@ -157,15 +157,20 @@ derivative-mutant-proofs: derivative-sources
 	echo "PASS  top mutants $(DERIVATIVE_TOP_PROVED): no output of the top changes"
 
 # Mutant 97 adds reads of reliability macro 3 while nothing addresses it.
-# The store is proved in two steps. store_schedule shows, under the
-# sequencer with the engines' ports free, that run and stall are never high
-# together, that no neighbor read is in flight while the sequencer is
-# stopped and not stalled, and that no engine read and write hit a macro
-# together. store_97 takes these as assumptions and shows the store's
-# outputs and macro pins of both copies alike, by signal correspondence.
-# It also assumes that no write hits macro 3 while the drain reads it,
-# which the RTL only checks in simulation, so the target still fails.
-DERIVATIVE_97_PROOFS := $(DERIVATIVE_MUTANT_CASES)/store/store_schedule.pair $(DERIVATIVE_MUTANT_CASES)/store/store_97.pair
+# The store is proved in steps. store_schedule shows, under the sequencer
+# with the engines' ports free, that run and stall are never high together,
+# that no neighbor read is in flight while the sequencer is stopped and not
+# stalled, and that no engine read and write hit a macro together.
+# store_last shows, with an engine fed by the sequencer, when packer 0
+# flags a block's last words, and store_writes_0 to 2 when each packer
+# writes a half and flags its last words, given packer 0's. store_drain
+# takes that timing on the store's packer ports and shows, by induction,
+# that no packer write hits a macro while the drain reads it. store_97
+# takes the schedule and drain properties as assumptions and shows the
+# store's outputs and macro pins of both copies alike, by signal
+# correspondence.
+DERIVATIVE_97_PROOFS := $(addprefix $(DERIVATIVE_MUTANT_CASES)/store/,store_schedule.pair store_last.pair \
+                          store_writes_0.pair store_writes_1.pair store_writes_2.pair store_drain.pair store_97.pair)
 
 derivative-mutant-97: PAIR_TIMEOUT_S = 1200
 derivative-mutant-97: derivative-sources
@@ -173,8 +178,7 @@ derivative-mutant-97: derivative-sources
 	$(call derivative_proofs,$(DERIVATIVE_97_PROOFS),$(DERIVATIVE_MUTANT_OUT)/mutant_97,$(DERIVATIVE_MUTANT_OUT)/mutant_97.txt,pair)
 	test "$$(grep -c '^PASS' $(DERIVATIVE_MUTANT_OUT)/mutant_97.txt)" -eq $(words $(DERIVATIVE_97_PROOFS)) || \
 	  { echo "FAIL  mutant 97: $$(grep -c '^PASS' $(DERIVATIVE_MUTANT_OUT)/mutant_97.txt) of $(words $(DERIVATIVE_97_PROOFS)) proofs passed"; exit 1; }
-	echo "FAIL  mutant 97: no output of the store changes, but only while no write hits macro 3 during a drain read, which no proof covers"
-	exit 1
+	echo "PASS  mutant 97: no output of the store changes under the sequencer's schedule and the engines' write timing"
 
 # ============================================================================
 # Self-tests
@@ -183,9 +187,11 @@ derivative-mutant-97: derivative-sources
 # With no mutant the engine's ports must agree. Each miter must find a
 # mutant that changes an output, and each pair harness must end in a
 # counterexample on a mutant that changes what it asserts. The schedule's
-# new properties, the relaxed relation of mutant 109 and the store's
-# schedule must each fail at their own assertion, and signal correspondence
-# must leave a store whose macro 3 never reads undecided.
+# new properties, the relaxed relation of mutant 109, the store's schedule,
+# a packer that flags every word as last, one that writes a word to the
+# other half and a drain whose last-word flags are free must each fail at
+# their own assertion, and signal correspondence must leave a store whose
+# macro 3 never reads undecided.
 DERIVATIVE_HARNESS := $(DERIVATIVE_MUTANT_CASES)/engine_pair.sv
 
 #   $(1) harness, $(2) text on the assertion's first line, with no quote,
@@ -224,6 +230,12 @@ derivative-mutant-proofs-selftest: derivative-sources
 	$(call derivative_visible_at,engine_109_visible,entry_stale || a.u_reversal.g_entry)
 	grep -q "^FAIL  store_schedule_visible: .*assertion at store_pair.sv:$(call harness_line,$(DERIVATIVE_MUTANT_CASES)/store_pair.sv,run || stall || )," \
 	  $(DERIVATIVE_MUTANT_OUT)/visible.txt || { echo "FAIL  store_schedule_visible did not fail at its own assertion"; exit 1; }
+	grep -q "^FAIL  store_last_visible: .*assertion at store_drain.sv:$$(grep -nF 'LAST_WRITE_TIMED(last_write' $(DERIVATIVE_MUTANT_CASES)/store_drain.sv | head -n 1 | cut -d: -f1)," \
+	  $(DERIVATIVE_MUTANT_OUT)/visible.txt || { echo "FAIL  store_last_visible did not fail at its own assertion"; exit 1; }
+	grep -q "^FAIL  store_writes_visible: .*assertion at store_drain.sv:$$(grep -nF 'WRITE_HALF(hits, d) ||' $(DERIVATIVE_MUTANT_CASES)/store_drain.sv | head -n 1 | cut -d: -f1)," \
+	  $(DERIVATIVE_MUTANT_OUT)/visible.txt || { echo "FAIL  store_writes_visible did not fail at its own assertion"; exit 1; }
+	grep -q "^FAIL  store_drain_visible: .*assertion at store_drain.sv:$(call harness_line,$(DERIVATIVE_MUTANT_CASES)/store_drain.sv,u_store.drain_req && u_store.drain_half)," \
+	  $(DERIVATIVE_MUTANT_OUT)/visible.txt || { echo "FAIL  store_drain_visible did not fail at its own assertion"; exit 1; }
 	if $(call derivative_pair_proof,$(DERIVATIVE_MUTANT_CASES)/store/store_97_bad.pair,$(DERIVATIVE_MUTANT_OUT)/store_97_bad) \
 	     > $(DERIVATIVE_MUTANT_OUT)/store_97_bad.txt; then \
 	  echo "FAIL  signal correspondence proved a store whose macro 3 never reads"; exit 1; fi

@@ -98,12 +98,11 @@ endmodule
 
 // Copy a is the RTL's store (gd_reliability_store), copy b the proof copy's
 // (gm_reliability_store), mutant 97 with its patch. Both share every input
-// and start from the same state. The schedule proof gives the assumptions,
-// on the inputs and the RTL copy's readers, but one: no write hits macro 3
-// while the drain reads it. The RTL checks that only in simulation (an
-// engine access to a half before it is drained), because it rests on the
-// engines' timing, and without it a write can turn the drain's read of
-// macro 3 into a stale word that differs between the copies.
+// and start from the same state. The schedule proof gives the assumptions
+// on the inputs and the RTL copy's readers, and the drain proof
+// (store_drain.sv) the last one: no write hits a macro while the drain
+// reads it. Without it a write can turn the drain's read of macro 3 into a
+// stale word that differs between the copies.
 //
 // The macros give free read words, equal in both copies. For macro 3 this
 // holds wherever the RTL copy takes its read word: the mutant only adds
