@@ -314,7 +314,16 @@ was seen to fail on its bad inputs. Of the surviving mutants (both levels
 pass the mutant bars), `make derivative-mutant-proofs` proves the top's 12,
 22, 90 and 94, and shows the engine's 16, 92 and 109 change only
 `llr_value` while `llr_valid` is 0 after a core reset, with no valid LLR or
-top output changed. The pair proofs' SRAM model now gives free read words
+top output changed. `make derivative-mutant-97` proves the top's 97
+(reliability macro 3 enabled on every cycle) harmless in seven steps: the
+sequencer's schedule (run and stall never high together, no neighbor read
+in flight when it stops, no read and write on one macro together), the
+cycles at which the packers write a half and flag a block's last words,
+the drain's reads of a half ending before that half is written again
+(k-induction with 48 proved helper assertions), and then both stores
+alike under those properties (signal correspondence); each step has a
+visible case that fails. Both targets and their self-test are part of
+`make signoff` from commit 63cdf58 (run in the project checkout, exit 0). The pair proofs' SRAM model now gives free read words
 (`reads free`): before, the front end read the model's undriven word as a
 constant x, so assumptions on read words folded away; all seven proofs
 that hold SRAMs prove again with free words, and the self-test's visible
@@ -326,16 +335,8 @@ its GDS, netlists, SPEF and SDC) stand in `views/2v0/`, written from the
 R20 layout by `make top3e-views` and checked by `make top3e-check-views`
 (12 items passed, input hold at FF 2.3 ps on `llr_ready`).
 
-Open for 2.0: the top's mutant 97 (reliability macro 3 enabled on every
-cycle) is still undecided, which counts as a failure. `make
-derivative-mutant-97` proves that the sequencer never lets run and stall
-be high together, stops with no neighbor read in flight and never lets a
-read and a write hit one macro together, and under those assumptions that
-both stores' outputs agree, but the proof also assumes that no write hits
-macro 3 while the drain reads it, which depends on the engines' timing
-and is proved nowhere (exit 1, 47 s; not part of `make signoff`). The
-engine's setup at SS has 5.4 ps of margin and both levels' hold at FF
-about 8 ps; the third engine's clock stands 5.2 ps after the top's mean at
+Open for 2.0: no check fails, but the engine's setup at SS has 5.4 ps of
+margin and both levels' hold at FF about 8 ps; the third engine's clock stands 5.2 ps after the top's mean at
 FF, as close as its three-stage feed comes. The engine's drop is fed along
 its M7 pairs, so the M7 drop between the top's vias counts at neither
 level, and the drop sum reads one voltage for each engine supply pin. SRAM
@@ -343,9 +344,8 @@ power, timing and drop are estimates, as in 1.x. Release 1.0's pair
 proofs that hold SRAMs (engine, engine_22, schedule) read free words too,
 and prove again on the 1.0 and the 1.1 RTL (`make pair-proofs
 pair-proofs-selftest erasure-pair-proofs erasure-pair-proofs-selftest`,
-exit 0). The misses of the project's own checks are not
-in signoff/pending: the locked list allows only rows that begin with
-'tool:' there. No limit was found to misstate the statement of work.
+exit 0). signoff/pending stays empty, since the sign-off command passes
+every item. No limit was found to misstate the statement of work.
 
 ## Building and testing
 
