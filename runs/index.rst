@@ -54,6 +54,9 @@ R19    50d2aa4    2.0 top sign-off, PASS,      +43.6 /    0        +7.9 /     12
 R20    494fd2f    2.0 engine and top rebuilt   +5.4 /     0        +8.3 /     9 / 85     0      6,184 /     r20_flat_closure
                   and signed off, PASS, flat   +54.9 /             +8.3 /                       4,034
                   timing 261 of 261            +20.3               +8.2
+R21    c2408cf    release run, all five        +5.4 /     0        +8.3 /     9 / 85     0      6,184 /     r21_release_2v0_first_pass
+                  configurations from a clean  +54.9               +8.3                         4,034
+                  checkout, all PASS
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -69,6 +72,7 @@ r07_release_report.txt        (report excerpt)      the same for the release run
 r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebuild R08
 r10_release_report.txt        (report excerpt)      both configurations of the release run R10
 r14_release_report.txt        (report excerpt)      the three configurations of the release run R14
+r21_release_report.txt        (report excerpt)      the five configurations of the release run R21
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance

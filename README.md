@@ -327,7 +327,15 @@ visible case that fails. Both targets and their self-test are part of
 (`reads free`): before, the front end read the model's undriven word as a
 constant x, so assumptions on read words folded away; all seven proofs
 that hold SRAMs prove again with free words, and the self-test's visible
-harnesses still fail (exit 0). `.ci/run` passed in a clean clone of commit
+harnesses still fail (exit 0). Run R21, a clean checkout of commit c2408cf built with `make -j3
+signoff`, rebuilt all five configurations and signed them off in 2 h
+59 min: every configuration **SIGNOFF PASS** with its record check, every
+own check and self-test passed (exit 0), the layouts of 1.0, 1.1 and 1.2
+byte-equal to their releases and both 2.0 levels, GDS included, byte-equal
+to R20 ([runs/r21_release_2v0_first_pass.rst](runs/r21_release_2v0_first_pass.rst)).
+Later commits add the views check, the 2.0 mutant proofs and free SRAM
+words in the 1.x pair proofs to `make signoff`; those ran in the project
+checkout (exit 0). `.ci/run` passed in a clean clone of commit
 1c5e2c6 in 32 min 21 s, with an empty home folder; it ran at low priority
 beside a clean `make -j3 signoff`, so it was not timed alone. The 2.0
 block's hand-off views (LEF, Liberty at SS, TT and FF, and the manifest of
