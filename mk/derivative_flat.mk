@@ -156,6 +156,7 @@ derivative-acceptance-selftest:
 # gives the supply.
 #   $(1) top run, $(2) engine run, $(3) report, $(4) more options
 drop_sum = python3 scripts/drop_sum.py --top $(1) --engine $(2) \
+             --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-rc $(PLATFORM_DIR)/setRC.tcl \
              --liberty "$(FLAT_LIBS_TT)" --copies $(FLAT_COPIES) --report $(3) $(4)
 
 derivative-drop-sum:
@@ -163,14 +164,27 @@ derivative-drop-sum:
 	$(call drop_sum,$(FLAT_TOP_RUN),$(FLAT_ENGINE_RUN),$(FLAT_DIR)/drop_sum.txt,)
 
 # The sum must fail on an engine copy whose pins the top feeds too low, on
-# an engine over its own share, on a missing copy and on a missing run.
+# one whose straps the top feeds at one point only, on a strap without a
+# via of the top, on a strap current off every strap, on a missing
+# resistance, on a missing copy and on a missing run. The strap drops of
+# the case are 1 mA at five points 10 um apart, fed at two points 30 um
+# apart (9.214 mV) or at one (22.114 mV), on 0.737 ohm per um.
 derivative-drop-sum-selftest:
 	mkdir -p $(FLAT_DIR)/selftest
 	! $(call drop_sum,$(DROP_SUM_BAD)/top,$(DROP_SUM_BAD)/engine,$(FLAT_DIR)/selftest/drop_sum.txt,)
 	grep -q '^FAIL  top VSS at g_engine\[1\].u_engine: 1.400%' $(FLAT_DIR)/selftest/drop_sum.txt
-	grep -q '^FAIL  sum VDD at g_engine\[2\].u_engine: 2.050%' $(FLAT_DIR)/selftest/drop_sum.txt
-	grep -q '^PASS  sum VSS at g_engine\[0\].u_engine: 1.450%' $(FLAT_DIR)/selftest/drop_sum.txt
+	grep -q '^FAIL  sum VDD at g_engine\[1\].u_engine: 4.959%' $(FLAT_DIR)/selftest/drop_sum.txt
+	grep -q '^PASS  sum VSS at g_engine\[0\].u_engine: 1.713%' $(FLAT_DIR)/selftest/drop_sum.txt
+	grep -A1 '^PASS  straps VDD at g_engine\[0\]' $(FLAT_DIR)/selftest/drop_sum.txt | grep -q 'x = 2.000 um of the engine: 9.214 mV'
+	grep -A1 '^PASS  straps VDD at g_engine\[1\]' $(FLAT_DIR)/selftest/drop_sum.txt | grep -q 'x = 2.000 um of the engine: 22.114 mV'
+	grep -q '^FAIL  straps VDD at g_engine\[2\].u_engine: 1 of 2 straps fed .*none at x = 2.000 um' $(FLAT_DIR)/selftest/drop_sum.txt
+	grep -q '^FAIL  straps VSS: 2 straps .* 1 vias off a strap' $(FLAT_DIR)/selftest/drop_sum.txt
+	grep -q '^FAIL  sum VDD at g_engine\[2\].u_engine: -%' $(FLAT_DIR)/selftest/drop_sum.txt
+	! $(call drop_sum,$(DROP_SUM_BAD)/top,$(DROP_SUM_BAD)/engine,$(FLAT_DIR)/selftest/drop_sum_rc.txt,--layer-rc $(DROP_SUM_BAD)/layer_rc_without_m7.tcl)
+	grep -q '^FAIL  straps: M7 at - ohm per square' $(FLAT_DIR)/selftest/drop_sum_rc.txt
+	grep -q '^FAIL  sum VSS at g_engine\[0\].u_engine: -%' $(FLAT_DIR)/selftest/drop_sum_rc.txt
 	! $(call drop_sum,$(DROP_SUM_BAD)/top,$(DROP_SUM_BAD)/missing,$(FLAT_DIR)/selftest/drop_sum_missing.txt,--copies 4)
 	grep -q '^FAIL  copies: 3 engine copies' $(FLAT_DIR)/selftest/drop_sum_missing.txt
 	grep -q '^FAIL  engine VDD: own drop -%' $(FLAT_DIR)/selftest/drop_sum_missing.txt
-	echo "drop_sum.py fails on a low engine pin, a sum over its limit, a missing copy and a missing run"
+	grep -q '^FAIL  straps: .*missing/layout/final.def' $(FLAT_DIR)/selftest/drop_sum_missing.txt
+	echo "drop_sum.py fails on a low engine pin, strap drops over the sum, an unfed strap, a stray strap current, a missing resistance, a missing copy and a missing run"
