@@ -1495,12 +1495,39 @@ Drop                                         Limit      Checked by
 ``gd_engine``, from its pins to every cell   0.7%       sign-off of the engine
 top, from bumps to every top cell and macro  2.0%       sign-off of the top
 top, from bumps to each engine's pins        1.3%       drop-sum script
-engine pins plus engine, each copy           2.0%       drop-sum script
+engine pins, M7 straps and engine, each      2.0%       drop-sum script
+copy
 ===========================================  =========  ===========================
 
-The engine's grid ends at M7, with its strap pairs at the places of the top's
-M7 pairs, and the top's M8 and M9 mesh feeds them through vias. The engine's
-own analysis is fed only at those vias.
+The engine's grid ends at M7, with its 20 strap pairs at the places of the
+top's M7 pairs, and the top's M8 and M9 mesh feeds them through M7 to M8 vias.
+The top's M8 and M9 straps are 2 um wide, the most that the rules allow, and
+10 um apart on each rail, with the two rails interleaved every 5 um. Each
+engine strap is therefore fed at five or six points along its 53 um, and
+each 16 um bump pad covers at least one M9 strap of its rail. The top's
+sign-off feeds each rail at release 1.0's bump pattern on this die, given in
+Gonzalesa-DET Integration Guide, section 13.
+
+Neither analysis counts the drop along an engine strap between the top's
+vias. The engine's sign-off analysis feeds each strap over its whole length,
+and the top's reads one voltage at each engine supply pin. The drop-sum
+script therefore bounds that part per rail and copy. Each strap is taken as
+a resistive line of the kit's M7 sheet resistance (0.401 ohm per square,
+the platform's resistance per um at the minimum width of 0.032 um), fed at
+the centres of the top's vias on it and loaded at each M6 to M7 via by the
+current that the engine's sign-off analysis draws there. The worst node
+over all straps is added to the top's drop at the pins and the engine's own
+drop. The script fails if a strap has no via of the top, if the via
+currents do not add up to within 2% of the engine's analysed current, or if
+any layout, current report or resistance it reads is missing. The bound is
+pessimistic because it ignores the sharing between straps through the M6
+mesh.
+
+The first 2.0 top had release 1.0's mesh, with M8 and M9 20 um apart on each
+rail, and its sign-off fed the M9 straps over their whole length. Fed at the
+bumps, that top dropped 2.09% on VDD, and the strap bound reached 1.35% where
+an engine strap met only two M8 straps of its rail. Run R22 gives the
+figures before and after the denser mesh.
 
 14.6 Clock tree
 ===============

@@ -26,12 +26,39 @@ TOP3E_SPEF           ?= $(TOP3E_HANDOFF)/final.spef
 .PHONY: derivative-layout-checks derivative-layout-selftests \
         derivative-floorplan-engine derivative-floorplan-engine-selftest \
         derivative-floorplan-top derivative-floorplan-top-selftest \
-        derivative-slvt derivative-slvt-selftest derivative-clock derivative-clock-selftest
+        derivative-slvt derivative-slvt-selftest derivative-clock derivative-clock-selftest derivative-bumps \
+        derivative-bumps-selftest
 
-derivative-layout-checks: derivative-floorplan-engine derivative-floorplan-top derivative-slvt derivative-clock
+derivative-layout-checks: derivative-floorplan-engine derivative-floorplan-top derivative-slvt derivative-clock \
+                          derivative-bumps
 
 derivative-layout-selftests: derivative-floorplan-engine-selftest derivative-floorplan-top-selftest \
-                             derivative-slvt-selftest derivative-clock-selftest
+                             derivative-slvt-selftest derivative-clock-selftest derivative-bumps-selftest
+
+# ============================================================================
+# Bumps
+# ============================================================================
+
+# The top's sign-off feeds each rail at the bumps that its configuration
+# lists, which must be those of the final layout's M9 straps, and the bump
+# map of the integration guide must be this layout's.
+derivative-bumps:
+	mkdir -p $(LAYOUT_CHECKS)
+	python3 scripts/power_sources.py $(TOP3E_LAYOUT_DEF) --toml $(TOP3E_CONFIG) --pending none \
+	  --rst $(LAYOUT_CHECKS)/bump_map_3e.rst
+	cmp -s $(LAYOUT_CHECKS)/bump_map_3e.rst doc/bump_map_3e.rst || \
+	  { echo "FAIL  bump_map  doc/bump_map_3e.rst differs from the bump map of $(TOP3E_LAYOUT_DEF)"; exit 1; }
+
+# The check must fail on a configuration with one feed point moved.
+derivative-bumps-selftest:
+	mkdir -p $(LAYOUT_CHECKS)/bumps_bad
+	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\)\.835\]/s//["M9", \1, \2.000]/' $(TOP3E_CONFIG) \
+	  > $(LAYOUT_CHECKS)/bumps_bad/moved.toml
+	! cmp -s $(LAYOUT_CHECKS)/bumps_bad/moved.toml $(TOP3E_CONFIG)
+	! python3 scripts/power_sources.py $(TOP3E_LAYOUT_DEF) --toml $(LAYOUT_CHECKS)/bumps_bad/moved.toml \
+	    --pending none > $(LAYOUT_CHECKS)/bumps_bad/moved.log
+	grep -q 'does not hold the' $(LAYOUT_CHECKS)/bumps_bad/moved.log
+	echo "power_sources.py fails a configuration with a feed point moved"
 
 # ============================================================================
 # Floorplan and scan

@@ -119,3 +119,76 @@ reason = "each goes through a two-flop synchronizer in the other clock's domain"
 
 [power]
 workload = "test=workload"
+
+# Release 1.0's bumps on this die: 40 um pitch on each rail, each a 16 um
+# pad, fed as points along the rail's M9 straps under the pad.
+# scripts/power_sources.py writes them from the floorplan and checks them
+# against the final layout.
+sources.VDD = [
+  ["M9", 12.670, 15.835], ["M9", 12.670, 19.835], ["M9", 12.670, 23.835], ["M9", 12.670, 27.835], ["M9", 12.670, 31.835], ["M9", 22.670, 15.835], ["M9", 22.670, 19.835], ["M9", 22.670, 23.835], ["M9", 22.670, 27.835], ["M9", 22.670, 31.835],
+  ["M9", 52.670, 15.835], ["M9", 52.670, 19.835], ["M9", 52.670, 23.835], ["M9", 52.670, 27.835], ["M9", 52.670, 31.835], ["M9", 62.670, 15.835], ["M9", 62.670, 19.835], ["M9", 62.670, 23.835], ["M9", 62.670, 27.835], ["M9", 62.670, 31.835],
+  ["M9", 92.670, 15.835], ["M9", 92.670, 19.835], ["M9", 92.670, 23.835], ["M9", 92.670, 27.835], ["M9", 92.670, 31.835], ["M9", 102.670, 15.835], ["M9", 102.670, 19.835], ["M9", 102.670, 23.835], ["M9", 102.670, 27.835], ["M9", 102.670, 31.835],
+  ["M9", 132.670, 15.835], ["M9", 132.670, 19.835], ["M9", 132.670, 23.835], ["M9", 132.670, 27.835], ["M9", 132.670, 31.835], ["M9", 142.670, 15.835], ["M9", 142.670, 19.835], ["M9", 142.670, 23.835], ["M9", 142.670, 27.835], ["M9", 142.670, 31.835],
+  ["M9", 172.670, 15.835], ["M9", 172.670, 19.835], ["M9", 172.670, 23.835], ["M9", 172.670, 27.835], ["M9", 172.670, 31.835], ["M9", 182.670, 15.835], ["M9", 182.670, 19.835], ["M9", 182.670, 23.835], ["M9", 182.670, 27.835], ["M9", 182.670, 31.835],
+  ["M9", 212.670, 15.835], ["M9", 212.670, 19.835], ["M9", 212.670, 23.835], ["M9", 212.670, 27.835], ["M9", 212.670, 31.835], ["M9", 222.670, 15.835], ["M9", 222.670, 19.835], ["M9", 222.670, 23.835], ["M9", 222.670, 27.835], ["M9", 222.670, 31.835],
+  ["M9", 252.670, 15.835], ["M9", 252.670, 19.835], ["M9", 252.670, 23.835], ["M9", 252.670, 27.835], ["M9", 252.670, 31.835], ["M9", 262.670, 15.835], ["M9", 262.670, 19.835], ["M9", 262.670, 23.835], ["M9", 262.670, 27.835], ["M9", 262.670, 31.835],
+  ["M9", 292.670, 15.835], ["M9", 292.670, 19.835], ["M9", 292.670, 23.835], ["M9", 292.670, 27.835], ["M9", 292.670, 31.835], ["M9", 302.670, 15.835], ["M9", 302.670, 19.835], ["M9", 302.670, 23.835], ["M9", 302.670, 27.835], ["M9", 302.670, 31.835],
+  ["M9", 12.670, 55.835], ["M9", 12.670, 59.835], ["M9", 12.670, 63.835], ["M9", 12.670, 67.835], ["M9", 12.670, 71.835], ["M9", 22.670, 55.835], ["M9", 22.670, 59.835], ["M9", 22.670, 63.835], ["M9", 22.670, 67.835], ["M9", 22.670, 71.835],
+  ["M9", 52.670, 55.835], ["M9", 52.670, 59.835], ["M9", 52.670, 63.835], ["M9", 52.670, 67.835], ["M9", 52.670, 71.835], ["M9", 62.670, 55.835], ["M9", 62.670, 59.835], ["M9", 62.670, 63.835], ["M9", 62.670, 67.835], ["M9", 62.670, 71.835],
+  ["M9", 92.670, 55.835], ["M9", 92.670, 59.835], ["M9", 92.670, 63.835], ["M9", 92.670, 67.835], ["M9", 92.670, 71.835], ["M9", 102.670, 55.835], ["M9", 102.670, 59.835], ["M9", 102.670, 63.835], ["M9", 102.670, 67.835], ["M9", 102.670, 71.835],
+  ["M9", 132.670, 55.835], ["M9", 132.670, 59.835], ["M9", 132.670, 63.835], ["M9", 132.670, 67.835], ["M9", 132.670, 71.835], ["M9", 142.670, 55.835], ["M9", 142.670, 59.835], ["M9", 142.670, 63.835], ["M9", 142.670, 67.835], ["M9", 142.670, 71.835],
+  ["M9", 172.670, 55.835], ["M9", 172.670, 59.835], ["M9", 172.670, 63.835], ["M9", 172.670, 67.835], ["M9", 172.670, 71.835], ["M9", 182.670, 55.835], ["M9", 182.670, 59.835], ["M9", 182.670, 63.835], ["M9", 182.670, 67.835], ["M9", 182.670, 71.835],
+  ["M9", 212.670, 55.835], ["M9", 212.670, 59.835], ["M9", 212.670, 63.835], ["M9", 212.670, 67.835], ["M9", 212.670, 71.835], ["M9", 222.670, 55.835], ["M9", 222.670, 59.835], ["M9", 222.670, 63.835], ["M9", 222.670, 67.835], ["M9", 222.670, 71.835],
+  ["M9", 252.670, 55.835], ["M9", 252.670, 59.835], ["M9", 252.670, 63.835], ["M9", 252.670, 67.835], ["M9", 252.670, 71.835], ["M9", 262.670, 55.835], ["M9", 262.670, 59.835], ["M9", 262.670, 63.835], ["M9", 262.670, 67.835], ["M9", 262.670, 71.835],
+  ["M9", 292.670, 55.835], ["M9", 292.670, 59.835], ["M9", 292.670, 63.835], ["M9", 292.670, 67.835], ["M9", 292.670, 71.835], ["M9", 302.670, 55.835], ["M9", 302.670, 59.835], ["M9", 302.670, 63.835], ["M9", 302.670, 67.835], ["M9", 302.670, 71.835],
+  ["M9", 12.670, 95.835], ["M9", 12.670, 99.835], ["M9", 12.670, 103.835], ["M9", 12.670, 107.835], ["M9", 12.670, 111.835], ["M9", 22.670, 95.835], ["M9", 22.670, 99.835], ["M9", 22.670, 103.835], ["M9", 22.670, 107.835], ["M9", 22.670, 111.835],
+  ["M9", 52.670, 95.835], ["M9", 52.670, 99.835], ["M9", 52.670, 103.835], ["M9", 52.670, 107.835], ["M9", 52.670, 111.835], ["M9", 62.670, 95.835], ["M9", 62.670, 99.835], ["M9", 62.670, 103.835], ["M9", 62.670, 107.835], ["M9", 62.670, 111.835],
+  ["M9", 92.670, 95.835], ["M9", 92.670, 99.835], ["M9", 92.670, 103.835], ["M9", 92.670, 107.835], ["M9", 92.670, 111.835], ["M9", 102.670, 95.835], ["M9", 102.670, 99.835], ["M9", 102.670, 103.835], ["M9", 102.670, 107.835], ["M9", 102.670, 111.835],
+  ["M9", 132.670, 95.835], ["M9", 132.670, 99.835], ["M9", 132.670, 103.835], ["M9", 132.670, 107.835], ["M9", 132.670, 111.835], ["M9", 142.670, 95.835], ["M9", 142.670, 99.835], ["M9", 142.670, 103.835], ["M9", 142.670, 107.835], ["M9", 142.670, 111.835],
+  ["M9", 172.670, 95.835], ["M9", 172.670, 99.835], ["M9", 172.670, 103.835], ["M9", 172.670, 107.835], ["M9", 172.670, 111.835], ["M9", 182.670, 95.835], ["M9", 182.670, 99.835], ["M9", 182.670, 103.835], ["M9", 182.670, 107.835], ["M9", 182.670, 111.835],
+  ["M9", 212.670, 95.835], ["M9", 212.670, 99.835], ["M9", 212.670, 103.835], ["M9", 212.670, 107.835], ["M9", 212.670, 111.835], ["M9", 222.670, 95.835], ["M9", 222.670, 99.835], ["M9", 222.670, 103.835], ["M9", 222.670, 107.835], ["M9", 222.670, 111.835],
+  ["M9", 252.670, 95.835], ["M9", 252.670, 99.835], ["M9", 252.670, 103.835], ["M9", 252.670, 107.835], ["M9", 252.670, 111.835], ["M9", 262.670, 95.835], ["M9", 262.670, 99.835], ["M9", 262.670, 103.835], ["M9", 262.670, 107.835], ["M9", 262.670, 111.835],
+  ["M9", 292.670, 95.835], ["M9", 292.670, 99.835], ["M9", 292.670, 103.835], ["M9", 292.670, 107.835], ["M9", 292.670, 111.835], ["M9", 302.670, 95.835], ["M9", 302.670, 99.835], ["M9", 302.670, 103.835], ["M9", 302.670, 107.835], ["M9", 302.670, 111.835],
+  ["M9", 12.670, 135.835], ["M9", 12.670, 139.835], ["M9", 12.670, 143.835], ["M9", 12.670, 147.835], ["M9", 12.670, 151.835], ["M9", 22.670, 135.835], ["M9", 22.670, 139.835], ["M9", 22.670, 143.835], ["M9", 22.670, 147.835], ["M9", 22.670, 151.835],
+  ["M9", 52.670, 135.835], ["M9", 52.670, 139.835], ["M9", 52.670, 143.835], ["M9", 52.670, 147.835], ["M9", 52.670, 151.835], ["M9", 62.670, 135.835], ["M9", 62.670, 139.835], ["M9", 62.670, 143.835], ["M9", 62.670, 147.835], ["M9", 62.670, 151.835],
+  ["M9", 92.670, 135.835], ["M9", 92.670, 139.835], ["M9", 92.670, 143.835], ["M9", 92.670, 147.835], ["M9", 92.670, 151.835], ["M9", 102.670, 135.835], ["M9", 102.670, 139.835], ["M9", 102.670, 143.835], ["M9", 102.670, 147.835], ["M9", 102.670, 151.835],
+  ["M9", 132.670, 135.835], ["M9", 132.670, 139.835], ["M9", 132.670, 143.835], ["M9", 132.670, 147.835], ["M9", 132.670, 151.835], ["M9", 142.670, 135.835], ["M9", 142.670, 139.835], ["M9", 142.670, 143.835], ["M9", 142.670, 147.835], ["M9", 142.670, 151.835],
+  ["M9", 172.670, 135.835], ["M9", 172.670, 139.835], ["M9", 172.670, 143.835], ["M9", 172.670, 147.835], ["M9", 172.670, 151.835], ["M9", 182.670, 135.835], ["M9", 182.670, 139.835], ["M9", 182.670, 143.835], ["M9", 182.670, 147.835], ["M9", 182.670, 151.835],
+  ["M9", 212.670, 135.835], ["M9", 212.670, 139.835], ["M9", 212.670, 143.835], ["M9", 212.670, 147.835], ["M9", 212.670, 151.835], ["M9", 222.670, 135.835], ["M9", 222.670, 139.835], ["M9", 222.670, 143.835], ["M9", 222.670, 147.835], ["M9", 222.670, 151.835],
+  ["M9", 252.670, 135.835], ["M9", 252.670, 139.835], ["M9", 252.670, 143.835], ["M9", 252.670, 147.835], ["M9", 252.670, 151.835], ["M9", 262.670, 135.835], ["M9", 262.670, 139.835], ["M9", 262.670, 143.835], ["M9", 262.670, 147.835], ["M9", 262.670, 151.835],
+  ["M9", 292.670, 135.835], ["M9", 292.670, 139.835], ["M9", 292.670, 143.835], ["M9", 292.670, 147.835], ["M9", 292.670, 151.835], ["M9", 302.670, 135.835], ["M9", 302.670, 139.835], ["M9", 302.670, 143.835], ["M9", 302.670, 147.835], ["M9", 302.670, 151.835],
+]
+sources.VSS = [
+  ["M9", 37.670, 15.835], ["M9", 37.670, 19.835], ["M9", 37.670, 23.835], ["M9", 37.670, 27.835], ["M9", 37.670, 31.835],
+  ["M9", 77.670, 15.835], ["M9", 77.670, 19.835], ["M9", 77.670, 23.835], ["M9", 77.670, 27.835], ["M9", 77.670, 31.835],
+  ["M9", 117.670, 15.835], ["M9", 117.670, 19.835], ["M9", 117.670, 23.835], ["M9", 117.670, 27.835], ["M9", 117.670, 31.835],
+  ["M9", 157.670, 15.835], ["M9", 157.670, 19.835], ["M9", 157.670, 23.835], ["M9", 157.670, 27.835], ["M9", 157.670, 31.835],
+  ["M9", 197.670, 15.835], ["M9", 197.670, 19.835], ["M9", 197.670, 23.835], ["M9", 197.670, 27.835], ["M9", 197.670, 31.835],
+  ["M9", 237.670, 15.835], ["M9", 237.670, 19.835], ["M9", 237.670, 23.835], ["M9", 237.670, 27.835], ["M9", 237.670, 31.835],
+  ["M9", 277.670, 15.835], ["M9", 277.670, 19.835], ["M9", 277.670, 23.835], ["M9", 277.670, 27.835], ["M9", 277.670, 31.835],
+  ["M9", 317.670, 15.835], ["M9", 317.670, 19.835], ["M9", 317.670, 23.835], ["M9", 317.670, 27.835], ["M9", 317.670, 31.835],
+  ["M9", 37.670, 55.835], ["M9", 37.670, 59.835], ["M9", 37.670, 63.835], ["M9", 37.670, 67.835], ["M9", 37.670, 71.835],
+  ["M9", 77.670, 55.835], ["M9", 77.670, 59.835], ["M9", 77.670, 63.835], ["M9", 77.670, 67.835], ["M9", 77.670, 71.835],
+  ["M9", 117.670, 55.835], ["M9", 117.670, 59.835], ["M9", 117.670, 63.835], ["M9", 117.670, 67.835], ["M9", 117.670, 71.835],
+  ["M9", 157.670, 55.835], ["M9", 157.670, 59.835], ["M9", 157.670, 63.835], ["M9", 157.670, 67.835], ["M9", 157.670, 71.835],
+  ["M9", 197.670, 55.835], ["M9", 197.670, 59.835], ["M9", 197.670, 63.835], ["M9", 197.670, 67.835], ["M9", 197.670, 71.835],
+  ["M9", 237.670, 55.835], ["M9", 237.670, 59.835], ["M9", 237.670, 63.835], ["M9", 237.670, 67.835], ["M9", 237.670, 71.835],
+  ["M9", 277.670, 55.835], ["M9", 277.670, 59.835], ["M9", 277.670, 63.835], ["M9", 277.670, 67.835], ["M9", 277.670, 71.835],
+  ["M9", 317.670, 55.835], ["M9", 317.670, 59.835], ["M9", 317.670, 63.835], ["M9", 317.670, 67.835], ["M9", 317.670, 71.835],
+  ["M9", 37.670, 95.835], ["M9", 37.670, 99.835], ["M9", 37.670, 103.835], ["M9", 37.670, 107.835], ["M9", 37.670, 111.835],
+  ["M9", 77.670, 95.835], ["M9", 77.670, 99.835], ["M9", 77.670, 103.835], ["M9", 77.670, 107.835], ["M9", 77.670, 111.835],
+  ["M9", 117.670, 95.835], ["M9", 117.670, 99.835], ["M9", 117.670, 103.835], ["M9", 117.670, 107.835], ["M9", 117.670, 111.835],
+  ["M9", 157.670, 95.835], ["M9", 157.670, 99.835], ["M9", 157.670, 103.835], ["M9", 157.670, 107.835], ["M9", 157.670, 111.835],
+  ["M9", 197.670, 95.835], ["M9", 197.670, 99.835], ["M9", 197.670, 103.835], ["M9", 197.670, 107.835], ["M9", 197.670, 111.835],
+  ["M9", 237.670, 95.835], ["M9", 237.670, 99.835], ["M9", 237.670, 103.835], ["M9", 237.670, 107.835], ["M9", 237.670, 111.835],
+  ["M9", 277.670, 95.835], ["M9", 277.670, 99.835], ["M9", 277.670, 103.835], ["M9", 277.670, 107.835], ["M9", 277.670, 111.835],
+  ["M9", 317.670, 95.835], ["M9", 317.670, 99.835], ["M9", 317.670, 103.835], ["M9", 317.670, 107.835], ["M9", 317.670, 111.835],
+  ["M9", 37.670, 135.835], ["M9", 37.670, 139.835], ["M9", 37.670, 143.835], ["M9", 37.670, 147.835], ["M9", 37.670, 151.835],
+  ["M9", 77.670, 135.835], ["M9", 77.670, 139.835], ["M9", 77.670, 143.835], ["M9", 77.670, 147.835], ["M9", 77.670, 151.835],
+  ["M9", 117.670, 135.835], ["M9", 117.670, 139.835], ["M9", 117.670, 143.835], ["M9", 117.670, 147.835], ["M9", 117.670, 151.835],
+  ["M9", 157.670, 135.835], ["M9", 157.670, 139.835], ["M9", 157.670, 143.835], ["M9", 157.670, 147.835], ["M9", 157.670, 151.835],
+  ["M9", 197.670, 135.835], ["M9", 197.670, 139.835], ["M9", 197.670, 143.835], ["M9", 197.670, 147.835], ["M9", 197.670, 151.835],
+  ["M9", 237.670, 135.835], ["M9", 237.670, 139.835], ["M9", 237.670, 143.835], ["M9", 237.670, 147.835], ["M9", 237.670, 151.835],
+  ["M9", 277.670, 135.835], ["M9", 277.670, 139.835], ["M9", 277.670, 143.835], ["M9", 277.670, 147.835], ["M9", 277.670, 151.835],
+  ["M9", 317.670, 135.835], ["M9", 317.670, 139.835], ["M9", 317.670, 143.835], ["M9", 317.670, 147.835], ["M9", 317.670, 151.835],
+]

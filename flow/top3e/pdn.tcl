@@ -75,11 +75,14 @@ foreach left [geometry::m7_pairs $::m7_bands $core_left $core_right] {
 puts "Power grid: $top_pairs M7 pairs at the top, $engine_pairs over the engines"
 
 # M8 and M9 mesh over the whole die, supply and ground straps interleaved
-# every 10 um. The M9 straps stand 5 um from the bump columns of their rail
-# (17.67 um plus 40 um steps for VDD, 20 um further for VSS), so that a
-# strap of the right rail passes under every bump.
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 8.000 -pitch 20.0 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 8.000 -pitch 20.0 -offset 1.590
+# every 5 um, each rail every 10 um. Both layers stop at 2 um a strap, so
+# the mesh gets its metal from the count of straps. The 16 um bump pads
+# then cover at least one M9 strap of their rail wherever they stand, and
+# the M8 straps, the only feed of the engines' M7 straps, meet each of
+# those every 10 um. At 20 um, with 1.0's mesh, the bump feed alone cost
+# up to 1% on this die and the engines' straps up to 1.35%.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 3.000 -pitch 10.0 -offset 1.590
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -95,7 +98,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # The engine's grid ends at its M7 supply pins, which the top's M8 straps
-# cross every 10 um.
+# cross every 5 um.
 define_pdn_grid -name engine -macro -cells gd_engine -voltage_domains CORE -orient {R0}
 add_pdn_connect -grid engine -layers {M7 M8}
 
