@@ -74,6 +74,7 @@ TOP3E_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIVATIVE_BUILD)/top HANDOFF=
                ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) ECO_SCRIPT=$(DERIVATIVE_ECO) \
                VIEW_LIMITS=signoff/gonzalesa_det_3e.limits.toml VIEW_RELEASE=views/2v0 VIEW_REFERENCE= \
                $(foreach corner,ss tt ff,VIEW_BLOCK_LIBS_$(corner)=$(abspath $(ENGINE_VIEWS))/gd_engine_$(call uppercase,$(corner)).lib) \
+               VIEW_BLOCK_FILES="$(foreach kind,v spef,$(abspath $(ENGINE_VIEWS))/gd_engine.$(kind))" \
                FLOW_VIEW_INPUTS="$(foreach corner,SS FF,$(abspath $(ENGINE_VIEWS))/gd_engine_$(corner).arrival)"
 
 # The top synthesizes against the engine's Liberty and places its abstract,
