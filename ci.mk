@@ -23,22 +23,44 @@ FINAL_SPEF      := $(HANDOFF)/final.spef
 # inputs.
 CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest \
                    acceptance acceptance-selftest risks-selftest scan-report scan-report-selftest \
-                   check-views-selftest mutant-proofs mutant-proofs-selftest floorplan-reference-selftest
+                   check-views-selftest floorplan-reference-selftest
+
+# Checks that read only the sources, longest first: lock, design, bench,
+# coverage and mutants of 1.0 and of both 2.0 levels, the proofs of their
+# surviving mutants and the tests of those proofs, 2.0 against 1.1, the
+# grade's constraints and bench, the four-state test, and the tests of the
+# model and of the own checks
+CI_SOURCES      := ci-derivative-top derivative-mutant-proofs ci-function mutant-proofs ci-derivative-engine \
+                   derivative-mutant-proofs-selftest derivative-mutant-97 mutant-proofs-selftest \
+                   derivative-equiv-1v1 ci-grade-function xcheck model-tests ci-selftest
+
+# Threads of each of the two source jobs, beside the flow's THREADS
+CI_SOURCE_THREADS ?= 4
 
 # Threads of the own checks' tools
 CHECK_THREADS   ?= 4
 EQUIV_THREADS   := $(CHECK_THREADS)
 SIM_THREADS     := $(CHECK_THREADS)
 
-.PHONY: ci ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
+.PHONY: ci ci-sources ci-function ci-erasure ci-selftest ci-flow ci-early ci-floorplan ci-slvt own-checks \
         route-selftest check-route eqcheck equiv-selftest scan-shift scan-selftest scan-run xcheck xcheck-selftest xcheck-run
 
-ci: ci-function model-tests ci-selftest xcheck ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-grade-function \
-    ci-derivative
+# One job of .ci/run takes each level's flow in turn with its layout
+# checks, the other runs the source checks.
+ci: ci-sources ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-derivative-flow
 
 # ============================================================================
 # Sources
 # ============================================================================
+
+# The source checks run two at a time in a make of their own. It takes the
+# patched copies as this make left them (-o) and never checks them again,
+# since the flow's makes check the same fingerprints, and two makes that
+# write one at once can fail.
+ci-sources: erasure-sources grade-sources derivative-sources
+	$(MAKE) --no-print-directory -j2 $(foreach copy,erasure grade derivative,-o $(STAMPS)/$(copy)_sources.done) \
+	  CI_THREADS=$(CI_SOURCE_THREADS) CHECK_THREADS=$(CI_SOURCE_THREADS) DERIVATIVE_THREADS=$(CI_SOURCE_THREADS) \
+	  $(CI_SOURCES)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function

@@ -120,19 +120,27 @@ derivative-signoff: derivative-layouts
 # Continuous integration
 # ============================================================================
 
-# Both levels' sources and bench, the proof of 2.0 against 1.1, and each
-# level's flow through detailed routing with the early sign-off of its
-# placed layout, the routing check and equivalence of its routed netlist.
-# The engine runs to its views, which the top reads. Coverage, mutants,
-# the other own checks and both whole sign-off runs are left to make
-# signoff.
-.PHONY: ci-derivative ci-derivative-function ci-derivative-flow
-ci-derivative: ci-derivative-function ci-derivative-flow
+# Both levels' sources, bench, coverage and mutants, the proofs of their
+# surviving mutants with the tests of those proofs, the proof of 2.0
+# against 1.1, and each level's flow through detailed routing with the
+# early sign-off of its placed layout, the routing check and equivalence of
+# its routed netlist. The engine runs to its views, which the top reads.
+# The other own checks and both whole sign-off runs are left to make
+# signoff. make ci runs the source checks in its source job, and
+# ci-derivative-flow after the other flows.
+.PHONY: ci-derivative ci-derivative-function ci-derivative-engine ci-derivative-top ci-derivative-mutants \
+        ci-derivative-flow
+ci-derivative: ci-derivative-function ci-derivative-mutants ci-derivative-flow
 
-ci-derivative-function: derivative-sources
-	signoff run $(ENGINE_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/engine
-	signoff run $(TOP3E_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/top3e
-	$(MAKE) --no-print-directory derivative-equiv-1v1
+ci-derivative-function: ci-derivative-engine ci-derivative-top derivative-equiv-1v1
+
+ci-derivative-engine: derivative-sources
+	signoff run $(ENGINE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/engine
+
+ci-derivative-top: derivative-sources
+	signoff run $(TOP3E_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/top3e
+
+ci-derivative-mutants: derivative-mutant-proofs derivative-mutant-97 derivative-mutant-proofs-selftest
 
 # After release 1.1's stage, so that no two flows run side by side.
 ci-derivative-flow: ci-erasure derivative-sources $(STAMPS)/eco.done
