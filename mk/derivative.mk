@@ -102,7 +102,7 @@ DERIVATIVE_LAYOUT_CHECKS := derivative-checks derivative-layout-checks top3e-sca
 DERIVATIVE_SELFTESTS     := derivative-selftests derivative-layout-selftests top3e-scan-check-selftest \
                             engine-pin-access-selftest engine-view-strips-selftest \
                             derivative-flat-timing-selftest derivative-acceptance-selftest \
-                            derivative-drop-sum-selftest
+                            derivative-drop-sum-selftest derivative-pictures-selftest
 
 .PHONY: derivative-layouts derivative-signoff
 derivative-layouts: engine-views top3e-eco

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # layout_pictures.py
-# Placement, routing and IR-drop pictures of the layout
+# Placement, routing and IR-drop pictures of the layouts
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -66,6 +66,39 @@ ECO_GROUPS = [
     ("masking",   "masking gates",       "#16a02c", r"erasure_mask_"),
     ("other",     "other added cells",   "#d100d1", r""),
 ]
+
+# Units of the engine level; a cell belongs to the first unit whose
+# prefix starts its name, and any other named cell to control.
+ENGINE_UNITS = [
+    ("forward_bm",   "forward branch-metric lane",   "#d94801", ("u_forward_bm",)),
+    ("backward_bm",  "backward branch-metric lane",  "#e6b800", ("u_backward_bm",)),
+    ("forward_acs",  "forward recursion (alpha)",    "#2171b5", ("u_forward_acs",)),
+    ("backward_acs", "backward recursion (beta)",    "#6a51a3", ("u_backward_acs",)),
+    ("reversal",     "reversal buffer, delay line",  "#238b45", ("u_reversal", "g_delay")),
+    ("llr",          "LLR unit",                     "#c51b8a", ("u_llr",)),
+    ("alpha",        "alpha store, 2 macros",        "#17becf", ("u_alpha_store",)),
+    ("control",      "control, pin registers",       "#7f5430", ()),
+]
+ENGINE_SUPPORT = [
+    ("clock",   "clock tree",                  "#000000"),
+    ("buffers", "repair, scan-enable buffers", "#8c8c8c"),
+    ("fill",    "fill, tap, end cells",        "#e3e3e3"),
+    ("other",   "unattributed",                "#00ff00"),
+]
+UNNAMED = re.compile(r"_\d+_$")
+
+# Cells of the 2.0 top that its own floorplan and clock scripts add
+TOP3E_UNITS = [
+    ("level",    "level-table buffers",       "#ff7f0e", ("level_buffer_",)),
+    ("crossing", "channel crossing buffers",  "#2ca02c", ("crossing_launch_", "crossing_buffer_")),
+    ("clock",    "clock tree, engine feeds",  "#000000", ("clkbuf", "engine_clock_feed_", "clock_trunk_buffer")),
+    ("buffers",  "repair, scan-enable buffers", "#8c8c8c", ("max_length",)),
+]
+ENGINE_MASTER = "gd_engine"
+ENGINE_FILL   = "#dde3ee"
+BAND_COLOUR   = "#404040"
+PIN_COLOURS   = {"INPUT": "#006d2c", "OUTPUT": "#a50f15", "INOUT": "#54278f"}
+
 START_LOGIC = "#c4c4c4"
 START_FILL  = "#ececec"
 
@@ -117,6 +150,42 @@ def macro_label(name):
     if name.startswith("u_store"):
         return f"reliability {index}"
     return f"alpha e{ENGINE_NAME.match(name)[1]}/{index}"
+
+
+def starts(name, prefixes):
+    """True if the name is one of the instances or below one of them."""
+    return any(name == prefix or name.startswith((prefix + ".", prefix + "[")) for prefix in prefixes)
+
+
+def engine_class(name):
+    """Drawing class of a cell of the engine level, None for an unnamed cell."""
+    if name.startswith(("FILLER", "TAP_", "PHY_EDGE")):
+        return "fill"
+    if name.startswith("clkbuf"):
+        return "clock"
+    if BUFFER_NAME.match(name) or name.startswith("port_buffer_"):
+        return "buffers"
+    for key, _, _, prefixes in ENGINE_UNITS:
+        if starts(name, prefixes):
+            return key
+    return None if UNNAMED.match(name) else "control"
+
+
+def top3e_class(name):
+    """Drawing class of a cell of the 2.0 top, None for a cell without a unit."""
+    if re.fullmatch(r"g_engine\[\d+\]\.u_engine", name):
+        return "engine"
+    for key, _, _, prefixes in TOP3E_UNITS:
+        if name.startswith(prefixes):
+            return key
+    return name_class(name)
+
+
+def engine_label(name):
+    number = re.search(r"\[(\d+)\]", name)
+    if name.startswith("u_alpha_store"):
+        return f"alpha macro {number[1]}"
+    return f"engine {number[1]}" if number else name
 
 
 # ============================================================================
@@ -260,6 +329,123 @@ def net_names(path):
     return names
 
 
+# DEF orientations as (x, y) of a shape point about the pin's origin
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+         "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+         "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+PIN_SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PIN_PLACE = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+
+
+def read_pins(path):
+    """Pins of a DEF as (name, net, direction, use, [(layer, x0, y0, x1, y1)]) in um."""
+    scale, entries, entry, announced = None, [], None, None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                scale = float(words[3])
+            elif words[0] == "PINS":
+                announced, entry = int(words[1]), ""
+            elif words[0] == "END" and words[1:2] == ["PINS"]:
+                break
+            elif entry is not None:
+                if words[0] == "-" and entry:
+                    entries.append(entry)
+                    entry = ""
+                entry += line
+    if entry:
+        entries.append(entry)
+    if announced is None or len(entries) != announced:
+        raise Unreadable(f"{path}: PINS announces {announced} and holds {len(entries)}")
+
+    pins = []
+    for entry in entries:
+        name = entry.split()[1].replace("\\", "")
+        net = re.search(r"\+\s+NET\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        shapes = []
+        for port in re.split(r"\+\s+PORT\b", entry):
+            place = PIN_PLACE.search(port)
+            if not place:
+                continue
+            if place[3] not in TURNS:
+                raise Unreadable(f"{path}: pin {name} has orientation {place[3]}")
+            x, y = int(place[1]), int(place[2])
+            for layer, *corners in PIN_SHAPE.findall(port):
+                a = TURNS[place[3]](int(corners[0]), int(corners[1]))
+                b = TURNS[place[3]](int(corners[2]), int(corners[3]))
+                shapes.append((layer, (x + min(a[0], b[0])) / scale, (y + min(a[1], b[1])) / scale,
+                               (x + max(a[0], b[0])) / scale, (y + max(a[1], b[1])) / scale))
+        if not shapes:
+            raise Unreadable(f"{path}: pin {name} has no placed shape")
+        pins.append((name, net[1].replace("\\", "") if net else name, direction[1] if direction else "INPUT",
+                     use[1] if use else "SIGNAL", shapes))
+    return pins
+
+
+def open_columns(path, macro, layer):
+    """Size of a macro in a LEF and the x ranges (um) where neither its pins
+    nor its obstructions hold any shape on the layer."""
+    size, rectangles, inside, current = None, [], False, None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif not inside:
+                continue
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "LAYER":
+                current = words[1].rstrip(";")
+            elif words[0] == "RECT" and current == layer:
+                rectangles.append((float(words[1]), float(words[3])))
+            elif words[:2] == ["END", macro]:
+                break
+    if size is None or not rectangles:
+        raise Unreadable(f"{path}: no macro {macro} with shapes on {layer}")
+
+    columns, edge = [], 0.0
+    for left, right in sorted(rectangles):
+        if left > edge:
+            columns.append((edge, left))
+        edge = max(edge, right)
+    if edge < size[0]:
+        columns.append((edge, size[0]))
+    return size, columns
+
+
+def def_bands(path, layer):
+    """Routing blockages on the layer that run the whole height of the die, in um."""
+    scale, die, bands, section = None, None, [], False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                scale = float(words[3])
+            elif words[0] == "DIEAREA":
+                die = [int(value) / scale for value in re.findall(r"-?\d+", line)]
+            elif words[0] == "BLOCKAGES":
+                section = True
+            elif words[0] == "END" and words[1:2] == ["BLOCKAGES"]:
+                break
+            elif section and words[:3] == ["-", "LAYER", layer]:
+                x0, y0, x1, y1 = (int(value) / scale for value in re.findall(r"-?\d+", line.split("RECT")[1]))
+                if min(y0, y1) <= die[1] and max(y0, y1) >= die[3]:
+                    bands.append((min(x0, x1), max(x0, x1)))
+    if not bands:
+        raise Unreadable(f"{path}: no {layer} blockage runs the die's height")
+    return sorted(bands)
+
+
 # ============================================================================
 # Drawing
 # ============================================================================
@@ -267,8 +453,8 @@ def net_names(path):
 class Page:
     """An MVG drawing, with rasters kept as PPM files beside it."""
 
-    def __init__(self, stem):
-        self.stem, self.lines, self.rasters = stem, [], 0
+    def __init__(self, stem, width=WIDTH):
+        self.stem, self.lines, self.rasters, self.width = stem, [], 0, width
 
     def raster(self, pixels, left, top):
         self.rasters += 1
@@ -283,13 +469,14 @@ class Page:
                           f"rectangle {x0:.1f},{y0:.1f} {x1:.1f},{y1:.1f}")
 
     def text(self, x, y, words, size=16, colour="black", anchor="start", font=FONT, turn=0):
+        words = words.replace("'", "\\'")
         self.lines.append(f"push graphic-context font {font} font-size {size} fill {colour} stroke none "
                           f"text-anchor {anchor} translate {x:.1f},{y:.1f} rotate {turn} text 0,0 '{words}' "
                           "pop graphic-context")
 
     def write(self, height):
         with open(f"{self.stem}.mvg", "w") as out:
-            out.write(f"viewbox 0 0 {WIDTH} {height}\nfill white rectangle 0,0 {WIDTH},{height}\n")
+            out.write(f"viewbox 0 0 {self.width} {height}\nfill white rectangle 0,0 {self.width},{height}\n")
             out.write("\n".join(self.lines) + "\n")
 
 
@@ -305,13 +492,13 @@ class Die:
     def at(self, x, y):
         return self.left + (x - self.x0) * self.scale, self.top + (self.y1 - y) * self.scale
 
-    def outline(self, page, cells, stroke, labels=False):
+    def outline(self, page, cells, stroke, labels=False, naming=macro_label):
         for name, master, x0, y0, x1, y1 in cells:
             left, bottom = self.at(x0, y0)
             right, top = self.at(x1, y1)
             page.box(left, top, right, bottom, stroke, width=1.5)
             if labels:
-                page.text((left + right) / 2 + 6, (top + bottom) / 2, macro_label(name), 16, anchor="middle", turn=-90)
+                page.text((left + right) / 2 + 6, (top + bottom) / 2, naming(name), 16, anchor="middle", turn=-90)
 
     def tiles(self, size):
         """Tile counts and each tile's width and height; the last column and row may be narrower."""
@@ -360,13 +547,14 @@ def macros_of(cells):
 # Placement
 # ============================================================================
 
-def attribute(layout, outputs):
+def attribute(layout, outputs, classify=name_class, passive=("clock", "buffers", "fill")):
     """Drawing class of every cell. A cell whose name carries no unit takes the
-    unit of the nearest register or macro that its output reaches."""
+    unit of the nearest register or macro that its output reaches. Cells of
+    the passive classes keep their class and hand on no unit."""
     cells = layout["cells"]
     index = {cell[0]: number for number, cell in enumerate(cells)}
-    named = [name_class(cell[0]) for cell in cells]
-    unit = [None if kind in (None, "clock", "buffers", "fill") else kind for kind in named]
+    named = [classify(cell[0]) for cell in cells]
+    unit = [None if kind is None or kind in passive else kind for kind in named]
     inputs = [[] for _ in cells]
     drivers = []
     for net in layout["nets"]:
@@ -397,8 +585,24 @@ def attribute(layout, outputs):
             if unit[number] is None:
                 found = [unit[drivers[net]] for net in inputs[number] if drivers[net] is not None]
                 unit[number] = next((kind for kind in found if kind), None)
-    return [kind if kind in ("clock", "buffers", "fill") else unit[number] or "other"
-            for number, kind in enumerate(named)]
+    return [kind if kind in passive else unit[number] or "other" for number, kind in enumerate(named)]
+
+
+def unit_raster(page, die, kinds, cells, order, colours, weights):
+    """Cells painted by class, fill first, at four samples a pixel each way;
+    the class that covers most of a pixel, by weight, wins."""
+    fine = 4
+    grid = np.zeros((die.height * fine, die.width * fine), np.uint8)
+    ranked = sorted(zip(kinds, cells), key=lambda pair: pair[0] != "fill")
+    for kind, (name, master, x0, y0, x1, y1) in ranked:
+        left, bottom = die.at(x0, y0)
+        right, top = die.at(x1, y1)
+        left, right = int((left - die.left) * fine), int((right - die.left) * fine)
+        top, bottom = int((top - die.top) * fine), int((bottom - die.top) * fine)
+        grid[top:max(bottom, top + 1), left:max(right, left + 1)] = order.index(kind)
+    blocks = grid.reshape(die.height, fine, die.width, fine)
+    votes = np.stack([(blocks == code).sum(axis=(1, 3)) * weights[code] for code in range(len(order))])
+    page.raster(colours[votes.argmax(axis=0)], die.left, die.top)
 
 
 def placement(options):
@@ -417,20 +621,8 @@ def placement(options):
     page.text(WIDTH / 2, 28, "Placement by unit", 20, anchor="middle", font=BOLD)
     die = Die(layout["die"], MARGIN, 44, WIDTH - 2 * MARGIN)
 
-    # Four samples a pixel each way; the class that covers most of a pixel wins.
-    fine = 4
-    grid = np.zeros((die.height * fine, die.width * fine), np.uint8)
-    ranked = sorted(zip(kinds, layout["cells"]), key=lambda pair: pair[0] != "fill")
-    for kind, (name, master, x0, y0, x1, y1) in ranked:
-        left, bottom = die.at(x0, y0)
-        right, top = die.at(x1, y1)
-        left, right = int((left - die.left) * fine), int((right - die.left) * fine)
-        top, bottom = int((top - die.top) * fine), int((bottom - die.top) * fine)
-        code = order.index("macro") if master.startswith("fakeram") else order.index(kind)
-        grid[top:max(bottom, top + 1), left:max(right, left + 1)] = code
-    blocks = grid.reshape(die.height, fine, die.width, fine)
-    votes = np.stack([(blocks == code).sum(axis=(1, 3)) * weights[code] for code in range(len(order))])
-    page.raster(colours[votes.argmax(axis=0)], die.left, die.top)
+    drawn = ["macro" if cell[1].startswith("fakeram") else kind for kind, cell in zip(kinds, layout["cells"])]
+    unit_raster(page, die, drawn, layout["cells"], order, colours, weights)
     page.box(die.left, die.top, die.left + die.width, die.top + die.height)
     die.outline(page, macros_of(layout["cells"]), "black", labels=True)
 
@@ -456,6 +648,216 @@ def placement(options):
                               "name take the unit of the register they drive.")
     page.write(height)
     print(f"placement: {len(kinds)} cells, " + ", ".join(f"{key} {count}" for key, count in counts.items()))
+
+
+# ============================================================================
+# Levels of release 2.0
+# ============================================================================
+
+def swatches(page, x, y, rows):
+    """Legend rows of (fill, label), or (fill, label, stroke) for an outlined swatch."""
+    for row, (fill, label, *stroke) in enumerate(rows):
+        page.box(x, y + row * 23, x + 16, y + row * 23 + 16, stroke[0] if stroke else "black", fill,
+                 2 if stroke else 1)
+        page.text(x + 26, y + row * 23 + 15, label, 16)
+
+
+def band_overlay(page, die, bands):
+    """Reserved bands as shaded, dashed columns over the panel."""
+    page.lines.append(f"push graphic-context fill {BAND_COLOUR} fill-opacity 0.22 stroke {BAND_COLOUR} "
+                      "stroke-width 1.2 stroke-dasharray 5 3")
+    for left, right in bands:
+        x0, y0 = die.at(left, die.y1)
+        x1, y1 = die.at(right, die.y0)
+        page.lines.append(f"rectangle {x0:.1f},{y0:.1f} {x1:.1f},{y1:.1f}")
+    page.lines.append("pop graphic-context")
+
+
+def pin_ticks(page, die, pins, length=10):
+    """Signal pins as ticks outside the die edge nearest to them; returns the
+    count of each direction."""
+    counts, ticks = {}, {}
+    for name, net, direction, use, shapes in pins:
+        if use != "SIGNAL":
+            continue
+        _, x0, y0, x1, y1 = shapes[0]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        px, py = die.at(x, y)
+        side = min((x - die.x0, "west"), (die.x1 - x, "east"), (y - die.y0, "south"), (die.y1 - y, "north"))[1]
+        edge = {"west": die.left, "east": die.left + die.width, "north": die.top, "south": die.top + die.height}[side]
+        if side in ("west", "east"):
+            end = edge - length if side == "west" else edge + length
+            line = f"line {edge:.1f},{py:.1f} {end:.1f},{py:.1f}"
+        else:
+            end = edge - length if side == "north" else edge + length
+            line = f"line {px:.1f},{edge:.1f} {px:.1f},{end:.1f}"
+        ticks.setdefault(direction, []).append(line)
+        counts[direction] = counts.get(direction, 0) + 1
+    for direction, lines in ticks.items():
+        page.lines.append(f"push graphic-context stroke {PIN_COLOURS.get(direction, 'black')} stroke-width 1")
+        page.lines += lines
+        page.lines.append("pop graphic-context")
+    return counts
+
+
+def pin_rows(counts, pins):
+    layers = sorted({shape[0] for *_, use, shapes in pins if use == "SIGNAL" for shape in shapes})
+    on = " and ".join(", ".join(layers).rsplit(", ", 1))
+    return [("none", f"{direction.lower()} pins ({count}, {on})", PIN_COLOURS.get(direction, "black"))
+            for direction, count in sorted(counts.items())]
+
+
+def tint(colour, share):
+    return "#" + "".join(f"{round(value + (255 - value) * share):02x}" for value in rgb(colour))
+
+
+def engine_placement(options):
+    sizes, outputs, _ = read_lefs(options.lef)
+    layout = read_def(options.def_file, sizes, nets=True)
+    names = {engine_class(cell[0]) for cell in layout["cells"]}
+    missing = [label for key, label, _, _ in ENGINE_UNITS if key not in names]
+    if missing:
+        raise Unreadable(f"{options.def_file}: no cell is named as the unit of {', '.join(missing)}")
+    kinds = attribute(layout, outputs, engine_class)
+    macros = macros_of(layout["cells"])
+    if not macros:
+        raise Unreadable(f"{options.def_file}: no SRAM macro")
+    pins = read_pins(options.def_file)
+    size, columns = open_columns(options.abstract, ENGINE_MASTER, "M7")
+    bands = [(left, right) for left, right in columns if right - left >= 1.0]
+    if not bands:
+        raise Unreadable(f"{options.abstract}: no M7 column of 1 um or more is open over the engine's height")
+    if abs(size[0] - (layout["die"][2] - layout["die"][0])) > 0.01:
+        raise Unreadable(f"{options.abstract}: {ENGINE_MASTER} is {size[0]} um wide, the DEF's die is not")
+
+    palette = {key: colour for key, _, colour, _ in ENGINE_UNITS}
+    palette.update({key: colour for key, _, colour in ENGINE_SUPPORT})
+    order = ["empty", "macro"] + list(palette)
+    weights = np.full(len(order), 2.0)
+    weights[order.index("empty")] = weights[order.index("fill")] = 1
+    colours = np.array([rgb("#ffffff"), rgb(tint(palette["alpha"], 0.6))] + [rgb(palette[key]) for key in order[2:]],
+                       np.uint8)
+
+    width = 1400
+    page = Page(options.out, width)
+    page.text(width / 2, 28, "Engine level: placement by unit, pins and reserved M7 bands", 20,
+              anchor="middle", font=BOLD)
+    die = Die(layout["die"], MARGIN, 86, width - 2 * MARGIN)
+
+    # M7 above the die: the open bands and the supply straps between them
+    strip = die.top - 26
+    straps = {"VDD": 0, "VSS": 0}
+    for left, right in bands:
+        x0, _ = die.at(left, 0)
+        x1, _ = die.at(right, 0)
+        page.box(x0, strip, x1, strip + 14, BAND_COLOUR, BAND_COLOUR)
+    for name, net, direction, use, shapes in pins:
+        if use in ("POWER", "GROUND"):
+            for layer, x0, y0, x1, y1 in shapes:
+                if layer == "M7":
+                    left, _ = die.at(x0, 0)
+                    right, _ = die.at(x1, 0)
+                    page.box(left, strip, max(right, left + 1.5), strip + 14, "none",
+                             "#d62728" if use == "POWER" else "#1f77b4", 0)
+                    straps[net] = straps.get(net, 0) + 1
+    page.text(die.left, strip - 6, "M7 across the engine", 14)
+
+    drawn = ["macro" if cell[1].startswith("fakeram") else kind for kind, cell in zip(kinds, layout["cells"])]
+    unit_raster(page, die, drawn, layout["cells"], order, colours, weights)
+    band_overlay(page, die, bands)
+    page.box(die.left, die.top, die.left + die.width, die.top + die.height)
+    die.outline(page, macros, "black", labels=True, naming=engine_label)
+    counts = pin_ticks(page, die, pins)
+
+    # Legend: units, then the cells that serve them, then pins and M7
+    top = die.top + die.height + 30
+    counts_of = {key: kinds.count(key) for key in palette}
+    units = [(colour, f"{label} ({counts_of[key]})") for key, label, colour, _ in ENGINE_UNITS]
+    support = [(colour, f"{label} ({counts_of[key]})") for key, label, colour in ENGINE_SUPPORT
+               if key != "other" or counts_of["other"]]
+    swatches(page, MARGIN, top, units)
+    swatches(page, MARGIN + 360, top, support)
+    band_width = sum(right - left for left, right in bands)
+    swatches(page, MARGIN + 700, top, pin_rows(counts, pins) + [
+        (tint(BAND_COLOUR, 0.78), f"M7 band left open for the top ({len(bands)}, "
+                                  f"{band_width / size[0] * 100:.0f}% of the width)", BAND_COLOUR),
+        ("#d62728", f"M7 supply strap, VDD ({straps['VDD']})"),
+        ("#1f77b4", f"M7 supply strap, VSS ({straps['VSS']})"),
+        (tint(palette["alpha"], 0.6), "alpha store macro")])
+    height = top + max(len(units), 7) * 23 + 44
+    caption(page, height - 26, f"{options.def_file}, commit {options.commit}. Bands from {options.abstract}.")
+    caption(page, height - 8, "Units by instance name; cells without a unit in their name take the unit "
+                              "of the register they drive. Pin ticks stand outside the die edge.")
+    page.write(height)
+    print(f"engine: {len(kinds)} cells, " + ", ".join(f"{key} {count}" for key, count in counts_of.items())
+          + "; M7 bands " + ", ".join(f"{left:.3f}-{right:.3f}" for left, right in bands)
+          + "; pins " + ", ".join(f"{direction} {count}" for direction, count in sorted(counts.items())))
+
+
+def top3e_placement(options):
+    sizes, outputs, _ = read_lefs(options.lef)
+    layout = read_def(options.def_file, sizes, nets=True)
+    passive = ("clock", "buffers", "fill", "level", "crossing", "engine")
+    kinds = attribute(layout, outputs, top3e_class, passive)
+    engines = [cell for cell in layout["cells"] if cell[1] == ENGINE_MASTER]
+    if not engines:
+        raise Unreadable(f"{options.def_file}: no instance of {ENGINE_MASTER}")
+    pins = read_pins(options.def_file)
+    bands = def_bands(options.bands, "M7")
+
+    palette = {key: colour for key, _, colour in TOP_UNITS}
+    palette.update({key: colour for key, _, colour, _ in TOP3E_UNITS})
+    order = ["empty", "macro", "engine"] + list(palette)
+    weights = np.full(len(order), 2.0)
+    weights[order.index("empty")] = weights[order.index("fill")] = 1
+
+    # The level-table and crossing buffers are few and small among the
+    # repair buffers of the channel, so they win any pixel they half cover.
+    weights[order.index("level")] = weights[order.index("crossing")] = 8
+    colours = np.array([rgb("#ffffff"), rgb("#ffffff"), rgb(ENGINE_FILL)] + [rgb(palette[key]) for key in order[3:]],
+                       np.uint8)
+
+    width = 1200
+    page = Page(options.out, width)
+    page.text(width / 2, 28, "Release 2.0 top level: placement by unit, engines as abstracts", 20,
+              anchor="middle", font=BOLD)
+    die = Die(layout["die"], MARGIN, 52, width - 2 * MARGIN)
+    drawn = ["macro" if cell[1].startswith("fakeram") else "engine" if cell[1] == ENGINE_MASTER else kind
+             for kind, cell in zip(kinds, layout["cells"])]
+    unit_raster(page, die, drawn, layout["cells"], order, colours, weights)
+    band_overlay(page, die, bands)
+    page.box(die.left, die.top, die.left + die.width, die.top + die.height)
+    die.outline(page, macros_of(layout["cells"]), "black", labels=True)
+    die.outline(page, engines, "black")
+    for name, master, x0, y0, x1, y1 in engines:
+        x, y = die.at((x0 + x1) / 2, (y0 + y1) / 2)
+        page.box(x - 50, y - 14, x + 50, y + 12, "black", "white")
+        page.text(x, y + 6, engine_label(name), 18, anchor="middle", font=BOLD)
+    counts = pin_ticks(page, die, pins)
+
+    top = die.top + die.height + 30
+    counts_of = {key: kinds.count(key) for key in palette}
+    labels = {key: label for key, label, _ in TOP_UNITS}
+    labels.update({key: label for key, label, _, _ in TOP3E_UNITS})
+    units = [(palette[key], f"{labels[key]} ({counts_of[key]})")
+             for key in ("samples", "store", "output", "writer", "sequencer", "regs", "apb")]
+    support = [(palette[key], f"{labels[key]} ({counts_of[key]})")
+               for key in ("level", "crossing", "clock", "buffers", "fill", "other")
+               if key != "other" or counts_of["other"]]
+    band_width = sum(right - left for left, right in bands)
+    swatches(page, MARGIN, top, units)
+    swatches(page, MARGIN + 360, top, support)
+    swatches(page, MARGIN + 740, top, [
+        (ENGINE_FILL, f"engine abstract ({len(engines)})", "black"),
+        (tint(BAND_COLOUR, 0.78), f"reserved M7 band ({len(bands)}, {band_width / (die.x1 - die.x0) * 100:.0f}% "
+                                  "of the width)", BAND_COLOUR)] + pin_rows(counts, pins))
+    height = top + max(len(units), len(support)) * 23 + 44
+    caption(page, height - 26, f"{options.def_file}, commit {options.commit}. Bands from {options.bands}.")
+    caption(page, height - 8, "Units by instance name; cells without a unit in their name take the unit "
+                              "of the register they drive.")
+    page.write(height)
+    print(f"top: {len(kinds)} cells, " + ", ".join(f"{key} {count}" for key, count in counts_of.items())
+          + f"; {len(engines)} engines; M7 bands " + ", ".join(f"{left:.3f}-{right:.3f}" for left, right in bands))
 
 
 # ============================================================================
@@ -548,10 +950,26 @@ def ir_drop(options):
         recorded = json.load(text)["inputs"]
     with open(options.toml, "rb") as text:
         settings = tomllib.load(text)
-    sources = settings["power"]["sources"]
+    sources = settings.get("power", {}).get("sources") or {}
     sizes, _, _ = read_lefs(options.lef)
-    layout = read_def(os.path.join(folder, "layout", "final.def"), sizes)
+    layout_path = os.path.join(folder, "layout", "final.def")
+    layout = read_def(layout_path, sizes)
     rails = {rail: read_voltages(os.path.join(folder, "ir", f"{rail}.voltage.csv")) for rail in ("VDD", "VSS")}
+    engines = [cell for cell in layout["cells"] if cell[1] == ENGINE_MASTER]
+
+    # A rail without sources in the configuration is fed over its pin
+    # shapes on their highest layer.
+    feeds = {}
+    unsourced = [rail for rail in rails if not sources.get(rail)]
+    if unsourced:
+        for name, net, direction, use, shapes in read_pins(layout_path):
+            if use in ("POWER", "GROUND") and net in unsourced:
+                feeds.setdefault(net, []).extend(shapes)
+        for rail in unsourced:
+            if not feeds.get(rail):
+                raise Unreadable(f"{layout_path}: {rail} has no pin, and {options.toml} gives it no sources")
+            highest = max(int(shape[0][1:]) for shape in feeds[rail])
+            feeds[rail] = [shape for shape in feeds[rail] if shape[0] == f"M{highest}"]
 
     # Named by the layout that the run read, and by commit when that is the hand-off now.
     # A run with a frozen start reads that DEF too, so the layout is the one
@@ -567,7 +985,8 @@ def ir_drop(options):
     drops = {"VDD": SUPPLY_MV - rails["VDD"][:, 2] * 1000, "VSS": rails["VSS"][:, 2] * 1000}
     high = max(1.0, np.ceil(max(drop.max() for drop in drops.values())))
     page = Page(options.out)
-    page.text(WIDTH / 2, 28, "Static IR drop from bump to cell rail", 20, anchor="middle", font=BOLD)
+    title = "Static IR drop from bump to cell rail" if not unsourced else "Static IR drop from supply pin to cell rail"
+    page.text(WIDTH / 2, 28, title, 20, anchor="middle", font=BOLD)
     top = 64
     for rail, drop in drops.items():
         die = Die(layout["die"], MARGIN, top, WIDTH - 2 * MARGIN)
@@ -580,11 +999,21 @@ def ir_drop(options):
         tiles[np.isinf(tiles)] = np.nan
 
         kind = "drop below 0.7 V" if rail == "VDD" else "rise above 0 V"
+        fed = f"{len(bumps_of(sources[rail]))} bumps" if rail not in unsourced else \
+              f"fed over {len(feeds[rail])} pin shapes on {feeds[rail][0][0]}"
         page.text(MARGIN, top - 8, f"{rail}, {kind}: worst {drop.max():.1f} mV ({drop.max() / SUPPLY_MV * 100:.2f}%), "
-                  f"mean {drop.mean():.1f} mV, {len(bumps_of(sources[rail]))} bumps", 16)
+                  f"mean {drop.mean():.1f} mV, {fed}", 16)
         die.panel(page, tiles, options.tile, YLORRD, 0, high)
         die.outline(page, macros_of(layout["cells"]), "#333333")
-        for bump in bumps_of(sources[rail]):
+        die.outline(page, engines, "black")
+        for name, master, x0, y0, x1, y1 in engines:
+            left, upper = die.at(x0, y1)
+            page.text(left + 6, upper + 18, engine_label(name), 16, font=BOLD)
+        for layer, x0, y0, x1, y1 in feeds.get(rail, []):
+            left, bottom = die.at(x0, y0)
+            right, upper = die.at(x1, y1)
+            page.box(left, upper, right, bottom, stroke="#0050ff", width=1)
+        for bump in bumps_of(sources[rail]) if rail not in unsourced else []:
             xs, ys = [x for x, _ in bump], [y for _, y in bump]
             left, bottom = die.at(min(xs) - 2, min(ys) - 2)
             right, upper = die.at(max(xs) + 2, max(ys) + 2)
@@ -602,12 +1031,19 @@ def ir_drop(options):
                ("% of 0.7 V", lambda tick: f"{tick / SUPPLY_MV * 100:.2f}"))
     legend = WIDTH - 170
     page.box(legend, top + 4, legend + 14, top + 20, stroke="#0050ff", width=2)
-    page.text(legend + 24, top + 18, "bump feed points", 14)
+    page.text(legend + 24, top + 18, "bump feed points" if not unsourced else "supply pins", 14)
     page.lines.append(f"fill none stroke black stroke-width 2 circle {legend + 7},{top + 38} {legend + 14},{top + 38}")
     page.text(legend + 24, top + 43, "worst terminal", 14)
     height = top + 88
-    caption(page, height - 8, f"{named}. Each {options.tile:g} um tile shows its worst cell terminal, "
-            "each macro its one terminal.")
+    if engines:
+        height += 36
+        caption(page, height - 44, f"{named}.")
+        caption(page, height - 26, f"Each {options.tile:g} um tile shows its worst cell terminal, each macro and "
+                                   "engine its one terminal.")
+        caption(page, height - 8, "The drop inside an engine is analysed with the engine level.")
+    else:
+        caption(page, height - 8, f"{named}. Each {options.tile:g} um tile shows its worst cell terminal, "
+                "each macro its one terminal.")
     page.write(height)
     print("ir: " + ", ".join(f"{rail} worst {drop.max():.2f} mV" for rail, drop in drops.items()))
 
@@ -767,22 +1203,29 @@ def eco(options):
 
 def main():
     parser = argparse.ArgumentParser(description="Pictures of the final layout, written as MVG drawings.")
-    parser.add_argument("picture", choices=["placement", "routing", "ir", "eco"])
+    parser.add_argument("picture", choices=["placement", "routing", "ir", "eco", "engine", "top3e"])
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the hand-off")
-    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--lef", nargs="+", action="extend", required=True, help="cell, macro and block LEFs")
     parser.add_argument("--commit", required=True, help="commit of the layout, for the caption")
     parser.add_argument("--out", required=True, help="file name without extension")
     parser.add_argument("--start", help="final DEF that the ECO started from (eco)")
     parser.add_argument("--signoff", help="sign-off run folder (ir)")
     parser.add_argument("--toml", help="sign-off configuration with the power sources (ir)")
+    parser.add_argument("--abstract", help="engine's LEF, whose M7 obstructions leave the bands open (engine)")
+    parser.add_argument("--bands", help="DEF with the top's M7 band blockages (top3e)")
     parser.add_argument("--tile", type=float, default=2.0, help="tile size in um")
     options = parser.parse_args()
     if options.picture == "ir" and not (options.signoff and options.toml):
         parser.error("ir needs --signoff and --toml")
     if options.picture == "eco" and not options.start:
         parser.error("eco needs --start")
+    if options.picture == "engine" and not options.abstract:
+        parser.error("engine needs --abstract")
+    if options.picture == "top3e" and not options.bands:
+        parser.error("top3e needs --bands")
 
-    draw = {"placement": placement, "routing": routing, "ir": ir_drop, "eco": eco}[options.picture]
+    draw = {"placement": placement, "routing": routing, "ir": ir_drop, "eco": eco,
+            "engine": engine_placement, "top3e": top3e_placement}[options.picture]
     try:
         draw(options)
     except (Unreadable, OSError, KeyError) as error:
