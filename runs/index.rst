@@ -57,6 +57,10 @@ R20    494fd2f    2.0 engine and top rebuilt   +5.4 /     0        +8.3 /     9 
 R21    c2408cf    release run, all five        +5.4 /     0        +8.3 /     9 / 85     0      6,184 /     r21_release_2v0_first_pass
                   configurations from a clean  +54.9               +8.3                         4,034
                   checkout, all PASS
+R22    6e1b2f1    2.0 top with M8 and M9       +45.5 /    0        +8.2 /     63         0      4,042       r22_top_grid
+                  every 10 um per rail,        +22.0               +8.1
+                  bump-fed, PASS, flat timing
+                  261 of 261
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -73,15 +77,18 @@ r08_clean_rebuild_report.txt  (report excerpt)      the same for the clean rebui
 r10_release_report.txt        (report excerpt)      both configurations of the release run R10
 r14_release_report.txt        (report excerpt)      the three configurations of the release run R14
 r21_release_report.txt        (report excerpt)      the five configurations of the release run R21
+r22_top_report.txt            (report excerpt)      the top's sign-off, flat checks and drop sum of R22
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance
 1v2_acceptance_paths.txt      make grade-checks     stall and branch-metric paths of the 1.2 layout at
                                                     0.8 ns, R13 layout
 2v0_acceptance_paths.txt      make                  stall and branch-metric paths of the flat 2.0 block,
-                              derivative-acceptance both levels' R20 sign-off runs
-2v0_top_layout.png            make top3e-pictures   the routed 2.0 top of R20, engines as abstracts,
-                              STAGE=6_final         scaled to 1,400 pixels wide
+                              derivative-acceptance the engine's R20 and the top's R22 sign-off runs
+2v0_engine_placement.png      make                  the engine by unit, with its pins, supply straps and
+                              derivative-pictures   the M7 bands left open for the top, R20 layout
+2v0_top_layout.png                                  the 2.0 top by unit, engines as abstracts, R22
+2v0_top_ir_drop.png                                 static drop of the 2.0 top from its bumps, R22
 1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop
 1v2_layout_routing_m5_m6.png                        of the 1.2 layout, R13 layout and sign-off run
 1v2_ir_drop.png

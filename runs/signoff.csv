@@ -44,20 +44,20 @@ gonzalesa_det_1g25,synth_cells,82336
 gonzalesa_det_1g25,timed_endpoints,74535
 gonzalesa_det_1g25,wire_length_um,821734
 gonzalesa_det_3e,bench_throughput_pct,100
-gonzalesa_det_3e,cell_area_um2,4034.43
+gonzalesa_det_3e,cell_area_um2,4042.44
 gonzalesa_det_3e,core_area_um2,55144.6
 gonzalesa_det_3e,die_area_um2,56226.5
 gonzalesa_det_3e,excepted_endpoints,2532
 gonzalesa_det_3e,exceptions,15
-gonzalesa_det_3e,hold_slack_ns,0.008296
+gonzalesa_det_3e,hold_slack_ns,0.00815
 gonzalesa_det_3e,max_delays_ns,0.9009
 gonzalesa_det_3e,multicycles,3
 gonzalesa_det_3e,period_ns,0.9009
-gonzalesa_det_3e,power_mw,140.461
-gonzalesa_det_3e,setup_slack_ns,0.054865
+gonzalesa_det_3e,power_mw,140.56
+gonzalesa_det_3e,setup_slack_ns,0.045495
 gonzalesa_det_3e,synth_cells,13861
 gonzalesa_det_3e,timed_endpoints,23510
-gonzalesa_det_3e,wire_length_um,383722
+gonzalesa_det_3e,wire_length_um,376005
 gonzalesa_det_erasure,bench_throughput_pct,100
 gonzalesa_det_erasure,cell_area_um2,14989.6
 gonzalesa_det_erasure,core_area_um2,42830.2
