@@ -477,7 +477,8 @@ power grid come out equal to 1.0's.
 The plan of the three-engine derivative of release 2.0 was read the same
 way, against the statement of work, the 1.0 architecture, the RTL of the
 top and the engine, run R01 and 1.0's power report and drop. Rows T1 to T8
-below give its findings. Make goals are named as such, and checks of the
+below give its findings, and row T9 a fault found later in the sign-off
+configuration of the first signed-off top. Make goals are named as such, and checks of the
 sign-off command by their name in signoff/gd_engine.toml and
 signoff/gonzalesa_det_3e.toml.
 
@@ -517,10 +518,16 @@ signoff/gonzalesa_det_3e.toml.
      - Engine 0.7% (locked), top 2.0% for its own cells (locked), the top's
        drop at each engine's pins at most 1.3% and the sum for each copy at
        most 2.0%. The engine's grid ends at M7 with its pairs at the top's
-       places, and its analysis is fed only where the top feeds it.
-     - ``ir`` of both levels (R20: engine 0.50%, top 1.26%), make
-       derivative-drop-sum (R20: top at the engines' pins at most 1.003%,
-       sum at most 1.476%)
+       places. Its analysis feeds those straps over their whole length, so
+       the drop sum adds a bound for the drop along each strap between the
+       top's vias (specification, section 14.5), and the top's M8 straps
+       stand 10 um apart on each rail so that every strap is fed at five
+       or six points.
+     - ``ir`` of both levels (R20: engine 0.50%; R22: top 0.92% and 1.20%
+       fed at the bumps), make derivative-drop-sum (R22: top at the
+       engines' pins at most 0.724%, strap bound at most 0.291%, sum at
+       most 1.308%; with M8 20 um apart per rail the bound reached 1.351%),
+       make derivative-drop-sum-selftest
    * - T3
      - ``rst`` and ``fwd_valid`` reach clock-gate enables like ``run``, yet
        were planned as registered, and budgets taken from a flat run of
@@ -547,9 +554,9 @@ signoff/gonzalesa_det_3e.toml.
        top's mean leaf arrival less the engine's insertion delay, tuned
        again on the routed top's extracted wires by its ECO stage.
      - skew and hold on the crossing paths in make derivative-flat-timing
-       at SS and FF (R20: the engines' registers -2.6 to +5.2 ps from the
-       top's mean at FF and -2.6 to +1.3 ps at SS; on R18 and R19 they
-       came 9 to 40 ps late)
+       at SS and FF (R22: the engines' registers -3.2 to +3.8 ps from the
+       top's mean at FF and -3.6 to -2.0 ps at SS; R20: -2.6 to +5.2 ps and
+       -2.6 to +1.3 ps; on R18 and R19 they came 9 to 40 ps late)
    * - T5
      - The flop counts were low: the top holds about 4,670 flops, not
        4,150, and the block about 25,200.
@@ -579,3 +586,14 @@ signoff/gonzalesa_det_3e.toml.
      - CI keeps 1.0's flow and the 1.1 ECO stage beside both levels of
        2.0, and saves time in checks that make signoff repeats.
      - the CI time in the README
+   * - T9
+     - The top's sign-off configuration gave no power sources, so its drop
+       analysis fed every M9 strap over its whole length, while release
+       1.0 is fed at its bumps. Fed at the bumps, the R20 top dropped
+       2.09% on VDD, and 1.44% at an engine's pins.
+     - Serious
+     - The configuration lists release 1.0's bump pattern on this die,
+       written from the floorplan, and the top's M8 and M9 straps stand
+       10 um apart on each rail, interleaved every 5 um.
+     - ``ir`` of the top (R22: 0.92% and 1.20%, fed at 320 and 160
+       points), make derivative-bumps and derivative-bumps-selftest

@@ -16,11 +16,12 @@ Gonzalesa-DET Specification            function, schedule, number formats, memor
                                        of release 1.2
 Gonzalesa-DET Interface                ports, streams, registers (the erasure
                                        mask of 1.1 included), the outcome
-                                       wherever requests meet, and the timing
-                                       of release 1.2
+                                       wherever requests meet, the timing of
+                                       release 1.2, and what changes with the
+                                       three engines of release 2.0
 Gonzalesa-DET Integration Guide        pins, routing over the block, power feed,
-                                       clocks and resets, hand-off views of
-                                       releases 1.0, 1.1 and 1.2
+                                       clocks and resets, test, hand-off views
+                                       of releases 1.0 to 2.0
 Gonzalesa-DET Design Review            faults found in the architecture, in the
                                        1.1 change and in the plan of the 1.25 GHz
                                        grade, their fixes and the runs that

@@ -720,3 +720,440 @@ SDC            func and shift modes at the 1.2 clock, with the reference pin
 The GDS, the netlists, the SPEF and the SDC are built with the LEF and
 Liberty files and held by the manifest. Every release names the block
 ``gonzalesa_det``, so an SoC reads the views of one release only.
+
+---------------------
+13 Release 2.0
+---------------------
+
+13.1 Block
+==========
+
+Release 2.0 is the detector of release 1.1 with three engines. It is
+delivered as one hard block named ``gonzalesa_det``, as releases 1.0 to 1.2
+are, but it is built in two levels. The engine, ``gd_engine``, is laid out
+once and placed three times, unrotated, in the top level
+``gonzalesa_det_3e``, which holds every other unit and fourteen of the
+twenty SRAMs. The SoC sees only the top's outline, pins and views. The
+ports, streams and registers are those of release 1.1, and what software
+must know of the three engines is given in Gonzalesa-DET Interface,
+section 8. The figures that depend on the engine's layout come from
+sign-off run R20 on the layout of commit 494fd2f, which run R21 rebuilt
+byte for byte from a clean checkout. Those that depend on the top's layout
+come from sign-off run R22 on the layout of commit 6e1b2f1, which was timed
+against the engine's R20 run. The main figures are given below.
+
+==============================  ===============================================
+Item                            Value
+==============================  ===============================================
+Die                             335.340 x 167.670 um (56,226 um2), 2:1
+Core                            333.180 x 165.510 um, 1.08 um inside the die
+Engines                         3, each 207.360 x 53.460 um, placed R0 at
+                                x = 72.576 um and y = 5.952, 59.520 and
+                                113.088 um
+SRAM macros                     20 fakeram_256x64, the 8 of the sample buffer
+                                and the 6 of the reliability store in the
+                                top, 2 alpha macros in each engine
+Signal layers                   M2 to M7, with a third of M7 left to the SoC
+Power layers                    M8 and M9 mesh, M5, M6 and M7 straps
+Supplies                        VDD and VSS, 0.7 V nominal
+Utilization                     62.3% at the floorplan, over the whole block
+                                (run R22)
+Power, sustained workload       140.6 mW at TT, engines included (estimate,
+                                run R22, section 13.5)
+Sign-off verdicts               SIGNOFF PASS, 27 checks passed in the engine
+                                (run R20) and 29 at the top (run R22)
+==============================  ===============================================
+
+Data flows west to east. The eight sample buffer macros stand in three
+columns against the north edge in the west, the three engines are stacked
+in the middle above a channel of 4.872 um along the south edge, and the six
+reliability macros stand in two columns in the east, two in each engine's
+row. The derivation of the outline is given in Gonzalesa-DET
+Specification, sections 14.3 and 14.9.
+
+Release 2.0 does not fit a floorplan made for releases 1.0 to 1.2. The
+outline, the pin places, the M7 bands, the supply pins and the bump
+pattern all change. The ports, the pin sides and layers, and the order of
+the pins along each edge are those of release 1.0.
+
+13.2 Pins
+=========
+
+The 255 signal pins lie on 1.0's three edges and layers, as given below.
+The north edge has none. Each pin is a shape 0.024 um wide along the die
+edge and 0.084 um deep, as in 1.0, and the supply pins are described in
+section 13.4.
+
+======  ==================================================  =====  =====
+Edge    Pins                                                Count  Layer
+======  ==================================================  =====  =====
+west    smp_valid, smp_ready, smp_data[71:0]                74     M4
+east    llr_valid, llr_ready, llr_data[59:0]                62     M4
+south   clocks, resets, APB, ``scan_en``, ``test_mode``     119    M5
+        and scan ports
+======  ==================================================  =====  =====
+
+The positions below are pin centers in the LEF of ``views/2v0/``, which
+the project's view check holds equal to the final DEF of the R22 layout,
+as y from the south edge for the west and east pins and as x from the west
+edge for the south pins. No signal pin moved from the R20 layout to R22's.
+The project's floorplan check holds every pin to 1.0's side, layer and
+order.
+
+The sample pins stand below the lowest sample macro (y = 36.72 um) and are
+spread evenly over y = 3.08 to 34.72 um. The LLR pins take the middle third
+of the east edge, y = 57.89 to 109.78 um, beside the middle engine. Both
+follow bit order from north to south, valid and ready first. Snapping to
+the M4 track grid makes single steps 0.384 to 0.432 um on the west edge
+and 0.816 to 0.864 um on the east edge.
+
+==========================  ============  ============  ==========
+Pins, north to south        First (um)    Last (um)     Pitch (um)
+==========================  ============  ============  ==========
+smp_valid, smp_ready        34.524        34.092        0.432
+smp_data[0] to [71]         33.660        3.276         0.428
+llr_valid, llr_ready        109.356       108.540       0.816
+llr_data[0] to [59]         107.676       58.332        0.836
+==========================  ============  ============  ==========
+
+The engines take the middle of the south edge, so the south pins keep
+1.0's order from west to east but stand in two groups. Every pin up to the
+last one that is not a scan port stands west of the engines, next to the
+register block. That group holds ``scan_in[7:0]``, ``scan_out[7:0]``, the
+APB, clock, reset and test pins. The scan ports that follow,
+``scan_in[15:8]`` and ``scan_out[15:8]``, stand east of the engines. The
+groups are given below, with the pins placed at their ends.
+
+===================  ==================  ===========================================  ==========
+Group                Range x (um)        Placed x (um)                                Pitch (um)
+===================  ==================  ===========================================  ==========
+west, 103 pins       2.00 to 70.58       2.316 (``scan_out[0]``) to 70.236            0.666
+                                         (``prdata[10]``)
+east, 16 pins        281.94 to 333.34    283.548 (``scan_in[8]``) to 331.740          3.213
+                                         (``scan_in[14]``)
+===================  ==================  ===========================================  ==========
+
+In the west group single steps are 0.624 or 0.672 um. The clock and reset
+pins stand at x = 31.644 (``clk``), 32.316 (``rst_n``), 32.940
+(``presetn``) and 33.612 um (``pclk``), next to ``scan_en`` at 30.972 um,
+and ``test_mode`` stands at 47.628 um.
+
+13.3 Routing over the block
+===========================
+
+The block routes its signals on M2 to M7 and its power on M5 to M9, as in
+1.0. The SoC must not route over the block on M1 to M6, M8 or M9. On M7, a
+third of the tracks is kept free for the SoC as eight vertical bands, which
+cover the full height of the die, the engines included, and hold no wire
+or via of either level. The top's M7 power pairs and via stacks lie
+between the bands. Each engine brings its own M7 pairs as supply pins at
+the places of the top's pairs, and its abstract leaves the bands open over
+its area.
+
+The bands follow from the rule of section 6 on the new width. The M7 track
+pitch is 0.064 um with the first track 0.016 um from the west edge, so the
+die holds 5,240 M7 tracks. The number of bands is the die width divided by
+40 um and rounded, which gives 8. Each band holds a third of the tracks
+divided by 8 and rounded up, which gives 219 tracks (14.016 um), and band
+b is centered on track round((b + 0.5) x 5,240 / 8). The bands are given
+below, as x from the west edge of the die.
+
+======  =====================  ===============
+Band    x (um)                 Center (um)
+======  =====================  ===============
+0       14.000 to 28.016       21.008
+1       55.920 to 69.936       62.928
+2       97.840 to 111.856      104.848
+3       139.760 to 153.776     146.768
+4       181.680 to 195.696     188.688
+5       223.600 to 237.616     230.608
+6       265.520 to 279.536     272.528
+7       307.440 to 321.456     314.448
+======  =====================  ===============
+
+Together the bands hold 1,752 of the 5,240 tracks (33.4%) and are 112.128
+um wide. Their centers lie 41.92 um apart, and bands 2 to 6 cross the
+engines. The bands differ from 1.0's in number, width and place, so a bus
+planned over a 1.x block must be placed again. The LEF of ``views/2v0/``
+leaves these eight bands open on M7 and closes M1 to M9 everywhere else but
+near the pins. In the R22 layout the floorplan check found none of the
+4,782 M7 signal wires, none of the top's 15,986 M7 shapes and none of the
+294 M7 shapes of the engines' views in a band, and the view check found the
+eight openings of the LEF equal to the routed M7 blockages.
+
+13.4 Supply pins and bumps
+==========================
+
+The grid of the top runs from the cell rails on M1 and M2 through straps on
+M5 and M6 and pairs on M7 to a mesh on M8 and M9. It holds 12 M7 pairs of
+its own between the bands, and each engine brings 20 pairs. The engine's
+grid ends at M7, and the top's M8 straps feed its pairs through vias
+(Gonzalesa-DET Specification, sections 10 and 14.5). The M8 and M9 straps
+are 2 um wide and stand 10 um apart on each rail, the two rails
+interleaved every 5 um. The supply pins are the M9 straps, which run the
+full height of the core (y = 1.071 to 166.599 um), as given by the LEF of
+``views/2v0/``.
+
+Release 1.0's bump pattern (Gonzalesa-DET Specification, section 10) gives
+the map below on the 2.0 outline. Each 16 um pad covers at least one M9
+strap of its rail, and the sign-off model feeds it at points 4 um apart
+along each such strap. The top's sign-off configuration lists these feed
+points, and ``make derivative-bumps`` holds them and this map to the final
+layout.
+
+.. include:: bump_map_3e.rst
+
+13.5 Power and drop
+===================
+
+The power of the sustained workload run of the testbench (14.97 us,
+2,104 nJ) is 140.6 mW in run R22, from the top's sign-off power check at TT
+in the func mode. The top counts each engine with the 25.88 mW of the
+engine's own sign-off run (R20), which is copy 0's power on the same
+workload. The SRAM figures are estimates. They rest on the kit's abstract
+view of the fakeram macro and on the specification's 3.5 mW per SRAM. The
+power is given below by part.
+
+=============================================  ===========  ===========  ===========
+Part                                           Cells (mW)   SRAMs (mW)   Total (mW)
+=============================================  ===========  ===========  ===========
+3 engines, each with its 2 alpha macros        46.99        30.66        77.65
+14 sample buffer and reliability macros                     56.27        56.27
+top logic, clock tree and engine clock feeds   6.64                      6.64
+Block                                          53.63        86.93        140.56
+=============================================  ===========  ===========  ===========
+
+Over the die of 0.0562 mm2 the workload draws about 2.5 W/mm2. The power
+analysis takes its activity from a simulation without cell delays, so
+glitch power is left out.
+
+The specification's 2% per rail is shared between the levels
+(Gonzalesa-DET Specification, section 14.5). An engine cell sees the top's
+drop at the engine's supply pins, the drop along the engine's M7 supply
+straps between the top's vias, and the engine's own drop below its pins.
+The static drop of the sign-off runs is given below.
+
+==============================================  =========  ==================================
+Drop                                            Limit      VDD / VSS
+==============================================  =========  ==================================
+top, from the bumps to every top cell and       2.0%       0.92% / 1.20% (R22)
+macro
+engine, from its pins to every cell             0.7%       0.50% / 0.46% (R20)
+==============================================  =========  ==================================
+
+The top's worst points are an SRAM of the reliability store at
+(315.44, 139.97) um for VDD (6.43 mV) and the first sample buffer SRAM at
+(9.44, 143.90) um for VSS (8.39 mV). The project's drop sum adds, on each
+copy, the top's drop at the engine's pins, a bound for the drop along the
+engine's straps (each strap a resistive line fed at the top's vias and
+loaded by the engine's own currents), and the engine's own drop. Its
+results on the R20 engine and R22 top are given below, in percent of
+0.7 V.
+
+==========================  ====  ======  ==============  ======  =====
+Copy                        Rail  Top at  Along the M7    Engine  Sum
+                                  pins    straps (bound)
+==========================  ====  ======  ==============  ======  =====
+``g_engine[0].u_engine``    VDD   0.443   0.291           0.501   1.235
+``g_engine[0].u_engine``    VSS   0.547   0.130           0.456   1.134
+``g_engine[1].u_engine``    VDD   0.380   0.125           0.501   1.006
+``g_engine[1].u_engine``    VSS   0.724   0.128           0.456   1.308
+``g_engine[2].u_engine``    VDD   0.539   0.113           0.501   1.152
+``g_engine[2].u_engine``    VSS   0.223   0.184           0.456   0.863
+==========================  ====  ======  ==============  ======  =====
+
+Every sum is within 2.0%, and the top's drop at the pins within its 1.3%.
+The bound loads each strap with its own current alone and leaves out the
+sharing between straps through the M6 straps, so it can only be high. The
+SRAM power, and with it every drop figure, is an estimate.
+
+13.6 Clocks, resets and port budgets
+====================================
+
+The clocks are those of section 4: ``clk`` at 0.9009 ns in func and 10 ns
+in shift, and ``pclk`` at 10 ns, asynchronous to ``clk``, at most 17 ns.
+Both run during reset. The top builds its own trees. Each engine's ``clk``
+pin is fed by a buffer chain of its own, tuned so that the engine's
+registers are clocked with the top's mean register arrival (Gonzalesa-DET
+Specification, section 14.6). The insertion delay of the top's trees from
+the clock pin to the top's own register clock pins, at the three corners
+in the func mode of the R22 layout, is given below (the project's own
+clock check).
+
+=========  ======================  ======================  ======================
+Clock      SS, mean (range) ps     TT, mean (range) ps     FF, mean (range) ps
+=========  ======================  ======================  ======================
+clk        407.9 (389.6 to 426.1)  304.8 (291.7 to 318.3)  245.7 (235.5 to 256.3)
+pclk       51.1 (50.2 to 51.9)     36.6 (35.7 to 37.2)     28.6 (27.5 to 29.2)
+=========  ======================  ======================  ======================
+
+In the flat timing of the R20 engine with the R22 top, the mean clock
+arrival at each engine's registers stands -3.6 to -2.0 ps from the top's
+mean at SS and -3.2 to +3.8 ps at FF. The sign-off clock check of run R22
+gives a clk skew of 26.7 ps at the top. The 451 clk registers at the ports
+lie within 12.0 ps of the mean arrival at SS, against the sign-off limit
+of 45.0 ps, and the 56 pclk registers at the APB ports within 0.8 ps. The
+worst slew at a clock-tree pin at SS is 49.4 ps at the top (R22), at the
+clock gate of a sample buffer macro, and 54.3 ps inside the engine (R20),
+against the 60 ps limit. As in 1.0, the port budgets count from the mean
+arrival of the tree, which the hand-off SDC names as a reference pin per
+clock.
+
+The resets are those of section 5, with the same minimum lengths. Both
+synchronizers stand in the top. Each engine takes the top's synchronized
+core reset on its ``rst`` pin as a single-cycle path, so a core reset acts
+in the engines at the same edge as in the top. The wire from ``rst_n`` and
+``presetn`` to the first flop of its synchronizer is bounded to one clk
+period, 0.9009 ns.
+
+The budgets that the SoC side must meet are given below. They are those of
+1.0, and each applies to the input and output delay alike. Every port
+takes the drive of a BUFx2 and, for outputs, a load of 3 fF. The clock and
+reset pins have no budget.
+
+=============================================  ==========  =================
+Ports                                          Clock       External delay
+=============================================  ==========  =================
+sample stream                                  clk         360 ps
+LLR stream                                     clk         450 ps
+APB                                            pclk        4.5 ns
+``scan_in[14:0]``, ``scan_out[14:0]``, func    clk         90.1 ps
+``scan_in[15]``, ``scan_out[15]``, func        pclk        1 ns
+every port, shift                              clk, pclk   4.5 ns
+=============================================  ==========  =================
+
+On the R22 views the port budgets leave at least 12.5 ps of input hold at
+FF, on ``llr_ready``, and 6.6 ps of output hold, on ``llr_data[50]``. The
+project's view check reports these with the other margins. The SoC's own
+hold check at the block's boundary must be made with the 2.0 views.
+
+The LDPC decoder must take one band block of 768 beats every 2,048 clk
+cycles (1.85 us), 4.995 Gbit/s at 4.5 bits per cycle. A decoder that
+refuses beats stalls the block and, through ``smp_ready``, the equalizer.
+With ready held high the sustained workload run measures 100% of 1.5 bits
+per cycle per engine (run R20).
+
+13.7 Test
+=========
+
+The block keeps the 16 chains of section 8 at the same ports, and they
+shift at 100 MHz on both clocks. Each engine has four chains of its own,
+stitched inside its layout. Chain c of the block, for c = 0 to 11, runs
+from its port through 8 top flops, chain c mod 4 of engine c div 4 and 8
+more top flops to its port. Chains 12 to 14 hold the rest of the top's clk
+flops, and chain 15 the pclk flops, so no chain crosses clocks. Their
+lengths in the R22 layout, from the project's scan check, are given below.
+They did not change from the R20 layout. A full load of the clk chains takes 1,727
+shift cycles, 17.27 us at 100 MHz.
+
+==================================  =====  =========================  ======  ==============
+Chains                              Clock  Engine chain, its flops    Flops   Polarity
+==================================  =====  =========================  ======  ==============
+0, 4, 8                             clk    chain 0, 1,710             1,726   non-inverting
+1, 2, 3, 5, 6, 7, 9, 10, 11         clk    chains 1 to 3, 1,711 each  1,727   inverting
+12, 13                              clk    none                       1,471   inverting
+14                                  clk    none                       1,470   non-inverting
+15                                  pclk   none                       59      inverting
+==================================  =====  =========================  ======  ==============
+
+As in 1.0, each scan flop passes its inverted output to the next flop of
+the chain, so a chain with an odd number of flops delivers the complement
+of the bits shifted in. Of the 25,196 flops, 25,192 are on the chains. The
+four outside are the two stages of each reset synchronizer, for the reason
+given in section 8. The engines' chain inputs are held low while
+``scan_en`` is 0, and the test pins are used as given in section 8. On
+the R22 layout the scan check compared every chain with the plan that the
+stitching wrote and found all 16 as planned. The chains were last shifted
+through in a simulation of both levels' routed netlists together at
+100 MHz on both clocks in run R20 (1,823 shifts). That simulation has not
+been run on the R22 top.
+
+13.8 Figures
+============
+
+The figures of the engine's sign-off run R20 and of the top's sign-off run
+R22, each run with ``--record``, and of the project's flat checks on these
+two runs are given below. Run R21 rebuilt the engine's layout byte for byte
+and gave R20's figures. The release run of 2.0 is still to come.
+
+====================================  ======================  ======================  ======================
+Item                                  Engine, run R20         Top, run R22            Whole block, flat
+====================================  ======================  ======================  ======================
+Sign-off verdict                      SIGNOFF PASS, 27        SIGNOFF PASS, 29        flat timing, 261 of
+                                      checks passed           checks passed           261 items passed
+Setup slack, func, SS / TT / FF       +5.4 / +99.1 /          +45.5 / +150.7 /        +22.0 / +150.7 /
+                                      +132.0 ps               +209.0 ps               +184.6 ps
+Hold slack, func, SS / TT / FF        +22.5 / +13.0 /         +25.0 / +14.2 /         +25.0 / +14.1 /
+                                      +8.3 ps                 +8.2 ps                 +8.1 ps
+Setup slack, shift, SS                +4,719.8 ps             +720.0 ps               +719.8 ps
+Stall and branch-metric paths                                                         106 of 106 items
+                                                                                      passed
+Static IR drop, VDD / VSS             0.50% / 0.46%           0.92% / 1.20%, fed at   sum at most 1.308%
+                                      (limit 0.7%)            the bumps (limit 2.0%)  (limit 2.0%), 33 of
+                                                                                      33 items passed
+Power, sustained workload, TT         25.9 mW (estimate)      140.6 mW, engines
+                                                              included (estimate)
+Cells, synthesized                    35,570                  13,861                  120,551
+Flops                                 6,843                   4,667                   25,196
+Cell area                             6,184 um2               4,042 um2
+Wire length                           240,439 um              376,005 um
+Router violations                     0                       0
+DRC, judged rules                     0                       0
+DRC deck, windows run                 36 of 126               116 of 578
+====================================  ======================  ======================  ======================
+
+The whole block's timing comes from the flat timing script, which links
+both netlists with each engine copy's own parasitics, since the top's run
+times the engines through their Liberty views only. The strap term of the
+drop sum is a bound, as section 13.5 states.
+
+The open items of section 10 hold for release 2.0 in kind, with the figures
+of its own runs. The kit's DRC deck ran on a sample of windows, and its
+markers in rules that stock blocks break too are not judged, 17,563 in 11
+rules in the engine (run R20) and 88,058 in 15 rules at the top (run R22).
+The hold margin at FF is about 8 ps at both levels and in the flat timing.
+The surviving mutants of both levels are shown harmless by proof, as
+Gonzalesa-DET Release Notes, section 9 gives.
+
+13.9 Hand-off views
+===================
+
+``make top3e-views`` builds the 2.0 views from the top's ECO layout, with
+the engine's timing views linked, and ``make top3e-views-update`` copies
+the LEF, the Liberty files and the manifest into ``views/2v0/``, under the
+same file names as 1.0's in ``views/``. ``make top3e-check-views`` compares
+the built views with the final layout and the committed manifest. On the
+R22 layout it passed its 12 items: the ports in the LEF, the netlists and
+the Liberty files, the pin edges, order, cover and shapes, the M7 bands,
+the clocks, the manifest's eight hashes and the port budgets at SS, TT and
+FF. The views are given below.
+
+=============  ================================================================
+View           2.0 file
+=============  ================================================================
+LEF            ``views/2v0/gonzalesa_det.lef``, the new outline, with the
+               signal pins, the supply pins on M9, and obstructions on M1 to
+               M9 except near pins and in the eight M7 bands
+Liberty        ``views/2v0/gonzalesa_det_ss.lib``, ``gonzalesa_det_tt.lib``
+               and ``gonzalesa_det_ff.lib``, func mode
+Manifest       ``views/2v0/MANIFEST``, with the SHA-256 of the views below
+GDS            full layout, with the engine's layout merged
+Netlist        routed Verilog netlist of the top, one with logic cells only
+               and one with every cell and its supply pins
+SPEF           the top's extracted parasitics, one set for every corner
+Engine         the engine's routed netlist (``gd_engine.v``) and extracted
+               parasitics (``gd_engine.spef``), from its R20 layout
+SDC            func and shift modes, with the reference pin of each clock
+=============  ================================================================
+
+The limits of section 9 apply. Beyond them, the top's netlists and SPEF
+describe the top level only, in which each engine is an instance of
+``gd_engine``, so the engine's netlist and SPEF are handed off beside them
+and hashed by the same manifest. An SoC that simulates or times the block
+at gate level with parasitics reads both levels. The engine's LEF and
+Liberty files, which the top's build reads, are not handed off, since the
+block's Liberty files model the engines inside the block. The GDS
+holds the fakeram_256x64 cell without shapes, as the kit gives the macro
+an abstract only, and sign-off took the SRAMs as their LEF pins. Every
+release names the block ``gonzalesa_det``, so an SoC reads the views of
+one release only.

@@ -85,7 +85,8 @@ period that follows the block's last forward period.
 Gonzalesa-DET buffers up to two band blocks whether ENABLE is set or not,
 and takes no further beat until detection frees a half. With ready held high
 on the LLR stream and ENABLE set, it accepts one band block per 3,072 cycles
-with two engines, as built, and per 2,048 with three.
+with the two engines of releases 1.0 to 1.2, and per 2,048 with the three
+engines of release 2.0 (section 8).
 
 --------------
 3 LLR stream
@@ -203,8 +204,9 @@ Address                   Name        Access  Reset value                Descrip
 0x100 + 4i, i = 0 to 63   LEVEL[i]    RW*     0x0000_0000                level table entry i
 ========================  ==========  ======  =========================  ======================================
 
-The block as built has two engines, and ID reads 0x4744_5402. With three
-engines it would read 0x4744_5403. ID is the same in releases 1.0, 1.1 and 1.2.
+Releases 1.0, 1.1 and 1.2 have two engines, and ID reads 0x4744_5402 in
+each of them. Release 2.0 has three engines, and ID reads 0x4744_5403
+(section 8).
 The fields are given below. Bits not listed read 0, and writes to them are
 ignored. A LEVEL, ERASE_LOW or ERASE_HIGH write uses only ``pwdata[5:0]``.
 
@@ -574,3 +576,137 @@ section 8.2. The 1.2 Liberty files at SS, TT
 and FF and the 1.2 SDC of the func and shift modes describe this timing. The
 LEF is release 1.0's. The views are listed in Gonzalesa-DET Integration
 Guide, section 12.5.
+
+-----------------------------------
+8 Release 2.0, three engines
+-----------------------------------
+
+Release 2.0 is release 1.1 with three detector engines (``NUM_ENGINES`` =
+3) at the core clock of release 1.0, 0.9009 ns. Its RTL is the 1.1 RTL with
+one patch, which sets the engine count, instantiates the engines without
+parameter overrides and gives the engine scan ports of its own inside the
+block (Gonzalesa-DET Specification, sections 14.1 and 14.9). No port of
+the block is added, removed or changed. The stream formats and handshakes,
+the register map, the erasure mask, the resets, and every rule and outcome
+of sections 1 to 6 are those of release 1.1. Detection results do not
+depend on the engine count (Gonzalesa-DET Specification, section 1), so
+for the same samples, level table, shift and mask, release 2.0 gives the
+LLRs of release 1.1, beat for beat.
+
+The engines' chain inputs are held at 0 while ``scan_en`` is 0, so
+``scan_in`` is not read in functional operation, as in release 1.1, and
+the RTL still ties ``scan_out`` to 0. After stitching, chains 0 to 11 pass
+through the engines and have new lengths, which are given in
+Gonzalesa-DET Integration Guide, section 13.7.
+
+8.1 Rate and schedule
+=====================
+
+Engine e owns 768 / ``NUM_ENGINES`` steps of every band block, cut into
+segments of 64 steps, and runs the forward recursion of one segment in each
+period of 64 run-cycles. A block has eight stripe-passes, so it takes
+8 x 4 = 32 periods, or 2,048 run-cycles, with three engines, against
+8 x 6 = 48 periods and 3,072 run-cycles with two (Gonzalesa-DET
+Specification, sections 3.1 and 3.4). The figures that follow from the
+engine count are given below at 1.11 GHz.
+
+=============================================  ======================  ======================
+Item                                           Release 1.1             Release 2.0
+=============================================  ======================  ======================
+Engines (``NUM_ENGINES``)                      2                       3
+Steps of a band block per engine               384                     256
+Periods of 64 run-cycles per band block        48                      32
+Band block, ready held high on both streams    3,072 cycles (2.77 us)  2,048 cycles (1.85 us)
+Detected bits per cycle                        3.0                     4.5
+Detected bit rate                              3.33 Gbit/s             4.995 Gbit/s
+BUSY high for a single block from idle         3,232 cycles            2,208 cycles
+BLOCKS wraps after 65,536 blocks, ready high   every 181 ms            every 121 ms
+=============================================  ======================  ======================
+
+A block period of 2,048 cycles holds when the next block is buffered in
+time and neither stream stalls, as in section 2. The period of 64
+run-cycles and the engine pipeline are unchanged. Every figure that
+sections 2, 3 and 6 count from a period therefore holds in release 2.0,
+among them the 32 cycles from the start of the sequencer to its first
+forward period, the 95 cycles from the end of a block's last forward
+period to its first LLR beat, and the 128 run-cycles from that end to the
+fall of BUSY.
+
+The LDPC decoder must take the 768 beats of a block every 2,048 cycles to
+keep this rate. A decoder that takes fewer stalls the block through
+``llr_ready`` (section 3), and the sample stream slows with it, while the
+LLRs stay the same.
+
+8.2 Registers
+=============
+
+ID reads 0x4744_5403. Bits 31:8 identify the block as in every release,
+and bits 7:0 give the engine count, 3.
+
+STATUS keeps its fields and their meaning. BUSY is the sequencer's running
+state, and BLOCKS steps once per band block drained, at the edge given in
+section 4.2. Only their timing follows the shorter block. In steady flow
+BLOCKS steps once every 2,048 cycles, so it wraps sooner than in release
+1.1 (section 8.1).
+
+Every other register, with its address, access type, reset value, fields
+and access rule, is that of release 1.1.
+
+8.3 Drivers of release 1.1
+==========================
+
+A driver written for release 1.1 needs no change for release 2.0, on one
+condition. It must identify the block by ID bits 31:8 (0x474454) and take
+the engine count from bits 7:0, as the register map defines ID. A driver
+that compares the whole of ID with 0x4744_5402 rejects release 2.0. The
+items that a 1.1 driver relies on are given below.
+
+=====================  =========================================================================
+Item                   Release 2.0 against release 1.1
+=====================  =========================================================================
+ports                  unchanged in name, width, direction and reset value (section 1)
+register map           unchanged but ID, in address, access type, reset value and fields
+                       (section 4.2)
+level table and SHIFT  unchanged. Written only with ENABLE and BUSY at 0, and otherwise answered
+                       with SLVERR (section 4.4)
+CTRL.ENABLE            unchanged, with the start and stop of detection (section 6.1)
+ERASE_LOW, ERASE_HIGH  unchanged, with the mask timing (sections 3.1, 6.5 and 6.6)
+APB transfer           unchanged, 5 pclk cycles isolated and 6 back to back (section 4.1)
+resets                 unchanged, with the minimum lengths, the 40-cycle guard and the first
+                       access 40 ns after ``rst_n`` rises (sections 5 and 6.3 to 6.7)
+streams                unchanged in format, handshake, stall and block order (sections 2 and 3)
+LLR values             equal beat for beat for the same samples, level table, shift and mask
+block timing           shorter per band block, and BUSY and BLOCKS with it (section 8.1)
+=====================  =========================================================================
+
+A time-out that a 1.1 driver sizes for 3,072 cycles per block still holds,
+because every block ends sooner. A driver that counts blocks from BLOCKS
+must read it at intervals shorter than the time in which it wraps, which
+section 8.1 gives for both releases.
+
+A driver tells the releases apart with two reads, each started at least
+40 ns after ``rst_n`` rises. Their results are given below.
+
+===============  ====================  ================================================
+ID               Read of 0x010         Release
+===============  ====================  ================================================
+0x4744_5402      SLVERR, read data 0   1.0
+0x4744_5402      OKAY                  1.1 or 1.2, which differ only in the clock
+0x4744_5403      OKAY                  2.0
+===============  ====================  ================================================
+
+The testbench, which checks the streams, registers and resets at the ports
+and takes the engine count from ID, ran its twelve runs unchanged on the
+2.0 sources in sign-off run R20. Every run passed on the RTL and on the
+synthesized netlist.
+
+8.4 Timing
+==========
+
+The clocks, the port budgets, the uncertainty, the 5% on-chip variation
+and the level table's multicycle path of two clk cycles are those of
+release 1.0, given in section 7 under releases 1.0 and 1.1. The 2.0
+Liberty files at SS, TT and FF and the 2.0 SDC of the func and shift modes
+describe this timing on the new layout. The block has a new outline, pin
+places and LEF, which are given with the views in Gonzalesa-DET
+Integration Guide, section 13.

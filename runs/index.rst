@@ -83,10 +83,10 @@ erasure_acceptance_paths.txt  make                  stall and branch-metric path
                               erasure-acceptance
 1v2_acceptance_paths.txt      make grade-checks     stall and branch-metric paths of the 1.2 layout at
                                                     0.8 ns, R13 layout
-2v0_acceptance_paths.txt      make                  stall and branch-metric paths of the flat 2.0 block,
-                              derivative-acceptance the engine's R20 and the top's R22 sign-off runs
-2v0_engine_placement.png      make                  the engine by unit, with its pins, supply straps and
-                              derivative-pictures   the M7 bands left open for the top, R20 layout
+2v0_acceptance_paths.txt      make derivative-      stall and branch-metric paths of the flat 2.0 block,
+                              acceptance            the engine's R20 and the top's R22 sign-off runs
+2v0_engine_placement.png      make derivative-      the engine by unit, with its pins, supply straps and
+                              pictures              the M7 bands left open for the top, R20 layout
 2v0_top_layout.png                                  the 2.0 top by unit, engines as abstracts, R22
 2v0_top_ir_drop.png                                 static drop of the 2.0 top from its bumps, R22
 1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop

@@ -94,7 +94,15 @@ The layout checks (floorplan of both levels, SLVT 10.0% at the top and
 ==============
 
 The top's own checks that read its netlist (equivalence, capture, scan
-shift, the four-state test, the chain check) were not run on R22 before the
-release run, which runs them. The engine's sign-off is R20's, since the
-engine did not change, and a ``--release`` run of the engine's R20 layout
-passed (SIGNOFF PASS, 29 passed, goals 2 of 2, record 16 of 16).
+shift, the four-state test) were not run on R22 before the release run,
+which runs them; the chain check (``make top3e-scan-check``) was, and found
+the 16 chains as planned with R20's lengths. The engine's sign-off is
+R20's, since the engine did not change, and a ``--release`` run of the
+engine's R20 layout passed (SIGNOFF PASS, 29 passed, goals 2 of 2, record
+16 of 16).
+
+The layout was built from the working tree of commit e599fb2 with the
+mesh change, which was then committed unchanged as 6e1b2f1; the flat
+reports name e599fb2, the commit checked out when they ran. In the flat
+run the top's share of ``fwd_tag`` at engine 2 is 616.8 ps against its
+620 ps budget (R20: 586.1 ps), the closest of the engine pin budgets.
