@@ -1074,7 +1074,9 @@ been run on the R22 top.
 The figures of the engine's sign-off run R20 and of the top's sign-off run
 R22, each run with ``--record``, and of the project's flat checks on these
 two runs are given below. Run R21 rebuilt the engine's layout byte for byte
-and gave R20's figures. The release run of 2.0 is still to come.
+and gave R20's figures. The release run R23, from a clean checkout of
+release 2.0 (commit 231e621) with the release bars, rebuilt both levels
+byte for byte and gave the same figures.
 
 ====================================  ======================  ======================  ======================
 Item                                  Engine, run R20         Top, run R22            Whole block, flat

@@ -597,7 +597,7 @@ Specification, section 14. The release is identified as given below.
 ==============================  ===============================================
 Item                            Value
 ==============================  ===============================================
-Release                         2.0, release run still to come
+Release                         2.0, commit 231e621, release run R23
 RTL                             frozen at commit 50d2aa4
 Layouts                         engine of commit 494fd2f, top of commit
                                 6e1b2f1
@@ -884,7 +884,8 @@ points), the scan check against the stitching plan and the views check
 were run again and passed. The bump check was seen to fail on a
 configuration with one feed point moved. The project's equivalence and
 capture-mode checks of the top's netlist, the scan shift simulation and
-the four-state start have not been run on the R22 top.
+the four-state start were first run on the R22 top in the release run
+R23.
 
 Run R21 built a clean checkout of commit c2408cf with ``make -j3 signoff``.
 Its verdicts for 2.0 were SIGNOFF PASS for the engine with 28 checks passed
@@ -898,8 +899,19 @@ The checkout is older than the commits that add the views check, the 2.0
 mutant proofs and their self-test, and free SRAM read words in the 1.0 and
 1.1 pair proofs to ``make signoff``. Those goals were run in the project's
 checkout on the same layouts and sources, and passed. R21 ran without the
-release bars, and its top layout has since been replaced by R22's. The
-release run of 2.0 has not been made yet.
+release bars, and its top layout has since been replaced by R22's.
+
+Release 2.0 is commit 231e621. Run R23 built a clean checkout of it with
+``make -j3 signoff SIGNOFF_ARGS=--release`` in 3 h 21 min, exit status 0.
+All five configurations gave SIGNOFF PASS with the release bars, the lock
+and record checks included: the engine with 29 checks passed, its outline
+goal met (11,085 um2), and the top with 30, its outline goal met
+(56,226 um2). The layouts of 1.0, 1.1 and 1.2 are byte for byte their
+releases', the engine's byte for byte R20's and the top's R22's. Every own
+check passed, the top's equivalence, capture-mode, scan shift and
+four-state checks included, and the flat timing (261 of 261), the stall
+and branch-metric report (106 of 106) and the drop sum (33 of 33) gave
+R22's figures.
 
 9.5 Hand-off views
 ==================
@@ -962,8 +974,4 @@ SRAM power, drop and timing        The SRAM views are typical-only abstracts, so
                                    every path that touches a macro are estimates, as in 1.x.
 Surviving mutants                  The eight survivors of both levels are shown harmless by
                                    proof (section 9.3) rather than killed by the bench.
-Release run                        R21 ran on the R20 layouts without the release bars, and the
-                                   top's netlist checks and scan shift simulation have not been
-                                   run on the R22 top. The release run of 2.0, from a clean
-                                   checkout with the release bars, is still to come.
 =================================  ==============================================================

@@ -61,6 +61,10 @@ R22    6e1b2f1    2.0 top with M8 and M9       +45.5 /    0        +8.2 /     63
                   every 10 um per rail,        +22.0               +8.1
                   bump-fed, PASS, flat timing
                   261 of 261
+R23    231e621    release run, all five        +5.4 /     0        +8.3 /     9 / 63     0      6,184 /     r23_release_2v0
+                  configurations from a clean  +45.5 /             +8.2 /                       4,042
+                  checkout with the release    +22.0               +8.1
+                  bars, all PASS; release 2.0
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -78,6 +82,7 @@ r10_release_report.txt        (report excerpt)      both configurations of the r
 r14_release_report.txt        (report excerpt)      the three configurations of the release run R14
 r21_release_report.txt        (report excerpt)      the five configurations of the release run R21
 r22_top_report.txt            (report excerpt)      the top's sign-off, flat checks and drop sum of R22
+r23_release_report.txt        (report excerpt)      the five configurations and 2.0's flat checks of R23
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance

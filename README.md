@@ -22,9 +22,9 @@ typical-only SRAM views and are estimates. For 2.0, the slack of the whole
 block comes from the project's flat timing of the engine's R20 run and the top's R22 run, and
 E and T give the engine's and the top's own sign-off figures.
 
-| Target | Specification | 1.0: R06 on the layout of 88347f2, released as 55ad59f (R07) | 1.1: R09, R10, released as 69cc96a | 1.2: R13 on the layout of 02042c2, R14, released as a40a1e4 | 2.0: engine R20 (layout of 494fd2f), top R22 (layout of 6e1b2f1) |
+| Target | Specification | 1.0: R06 on the layout of 88347f2, released as 55ad59f (R07) | 1.1: R09, R10, released as 69cc96a | 1.2: R13 on the layout of 02042c2, R14, released as a40a1e4 | 2.0: engine R20 (layout of 494fd2f), top R22 (layout of 6e1b2f1), released as 231e621 (R23) |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 29 checks; release bars met in R07 | PASS in R10 with the release bars | PASS, 30 checks; release bars met in R14 | PASS, E 27 checks (R20), T 29 checks (R22) |
+| Verdict | SIGNOFF PASS | PASS, 29 checks; release bars met in R07 | PASS in R10 with the release bars | PASS, 30 checks; release bars met in R14 | PASS, E 27 checks (R20), T 29 checks (R22); release bars met in R23 |
 | Core clock at SS | 0.9009 ns (1.11 GHz); 1.2: 0.8000 ns | 0.9009 ns | 0.9009 ns | 0.8000 ns | 0.9009 ns |
 | Setup slack, SS / FF | >= 0 | +84.5 / +230.7 ps | +84.5 / +230.5 ps | +29.4 / +158.0 ps | +22.0 / +184.6 ps flat (E +5.4 / +132.0, T +45.5 / +209.0) |
 | Hold slack, SS / FF | >= 0 | +26.2 / +6.1 ps | +26.2 / +6.1 ps | +28.3 / +9.0 ps | +25.0 / +8.1 ps flat (E +22.5 / +8.3, T +25.0 / +8.2) |
@@ -40,8 +40,8 @@ E and T give the engine's and the top's own sign-off figures.
 
 ## Status
 
-The status below is that of commit af3f964, and every figure names its
-run. The RTL of 1.0 is frozen at commit 93604fa (`NUM_ENGINES` = 2) with
+The status below is that of commit 231e621, release 2.0, and every figure
+names its run. The RTL of 1.0 is frozen at commit 93604fa (`NUM_ENGINES` = 2) with
 the outline of 295.92 x 147.96 um. The RTL of 2.0 is frozen at commit
 50d2aa4, the 1.1 sources with `derivative/engines3_rtl.patch` as of that
 commit, and with it the outline: a block die of 335.340 x 167.670 um with
@@ -71,12 +71,14 @@ releases PASS), with a LEF byte-equal to 1.0's. Open: hold at FF has 9.0 ps,
 and the clock skew that sign-off reports (46.8 ps) is above the tree's
 40 ps target, though the port-register skew is 18.0 ps.
 
-**2.0** has its engine signed off on R20 and its top on R22, with every
-own check passing on both (flat timing, stall and branch-metric paths, drop
-sum, layout, bump and views checks). R22 rebuilt the top with its M8 and
-M9 straps every 10 um per rail and its drop analysis fed at the bumps, and
-the drop sum now bounds the drop along the engine's M7 straps between the
-top's vias. The hand-off views stand in views/2v0/ (12 of 12 view checks
+**2.0** has its engine signed off on R20 and its top on R22, and is
+released as commit 231e621. A clean checkout of it passed `make -j3 signoff
+SIGNOFF_ARGS=--release` in R23: all five configurations SIGNOFF PASS with
+the release bars and their record checks, every own check passing, the 1.x
+layouts byte-equal to their releases and both 2.0 levels to R20 and R22.
+R22 rebuilt the top with its M8 and M9 straps every 10 um per rail and its
+drop analysis fed at the bumps, and the drop sum bounds the drop along the
+engine's M7 straps between the top's vias. The hand-off views stand in views/2v0/ (12 of 12 view checks
 passed). The open items are these:
 
 - The engine's setup at SS has 5.4 ps of margin, and hold at FF about 8 ps
@@ -85,8 +87,6 @@ passed). The open items are these:
 - SRAM timing, power and drop are estimates, as in 1.x.
 - The surviving mutants (engine 16, 92, 109, top 12, 22, 90, 94, 97) are
   shown harmless by proof rather than killed by the bench.
-- The release run of 2.0 from a clean checkout, with the release bars, is
-  still to come.
 
 The history of each release and its full list of open items are in
 Gonzalesa-DET Release Notes, and every run has a record in
