@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# lp.mk
+# Release 2.1, the three-engine detector at lower power
+# ----------------------------------------------------------------------------
+
+LP_BUILD          := $(BUILD)/lp
+ENGINE_LP_HANDOFF := $(BUILD)/gd_engine_lp
+TOP3E_LP_HANDOFF  := $(BUILD)/gonzalesa_det_3e_lp
+ENGINE_LP_CONFIG  := signoff/gd_engine_lp.toml
+TOP3E_LP_CONFIG   := signoff/gonzalesa_det_3e_lp.toml
+LP_PATCH          := derivative/lp_rtl.patch
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# Release 2.0's patched sources with release 2.1's own patch after them
+$(eval $(call fingerprint,lp_sources,derivative_sources,$(LP_PATCH),))
+
+.PHONY: lp-sources
+lp-sources: $(STAMPS)/lp_sources.done
+
+$(STAMPS)/lp_sources.done: $(STAMPS)/lp_sources.sha $(STAMPS)/derivative_sources.done
+	rm -rf $(LP_BUILD)/rtl $(LP_BUILD)/tb
+	mkdir -p $(LP_BUILD)
+	cp -r $(DERIVATIVE_BUILD)/rtl $(DERIVATIVE_BUILD)/tb $(LP_BUILD)/
+	patch -s -d $(LP_BUILD) -p1 --no-backup-if-mismatch < $(LP_PATCH)
+	touch $@
+
+# ============================================================================
+# Engine level
+# ============================================================================
+
+# The engine is laid out again with release 2.0's scripts and constraints,
+# and the settings of flow/config_engine_lp.mk on top of 2.0's.
+ENGINE_LP_VIEWS        := $(ENGINE_LP_HANDOFF)/views
+ENGINE_LP_FLOW_SCRIPTS := $(ENGINE_FLOW_SCRIPTS) flow/config_engine.mk $(sort $(wildcard flow/lp/*.tcl))
+
+ENGINE_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/engine HANDOFF=$(ENGINE_LP_HANDOFF) \
+                   DESIGN_TOP=gd_engine NUM_ENGINES= VARIANT=base \
+                   FLOW_CONFIG=flow/config_engine_lp.mk DESIGN_JSON=derivative/design_engine_lp.json \
+                   FLOW_SDC=constraints/gd_engine_flow.sdc MODE_SDC=constraints/gd_engine \
+                   FLOW_SCRIPTS="$(ENGINE_LP_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(ENGINE_LP_CONFIG) \
+                   ECO_SCRIPT=$(DERIVATIVE_ECO)
+
+lp-engine-%: lp-sources
+	$(ENGINE_LP_MAKE) $*
+
+.PHONY: lp-engine-views
+lp-engine-views: lp-sources
+	$(ENGINE_LP_MAKE) engine-view-set
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+# Release 2.0's routed top, before its ECO stage, with the low-power
+# engine's views, through the same ECO stage: the engine clock feeds are
+# built again for the new insertion delays.
+TOP3E_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/top HANDOFF=$(TOP3E_LP_HANDOFF) \
+                  DESIGN_TOP=gonzalesa_det NUM_ENGINES=3 VARIANT=engines3 \
+                  FLOW_CONFIG=flow/config_3e.mk DESIGN_JSON=derivative/design_3e_lp.json \
+                  FLOW_SDC=constraints/gonzalesa_det_3e_flow.sdc MODE_SDC=constraints/gonzalesa_det_3e \
+                  FLOW_SCRIPTS="$(TOP3E_FLOW_SCRIPTS)" SIGNOFF_CONFIG=$(TOP3E_LP_CONFIG) \
+                  ENGINE_VIEWS=$(abspath $(ENGINE_LP_VIEWS)) ECO_SCRIPT=$(DERIVATIVE_ECO) \
+                  LP_TOP_FROM=$(abspath $(DERIVATIVE_BUILD)/top/flow) LP_TOP_HANDOFF_FROM=$(TOP3E_HANDOFF) \
+                  FLOW_VIEW_INPUTS="$(foreach corner,SS FF,$(abspath $(ENGINE_LP_VIEWS))/gd_engine_$(corner).arrival)"
+
+.PHONY: lp-top-eco
+lp-top-eco: lp-sources lp-engine-views top3e-final
+	$(TOP3E_LP_MAKE) lp-top-eco-stage
+
+lp-top-%: lp-sources
+	$(TOP3E_LP_MAKE) $*
+
+# The rules below serve the low-power top's own make alone.
+ifneq ($(LP_TOP_FROM),)
+
+LP_TOP_FROM_RESULTS := $(LP_TOP_FROM)/results/asap7/$(DESIGN_TOP)/$(VARIANT)
+LP_TOP_FROM_STAMPS  := $(LP_TOP_FROM)/$(VARIANT)/stamps
+LP_TOP_ENGINE_VIEWS := $(addprefix $(ENGINE_VIEWS)/,gd_engine.lef gd_engine.gds gd_engine.v \
+                         $(foreach corner,SS TT FF,gd_engine_$(corner).lib gd_engine_$(corner).arrival))
+LP_TOP_FROM_FILES   := 6_final.odb 6_final.sdc 6_final.spef
+
+# Redone when 2.0's routed top, the engine's views or the ECO's inputs change
+$(eval $(call fingerprint,lp_top_eco,,$(LP_TOP_FROM_STAMPS)/final.sha $(LP_TOP_ENGINE_VIEWS) $(ECO_INPUTS),))
+
+.PHONY: lp-top-eco-stage
+lp-top-eco-stage: $(STAMPS)/lp_top_eco.done
+
+# The flow builds its technology file for the GDS merge anew, with this
+# level's engine LEF.
+$(STAMPS)/lp_top_eco.done: $(STAMPS)/lp_top_eco.sha
+	rm -rf $(RESULTS) $(WORK)/objects/asap7/$(DESIGN_TOP)/$(VARIANT)
+	mkdir -p $(RESULTS) $(HANDOFF)
+	cp $(addprefix $(LP_TOP_FROM_RESULTS)/,$(LP_TOP_FROM_FILES)) $(RESULTS)/
+	$(ORFS) $(WORK)/objects/asap7/$(DESIGN_TOP)/$(VARIANT)/klayout.lyt
+	$(ORFS) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=7_eco run
+	for file in $(ECO_FILES); do test -s $(RESULTS)/$$file; done
+	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(RESULTS)/7_eco.def \
+	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
+	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/eco_gds.log 2>&1
+	python3 scripts/gds_fixed_stamps.py $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.gds >> $(OUT)/eco_gds.log
+	for kind in odb def v spef gds; do cp $(RESULTS)/7_eco.$$kind $(HANDOFF)/final.$$kind; done
+	cp $(LP_TOP_HANDOFF_FROM)/synth.v $(HANDOFF)/synth.v
+	touch $@
+
+endif
