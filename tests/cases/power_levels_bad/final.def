@@ -1,0 +1,4 @@
+VERSION 5.8 ;
+DESIGN gd_engine ;
+UNITS DISTANCE MICRONS 1000 ;
+END DESIGN
