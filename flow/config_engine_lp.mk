@@ -8,10 +8,10 @@ include $(dir $(DESIGN_CONFIG))config_engine.mk
 LP_TCL := $(FLOW_TCL)/lp
 
 # ============================================================================
-# Clock tree and power recovery
+# Power recovery
 # ============================================================================
 
-# After the tree and its repair, cells on paths with slack are downsized
-# until the slow corner keeps the recovery floor, 5% of the period.
-export POST_CTS_TCL        = $(LP_TCL)/cts.tcl
-export RECOVERY_SLACK_FLOOR = 45
+# Before global routing, cells on paths with slack are downsized until the
+# slow corner keeps the recovery floor, 5% of the period.
+export PRE_GLOBAL_ROUTE_TCL  = $(LP_TCL)/recovery.tcl
+export RECOVERY_SLACK_FLOOR  = 45
