@@ -12,8 +12,8 @@ R24 One branch-metric lane of 2.0 and 2.1 at SS
 =====
 
 The lane ``gd_bm_lane`` of release 2.0 and the same lane with release 2.1's
-patch were each synthesized alone and timed at the SS corner, before any
-engine of 2.1 is laid out. ``make lp-lane-measure`` makes the patched
+patch were each synthesized alone and timed at the SS corner, beside the
+first trial layouts of the 2.1 engine. ``make lp-lane-measure`` makes the patched
 sources of both releases, then for each lane runs the block's synthesis
 script (``tools/synth.tcl``: LVT and SLVT libraries at SS, the flow's barred
 cells and every flop without a scan twin barred, registers kept as written)
