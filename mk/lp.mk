@@ -10,6 +10,19 @@ ENGINE_LP_CONFIG  := signoff/gd_engine_lp.toml
 TOP3E_LP_CONFIG   := signoff/gonzalesa_det_3e_lp.toml
 LP_PATCH          := derivative/lp_rtl.patch
 
+# A layout of the flow's results merged into GDS, with the dates zeroed as
+# the ECO stage does
+#   $(1) results file name without extension
+define lp_gds
+	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(RESULTS)/$(1).def \
+	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/$(1).gds \
+	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/$(1)_gds.log 2>&1
+	python3 scripts/gds_fixed_stamps.py $(RESULTS)/$(1).gds $(RESULTS)/$(1).gds >> $(OUT)/$(1)_gds.log
+endef
+
 # ============================================================================
 # Sources
 # ============================================================================
@@ -34,7 +47,7 @@ $(STAMPS)/lp_sources.done: $(STAMPS)/lp_sources.sha $(STAMPS)/derivative_sources
 # The engine is laid out again with release 2.0's scripts and constraints,
 # and the settings of flow/config_engine_lp.mk on top of 2.0's.
 ENGINE_LP_VIEWS        := $(ENGINE_LP_HANDOFF)/views
-ENGINE_LP_FLOW_SCRIPTS := $(ENGINE_FLOW_SCRIPTS) flow/config_engine.mk $(sort $(wildcard flow/lp/*.tcl))
+ENGINE_LP_FLOW_SCRIPTS := $(ENGINE_FLOW_SCRIPTS) flow/config_engine.mk flow/lp/cts.tcl
 
 ENGINE_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/engine HANDOFF=$(ENGINE_LP_HANDOFF) \
                    DESIGN_TOP=gd_engine NUM_ENGINES= VARIANT=base \
@@ -49,6 +62,31 @@ lp-engine-%: lp-sources
 .PHONY: lp-engine-views
 lp-engine-views: lp-sources
 	$(ENGINE_LP_MAKE) engine-view-set
+
+# The rules below serve the low-power engine's own make alone.
+ifeq ($(FLOW_CONFIG),flow/config_engine_lp.mk)
+
+# Power recovery on the routed layout, after the ECO stage, whose hand-off
+# files it replaces. The views are written from its layout.
+LP_RECOVERY_SCRIPT := flow/lp/recovery.tcl
+LP_RECOVERY_FILES  := 8_recovery.odb 8_recovery.def 8_recovery.v 8_recovery.spef
+
+$(eval $(call fingerprint,lp_recovery,eco,$(LP_RECOVERY_SCRIPT),))
+
+.PHONY: lp-recovery
+lp-recovery: $(STAMPS)/lp_recovery.done
+
+$(STAMPS)/lp_recovery.done: $(STAMPS)/lp_recovery.sha $(STAMPS)/eco.done
+	rm -f $(addprefix $(RESULTS)/,$(LP_RECOVERY_FILES) 8_recovery.gds)
+	$(ORFS) RUN_SCRIPT=$(abspath $(LP_RECOVERY_SCRIPT)) RUN_LOG_NAME_STEM=8_recovery run
+	for file in $(LP_RECOVERY_FILES); do test -s $(RESULTS)/$$file; done
+	$(call lp_gds,8_recovery)
+	for kind in odb def v spef gds; do cp $(RESULTS)/8_recovery.$$kind $(HANDOFF)/final.$$kind; done
+	touch $@
+
+$(ENGINE_VIEW_DIR)/views.done: $(STAMPS)/lp_recovery.done
+
+endif
 
 # ============================================================================
 # Top level
@@ -69,9 +107,6 @@ TOP3E_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/top HANDOFF=$(TOP
 .PHONY: lp-top-eco
 lp-top-eco: lp-sources lp-engine-views top3e-final
 	$(TOP3E_LP_MAKE) lp-top-eco-stage
-
-lp-top-%: lp-sources
-	$(TOP3E_LP_MAKE) $*
 
 # The rules below serve the low-power top's own make alone.
 ifneq ($(LP_TOP_FROM),)
@@ -97,13 +132,7 @@ $(STAMPS)/lp_top_eco.done: $(STAMPS)/lp_top_eco.sha
 	$(ORFS) $(WORK)/objects/asap7/$(DESIGN_TOP)/$(VARIANT)/klayout.lyt
 	$(ORFS) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=7_eco run
 	for file in $(ECO_FILES); do test -s $(RESULTS)/$$file; done
-	GDS_ALLOW_EMPTY="$(call flow_setting,GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(DESIGN_TOP) \
-	  -rd in_def=$(RESULTS)/7_eco.def \
-	  -rd in_files="$(call flow_setting,GDSOAS_FILES)" \
-	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
-	  -rd tech_file=$(call flow_setting,OBJECTS_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/eco_gds.log 2>&1
-	python3 scripts/gds_fixed_stamps.py $(RESULTS)/7_eco.gds $(RESULTS)/7_eco.gds >> $(OUT)/eco_gds.log
+	$(call lp_gds,7_eco)
 	for kind in odb def v spef gds; do cp $(RESULTS)/7_eco.$$kind $(HANDOFF)/final.$$kind; done
 	cp $(LP_TOP_HANDOFF_FROM)/synth.v $(HANDOFF)/synth.v
 	touch $@
