@@ -22,6 +22,8 @@ TOP3E_LAYOUT_DEF     ?= $(TOP3E_HANDOFF)/final.def
 TOP3E_FLOORPLAN_DEF  ?= $(TOP3E_RESULTS)/2_floorplan.def
 TOP3E_NETLIST        ?= $(TOP3E_HANDOFF)/final.v
 TOP3E_SPEF           ?= $(TOP3E_HANDOFF)/final.spef
+ENGINE_FLOW_CONFIG   ?= flow/config_engine.mk
+FLOORPLAN_TOP3E_OPTIONS ?=
 
 .PHONY: derivative-layout-checks derivative-layout-selftests \
         derivative-floorplan-engine derivative-floorplan-engine-selftest \
@@ -70,13 +72,14 @@ derivative-bumps-selftest:
 # gives the length of its chains to the top's.
 FLOORPLAN_ENGINE = python3 scripts/check_floorplan_levels.py --level engine
 FLOORPLAN_TOP3E  = python3 scripts/check_floorplan_levels.py --level top \
-                     --engine-lef $(ENGINE_VIEWS)/gd_engine.lef --engine-config flow/config_engine.mk \
-                     --engine-floorplan $(ENGINE_FLOORPLAN_DEF) --reference $(HANDOFF)/final.def
+                     --engine-lef $(ENGINE_VIEWS)/gd_engine.lef --engine-config $(ENGINE_FLOW_CONFIG) \
+                     --engine-floorplan $(ENGINE_FLOORPLAN_DEF) --reference $(HANDOFF)/final.def \
+                     $(FLOORPLAN_TOP3E_OPTIONS)
 
 derivative-floorplan-engine:
 	mkdir -p $(LAYOUT_CHECKS)
 	$(FLOORPLAN_ENGINE) --def $(ENGINE_LAYOUT_DEF) --floorplan $(ENGINE_FLOORPLAN_DEF) \
-	  --config flow/config_engine.mk | tee $(LAYOUT_CHECKS)/floorplan_engine.log
+	  --config $(ENGINE_FLOW_CONFIG) | tee $(LAYOUT_CHECKS)/floorplan_engine.log
 
 derivative-floorplan-top:
 	mkdir -p $(LAYOUT_CHECKS)

@@ -168,6 +168,27 @@ set groups [list \
   lanes.out    [list $lanes       $lane_loads] \
   level_table  [list $level_table $lanes]]
 
+# Each stage of the lanes as a group of its own, where ACCEPTANCE_LANE_STAGES
+# is set: into the distance registers, distances to quarter squares, and
+# quarter squares to the branch metrics
+if {[info exists ::env(ACCEPTANCE_LANE_STAGES)]} {
+  set distances [registers_matching {*_bm.distance_upper_q* *_bm.distance_own_q* *_bm.distance_lower_q*}]
+  set squares   [registers_matching {*_bm.square_upper_q* *_bm.square_own_q* *_bm.square_lower_q*}]
+  set metrics   [registers_matching [list {*_bm.bm\[*}]]
+
+  say ""
+  say "Lane stage registers"
+  foreach {label objects} [list "distance registers" $distances "quarter square registers" $squares \
+                             "branch metric registers" $metrics] {
+    say [format "  %-24s %6d" $label [llength $objects]]
+    verdict [expr {[llength $objects] > 0}] "objects: $label found"
+  }
+  lappend groups \
+    lanes.distance [list $lane_starts $distances] \
+    lanes.square   [list $distances   $squares] \
+    lanes.metric   [list $squares     $metrics]
+}
+
 # ============================================================================
 # Timing
 # ============================================================================

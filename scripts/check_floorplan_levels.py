@@ -942,7 +942,7 @@ def top_outline(layout, settings, site_sizes):
     return ok, f"{text}, core {box_um(layout, core)} as set"
 
 
-def top_utilization(floorplan, engine_floorplan, masters, site_sizes):
+def top_utilization(floorplan, engine_floorplan, masters, site_sizes, at_most=None):
     core = floorplan.core(site_sizes)
     cells, macros = area_of(floorplan, masters)
     engines = len(macro_boxes(floorplan, masters, ENGINE_MASTER))
@@ -957,7 +957,12 @@ def top_utilization(floorplan, engine_floorplan, masters, site_sizes):
     text = (f"{share:.2f}% of a {core_area:.0f} um2 core ({cells:.0f} um2 of top cells, {engines} engines of "
             f"{engine_cells:.0f} um2 of cells, {srams:.0f} um2 of SRAMs), target {base.UTILIZATION_PCT:g} +/- "
             f"{base.UTILIZATION_TOLERANCE_PCT:g}")
-    ok = engines == ENGINE_COUNT and abs(share - base.UTILIZATION_PCT) <= base.UTILIZATION_TOLERANCE_PCT
+    if at_most is None:
+        ok = abs(share - base.UTILIZATION_PCT) <= base.UTILIZATION_TOLERANCE_PCT
+    else:
+        text = text.split(", target ")[0] + f", at most {at_most:g} in an earlier release's outline"
+        ok = share <= at_most
+    ok = ok and engines == ENGINE_COUNT
     return ok, text if engines == ENGINE_COUNT else f"{engines} engines; {text}"
 
 
@@ -1192,6 +1197,8 @@ def main():
     parser.add_argument("--engine-floorplan", help="the engine's DEF at the floorplan (top)")
     parser.add_argument("--engine-def", help="the engine's placed or routed DEF, for the length of its chains (top)")
     parser.add_argument("--reference", help="release 1.0's DEF, whose pin sides and order the top keeps (top)")
+    parser.add_argument("--utilization-at-most", type=float,
+                        help="starting utilization limit (%%) of a top that keeps an earlier release's outline (top)")
     parser.add_argument("--pending", default="signoff/pending", help="open items; 'none' for none")
     options = parser.parse_args()
 
@@ -1236,7 +1243,7 @@ def main():
                 if not ok:
                     raise Unreadable(f"the engine's chains can't be counted: {text}")
             add("outline", *top_outline(placed, settings, site_sizes))
-            add("utilization", *top_utilization(floorplan, engine_floorplan, masters, site_sizes))
+            add("utilization", *top_utilization(floorplan, engine_floorplan, masters, site_sizes, options.utilization_at_most))
             add("macros", *top_srams(placed, masters, site_sizes))
             add("engines", *top_engines(placed, masters, settings, engine_settings))
             add("keep_outs", *keep_outs(floorplan, masters, technology, [SRAM_MASTER, ENGINE_MASTER]))
