@@ -22,15 +22,15 @@ LP_BLOCK_MAKE     = $(MAKE) --no-print-directory $(LP_BLOCK_LIMITS)
 
 # Checks that read the layouts alone, the flat ones that read both levels'
 # sign-off runs, and the tests of either on bad inputs
-LP_LAYOUT_CHECKS   := lp-eqcheck-engine lp-capture-engine lp-eqcheck-top lp-capture-top \
+LP_LAYOUT_CHECKS   := lp-equiv-engine lp-capture-engine lp-equiv-top lp-capture-top \
                       lp-scan-check lp-scan-shift lp-xcheck lp-layout-checks
 LP_FLAT_CHECKS     := lp-flat-timing lp-acceptance lp-drop-sum
-LP_BLOCK_SELFTESTS := lp-eqcheck-engine-selftest lp-capture-engine-selftest lp-eqcheck-top-selftest \
+LP_BLOCK_SELFTESTS := lp-equiv-engine-selftest lp-capture-engine-selftest lp-equiv-top-selftest \
                       lp-capture-top-selftest lp-scan-check-selftest lp-scan-shift-selftest \
                       lp-flat-timing-selftest lp-acceptance-selftest lp-layout-utilization-selftest
 
-.PHONY: lp-eqcheck-engine lp-capture-engine lp-eqcheck-top lp-capture-top \
-        lp-eqcheck-engine-selftest lp-capture-engine-selftest lp-eqcheck-top-selftest lp-capture-top-selftest \
+.PHONY: lp-equiv-engine lp-capture-engine lp-equiv-top lp-capture-top \
+        lp-equiv-engine-selftest lp-capture-engine-selftest lp-equiv-top-selftest lp-capture-top-selftest \
         lp-scan-check lp-scan-check-selftest lp-scan-shift lp-scan-shift-selftest lp-xcheck lp-layout-checks \
         lp-flat-timing lp-flat-timing-selftest lp-acceptance lp-acceptance-selftest lp-drop-sum \
         lp-layout-utilization-selftest
@@ -55,7 +55,7 @@ LP_TOP_LEVEL    = $(TOP3E_LP_MAKE) $(LP_BLOCK_LIMITS) LEVEL_NETLIST=$(abspath $(
 LP_ENGINE_PROOFS = $(LP_BLOCK_REAL)/engine
 LP_TOP_PROOFS    = $(LP_BLOCK_REAL)/top
 
-lp-eqcheck-engine: lp-sources
+lp-equiv-engine: lp-sources
 	$(LP_ENGINE_LEVEL) derivative-level-proof LEVEL_WORK=$(LP_ENGINE_PROOFS)/function LEVEL_HOLD=scan_en=0
 	echo "PASS  $(LP_ENGINE_PROVED) equals the 2.1 engine's RTL with scan_en 0"
 
@@ -63,7 +63,7 @@ lp-capture-engine: lp-sources
 	$(LP_ENGINE_LEVEL) derivative-level-proof LEVEL_WORK=$(LP_ENGINE_PROOFS)/capture LEVEL_HOLD=scan_en=0
 	echo "PASS  capture mode (scan_en 0) of $(LP_ENGINE_PROVED) equals the 2.1 engine's RTL"
 
-lp-eqcheck-top: lp-sources
+lp-equiv-top: lp-sources
 	$(LP_TOP_LEVEL) derivative-level-proof LEVEL_WORK=$(LP_TOP_PROOFS)/function LEVEL_HOLD="$(TOP3E_FUNCTION)"
 	echo "PASS  $(LP_TOP_PROVED) equals the 2.1 top's RTL with scan_en 0 and test_mode 0"
 
@@ -75,7 +75,7 @@ lp-capture-top: lp-sources
 # of the proofs above: two LLR outputs exchanged, the engine's resets fed
 # from scan_en, the top's resets exchanged, and the reset bypass that only
 # capture mode sees
-lp-eqcheck-engine-selftest: lp-eqcheck-engine
+lp-equiv-engine-selftest: lp-equiv-engine
 	$(LP_ENGINE_LEVEL) derivative-level-rewired LEVEL_FROM=$(LP_ENGINE_PROOFS)/function \
 	  LEVEL_WORK=$(LP_ENGINE_PROOFS)/function_bad LEVEL_REWIRE=tests/cases/derivative_engine_bad/outputs.txt \
 	  LEVEL_HOLD=scan_en=0 LEVEL_EXPECT=1
@@ -87,7 +87,7 @@ lp-capture-engine-selftest: lp-capture-engine
 	  LEVEL_HOLD=scan_en=0 LEVEL_EXPECT=1
 	echo "PASS  the 2.1 engine's capture proof finds the resets fed from scan_en"
 
-lp-eqcheck-top-selftest: lp-eqcheck-top
+lp-equiv-top-selftest: lp-equiv-top
 	$(LP_TOP_LEVEL) derivative-level-rewired LEVEL_FROM=$(LP_TOP_PROOFS)/function \
 	  LEVEL_WORK=$(LP_TOP_PROOFS)/function_bad LEVEL_REWIRE=tests/cases/derivative_top_bad/resets.txt \
 	  LEVEL_HOLD="$(TOP3E_FUNCTION)" LEVEL_EXPECT=1
