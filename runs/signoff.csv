@@ -13,6 +13,20 @@ gd_engine,setup_slack_ns,0.005442
 gd_engine,synth_cells,35570
 gd_engine,timed_endpoints,27896
 gd_engine,wire_length_um,240439
+gd_engine_lp,bench_throughput_pct,100
+gd_engine_lp,cell_area_um2,5477.74
+gd_engine_lp,core_area_um2,10950.6
+gd_engine_lp,die_area_um2,11085.5
+gd_engine_lp,excepted_endpoints,2304
+gd_engine_lp,exceptions,5
+gd_engine_lp,hold_slack_ns,0.010037
+gd_engine_lp,multicycles,3
+gd_engine_lp,period_ns,0.9009
+gd_engine_lp,power_mw,24.049
+gd_engine_lp,setup_slack_ns,0.02832
+gd_engine_lp,synth_cells,32608
+gd_engine_lp,timed_endpoints,26360
+gd_engine_lp,wire_length_um,225537
 gonzalesa_det,bench_throughput_pct,100
 gonzalesa_det,cell_area_um2,14972.1
 gonzalesa_det,core_area_um2,42830.2
