@@ -26,13 +26,15 @@ CI_AFTER_ROUTE  ?= check-route eqcheck equiv-selftest scan-shift scan-selftest \
                    check-views-selftest floorplan-reference-selftest
 
 # Checks that read only the sources, longest first: lock, design, bench,
-# coverage and mutants of 1.0 and of both 2.0 levels, the proofs of their
-# surviving mutants and the tests of those proofs, 2.0 against 1.1, the
-# grade's constraints and bench, the four-state test, and the tests of the
-# model and of the own checks
-CI_SOURCES      := ci-derivative-top derivative-mutant-proofs ci-function mutant-proofs ci-derivative-engine \
-                   derivative-mutant-proofs-selftest derivative-mutant-97 mutant-proofs-selftest \
-                   derivative-equiv-1v1 ci-grade-function xcheck model-tests ci-selftest
+# coverage and mutants of 1.0 and of both 2.1 levels, the proofs of their
+# surviving mutants and the tests of those proofs, the lock and design of
+# both 2.0 levels, 2.0 against 1.1, the grade's constraints and bench, the
+# four-state test, and the tests of the model and of the own checks. The
+# bench, coverage, mutants and mutant proofs of 2.0, whose sources no
+# longer change, run in make signoff alone.
+CI_SOURCES      := ci-lp-top lp-mutant-proofs ci-function mutant-proofs ci-lp-engine \
+                   lp-mutant-proofs-selftest lp-mutant-97 mutant-proofs-selftest ci-derivative-engine \
+                   ci-derivative-top derivative-equiv-1v1 ci-grade-function xcheck model-tests ci-selftest
 
 # Threads of each of the two source jobs, beside the flow's THREADS
 CI_SOURCE_THREADS ?= 4
@@ -47,7 +49,7 @@ SIM_THREADS     := $(CHECK_THREADS)
 
 # One job of .ci/run takes each level's flow in turn with its layout
 # checks, the other runs the source checks.
-ci: ci-sources ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-derivative-flow
+ci: ci-sources ci-flow ci-early ci-floorplan ci-slvt ci-erasure ci-derivative-flow ci-lp-flow
 
 # ============================================================================
 # Sources
@@ -359,7 +361,7 @@ acceptance-1v0: eco
 
 # From a clean checkout this builds the 1.0 layout and its repair round,
 # the 1.1 erasure ECO on it, the 1.25 GHz grade's layout and both levels of
-# release 2.0, the project's own checks of all of them, and then runs the
+# releases 2.0 and 2.1, the project's own checks of all of them, and then runs the
 # sign-off command on each configuration. Every run is made even if an
 # earlier one fails.
 SIGNOFF_THREADS ?= 6
@@ -373,4 +375,5 @@ signoff: own-checks check-route eqcheck equiv-capture mutant-proofs scan-shift x
 	signoff run $(ERASURE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_erasure $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_$(GRADE) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory derivative-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status

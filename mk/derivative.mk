@@ -102,14 +102,15 @@ DERIVATIVE_LAYOUT_CHECKS := derivative-checks derivative-layout-checks top3e-sca
 DERIVATIVE_SELFTESTS     := derivative-selftests derivative-layout-selftests top3e-scan-check-selftest \
                             engine-pin-access-selftest engine-view-strips-selftest \
                             derivative-flat-timing-selftest derivative-acceptance-selftest \
-                            derivative-drop-sum-selftest derivative-pictures-selftest
+                            derivative-drop-sum-selftest derivative-pictures-selftest derivative-mutant-proofs-selftest
 
 .PHONY: derivative-layouts derivative-signoff
 derivative-layouts: engine-views top3e-eco
 
 derivative-signoff: derivative-layouts
 	status=0; \
-	$(MAKE) --no-print-directory -j1 -k $(DERIVATIVE_LAYOUT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(DERIVATIVE_LAYOUT_CHECKS) derivative-mutant-proofs derivative-mutant-97 \
+	  || status=1; \
 	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gd_engine $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(TOP3E_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_3e $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -j1 -k derivative-flat-timing derivative-acceptance derivative-drop-sum || status=1; \
@@ -120,14 +121,13 @@ derivative-signoff: derivative-layouts
 # Continuous integration
 # ============================================================================
 
-# Both levels' sources, bench, coverage and mutants, the proofs of their
-# surviving mutants with the tests of those proofs, the proof of 2.0
-# against 1.1, and each level's flow through detailed routing with the
-# early sign-off of its placed layout, the routing check and equivalence of
-# its routed netlist. The engine runs to its views, which the top reads.
-# The other own checks and both whole sign-off runs are left to make
-# signoff. make ci runs the source checks in its source job, and
-# ci-derivative-flow after the other flows.
+# Both levels' lock and design, the proof of 2.0 against 1.1, and each
+# level's flow through detailed routing with the early sign-off of its
+# placed layout, the routing check and equivalence of its routed netlist.
+# The engine runs to its views, which the top reads. The bench, coverage,
+# mutants and mutant proofs, the other own checks and both whole sign-off
+# runs are left to make signoff. make ci runs the source checks in its
+# source job, and ci-derivative-flow after the other flows.
 .PHONY: ci-derivative ci-derivative-function ci-derivative-engine ci-derivative-top ci-derivative-mutants \
         ci-derivative-flow
 ci-derivative: ci-derivative-function ci-derivative-mutants ci-derivative-flow
@@ -135,10 +135,10 @@ ci-derivative: ci-derivative-function ci-derivative-mutants ci-derivative-flow
 ci-derivative-function: ci-derivative-engine ci-derivative-top derivative-equiv-1v1
 
 ci-derivative-engine: derivative-sources
-	signoff run $(ENGINE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/engine
+	signoff run $(ENGINE_CONFIG) --only lock,design -j $(CI_THREADS) --out $(CI_OUT)/engine
 
 ci-derivative-top: derivative-sources
-	signoff run $(TOP3E_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/top3e
+	signoff run $(TOP3E_CONFIG) --only lock,design -j $(CI_THREADS) --out $(CI_OUT)/top3e
 
 ci-derivative-mutants: derivative-mutant-proofs derivative-mutant-97 derivative-mutant-proofs-selftest
 

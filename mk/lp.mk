@@ -59,9 +59,14 @@ ENGINE_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/engine HANDOFF=$
 lp-engine-%: lp-sources
 	$(ENGINE_LP_MAKE) $*
 
-.PHONY: lp-engine-views
+.PHONY: lp-engine-views lp-engine-check-route
 lp-engine-views: lp-sources
 	$(ENGINE_LP_MAKE) engine-view-set
+
+# The flow's own routing, then the routing again after the recovery
+lp-engine-check-route: lp-sources
+	$(ENGINE_LP_MAKE) check-route
+	$(ENGINE_LP_MAKE) lp-recovery-check-route
 
 # The rules below serve the low-power engine's own make alone.
 ifeq ($(FLOW_CONFIG),flow/config_engine_lp.mk)
@@ -86,7 +91,32 @@ $(STAMPS)/lp_recovery.done: $(STAMPS)/lp_recovery.sha $(STAMPS)/eco.done
 
 $(ENGINE_VIEW_DIR)/views.done: $(STAMPS)/lp_recovery.done
 
+# The router's result and the slack of the recovered layout, in the form of
+# the final stage's report, as for release 1.1's ECO
+LP_ROUTE := $(OUT)/lp_route
+
+lp-recovery-check-route: $(STAMPS)/lp_recovery.done
+	$(call lp_check_route,$(HANDOFF),8_recovery)
+
 endif
+
+# The router's violations and the slack of a stage that routes again on a
+# routed layout
+#   $(1) hand-off folder, $(2) stage's log and report name
+define lp_check_route
+	rm -rf $(LP_ROUTE)
+	mkdir -p $(LP_ROUTE)
+	$(ORFS) RUN_SCRIPT=$(abspath flow/erasure_report.tcl) RUN_LOG_NAME_STEM=$(2)_report \
+	  REPORTS_DIR=$(abspath $(LP_ROUTE)) LOG_DIR=$(abspath $(LP_ROUTE)) \
+	  OR_ARGS="-metrics $(abspath $(LP_ROUTE))/$(2)_report.json" \
+	  ERASURE_DB=$(abspath $(1)/final.odb) ERASURE_SPEF=$(abspath $(1)/final.spef) \
+	  run > $(LP_ROUTE)/run.log 2>&1
+	python3 scripts/check_route.py --reports $(WORK)/reports/asap7/$(DESIGN_TOP)/$(VARIANT) \
+	  --logs $(WORK)/logs/asap7/$(DESIGN_TOP)/$(VARIANT) --route-log $(2).log --route-drc $(2)_drc.rpt \
+	  --timing-report $(abspath $(LP_ROUTE))/8_erasure.rpt \
+	  --timing-metrics $(abspath $(LP_ROUTE))/$(2)_report.json --metrics-stage erasure \
+	  | tee $(LP_ROUTE)/check_route.log
+endef
 
 # ============================================================================
 # Top level
@@ -108,6 +138,10 @@ TOP3E_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/top HANDOFF=$(TOP
 lp-top-eco: lp-sources lp-engine-views top3e-final
 	$(TOP3E_LP_MAKE) lp-top-eco-stage
 
+.PHONY: lp-top-check-route
+lp-top-check-route: lp-top-eco
+	$(TOP3E_LP_MAKE) lp-top-eco-check-route
+
 # The rules below serve the low-power top's own make alone.
 ifneq ($(LP_TOP_FROM),)
 
@@ -120,8 +154,13 @@ LP_TOP_FROM_FILES   := 6_final.odb 6_final.sdc 6_final.spef
 # Redone when 2.0's routed top, the engine's views or the ECO's inputs change
 $(eval $(call fingerprint,lp_top_eco,,$(LP_TOP_FROM_STAMPS)/final.sha $(LP_TOP_ENGINE_VIEWS) $(ECO_INPUTS),))
 
-.PHONY: lp-top-eco-stage
+.PHONY: lp-top-eco-stage lp-top-eco-check-route
 lp-top-eco-stage: $(STAMPS)/lp_top_eco.done
+
+LP_ROUTE := $(OUT)/lp_route
+
+lp-top-eco-check-route: $(STAMPS)/lp_top_eco.done
+	$(call lp_check_route,$(HANDOFF),7_eco)
 
 # The flow builds its technology file for the GDS merge anew, with this
 # level's engine LEF.
@@ -138,3 +177,46 @@ $(STAMPS)/lp_top_eco.done: $(STAMPS)/lp_top_eco.sha
 	touch $@
 
 endif
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# As for release 2.0: both layouts, the own checks that read them alone,
+# the sign-off command on the engine and then on the top, whose levels
+# check needs the engine's PASS, then the checks that read both sign-off
+# runs and the power report against 2.0's, and last the tests of the own
+# checks on bad inputs. Every run is made even if an earlier one fails.
+LP_LAYOUT_OWN_CHECKS := lp-checks lp-engine-check-route lp-top-check-route $(LP_LAYOUT_CHECKS) \
+                        lp-engine-proof lp-mutant-proofs lp-mutant-97
+LP_SELFTESTS         := lp-checks-selftest $(LP_BLOCK_SELFTESTS) lp-power-report-selftest \
+                        lp-engine-proof-selftest lp-mutant-proofs-selftest
+
+.PHONY: lp-layouts lp-signoff
+lp-layouts: lp-engine-views lp-top-eco
+
+lp-signoff: lp-layouts
+	status=0; \
+	$(MAKE) --no-print-directory -j1 -k $(LP_LAYOUT_OWN_CHECKS) || status=1; \
+	signoff run $(ENGINE_LP_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gd_engine_lp $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(TOP3E_LP_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/gonzalesa_det_3e_lp $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(LP_FLAT_CHECKS) lp-power-report || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(LP_SELFTESTS) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# After 2.0's flows, whose routed top the 2.1 top starts from: the engine
+# through detailed routing with the early sign-off of its placed layout,
+# its recovery stage and views, the top's ECO stage with the early sign-off
+# of its layout, the routing checks of every stage that routes, and
+# equivalence of both levels' netlists. The source checks of 2.1
+# (ci-lp-engine, ci-lp-top, the mutant proofs) run in the source job.
+.PHONY: ci-lp-flow
+ci-lp-flow: ci-derivative-flow lp-sources
+	$(ENGINE_LP_MAKE) -j1 ci-early
+	$(MAKE) --no-print-directory -j1 lp-engine-check-route lp-engine-views lp-equiv-engine
+	$(MAKE) --no-print-directory -j1 lp-top-check-route lp-equiv-top
+	signoff run $(TOP3E_LP_CONFIG) --early $(TOP3E_LP_HANDOFF)/final.def -j $(CI_THREADS) --out $(CI_OUT)/lp_top_early
