@@ -72,6 +72,21 @@ gonzalesa_det_3e,setup_slack_ns,0.045495
 gonzalesa_det_3e,synth_cells,13861
 gonzalesa_det_3e,timed_endpoints,23510
 gonzalesa_det_3e,wire_length_um,376005
+gonzalesa_det_3e_lp,bench_throughput_pct,100
+gonzalesa_det_3e_lp,cell_area_um2,4042.89
+gonzalesa_det_3e_lp,core_area_um2,55144.6
+gonzalesa_det_3e_lp,die_area_um2,56226.5
+gonzalesa_det_3e_lp,excepted_endpoints,2532
+gonzalesa_det_3e_lp,exceptions,15
+gonzalesa_det_3e_lp,hold_slack_ns,0.008158
+gonzalesa_det_3e_lp,max_delays_ns,0.9009
+gonzalesa_det_3e_lp,multicycles,3
+gonzalesa_det_3e_lp,period_ns,0.9009
+gonzalesa_det_3e_lp,power_mw,135.066
+gonzalesa_det_3e_lp,setup_slack_ns,0.047404
+gonzalesa_det_3e_lp,synth_cells,13861
+gonzalesa_det_3e_lp,timed_endpoints,23510
+gonzalesa_det_3e_lp,wire_length_um,376012
 gonzalesa_det_erasure,bench_throughput_pct,100
 gonzalesa_det_erasure,cell_area_um2,14989.6
 gonzalesa_det_erasure,core_area_um2,42830.2
