@@ -220,3 +220,29 @@ ci-lp-flow: ci-derivative-flow lp-sources
 	$(MAKE) --no-print-directory -j1 lp-engine-check-route lp-engine-views lp-equiv-engine
 	$(MAKE) --no-print-directory -j1 lp-top-check-route lp-equiv-top
 	signoff run $(TOP3E_LP_CONFIG) --early $(TOP3E_LP_HANDOFF)/final.def -j $(CI_THREADS) --out $(CI_OUT)/lp_top_early
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The 2.1 engine by unit, as 2.0's picture is drawn, and the top's drop
+# from its bumps with the 2.1 engines, from its sign-off run
+LP_PICTURES      := $(LP_BUILD)/pictures
+LP_PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
+LP_PICTURE_FILES := $(LP_PICTURES)/2v1_engine_placement.png $(LP_PICTURES)/2v1_top_ir_drop.png
+
+.PHONY: lp-pictures $(LP_PICTURE_FILES)
+lp-pictures: $(LP_PICTURE_FILES)
+	cp $(LP_PICTURE_FILES) runs/
+	ls -l $(addprefix runs/,$(notdir $(LP_PICTURE_FILES)))
+
+$(LP_PICTURE_FILES): PICTURES = $(LP_PICTURES)
+
+$(LP_PICTURES)/2v1_engine_placement.png: | $(LP_PICTURES)
+	$(call draw_picture,engine,2v1_engine_placement,--abstract $(ENGINE_LP_VIEWS)/gd_engine.lef,$(ENGINE_LP_HANDOFF)/final.def,$(LP_PICTURE_COMMIT))
+
+$(LP_PICTURES)/2v1_top_ir_drop.png: | $(LP_PICTURES)
+	$(call draw_picture,ir,2v1_top_ir_drop,--lef $(ENGINE_LP_VIEWS)/gd_engine.lef --signoff $(BUILD)/signoff/gonzalesa_det_3e_lp --toml $(TOP3E_LP_CONFIG),$(TOP3E_LP_HANDOFF)/final.def,$(LP_PICTURE_COMMIT))
+
+$(LP_PICTURES):
+	mkdir -p $@
