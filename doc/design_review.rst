@@ -597,3 +597,96 @@ signoff/gonzalesa_det_3e.toml.
        10 um apart on each rail, interleaved every 5 um.
      - ``ir`` of the top (R22: 0.92% and 1.20%, fed at 320 and 160
        points), make derivative-bumps and derivative-bumps-selftest
+
+The plan of the power recovery of release 2.1 was read the same way,
+against release 2.0's sign-off runs R20 and R22, its flat timing and the
+lane's RTL. Rows P1 to P9 below give its findings. Make goals are named as
+such, and checks of the sign-off command by their name in
+signoff/gd_engine_lp.toml and signoff/gonzalesa_det_3e_lp.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Merging the distance and square stages would put level selection,
+       subtractor, squarer and clamp in one stage. The distance stage alone
+       keeps 79.4 ps at SS in 2.0's flat timing, and the squarer was the
+       lane's worst path in earlier layouts, so the merged stage would miss
+       the clock, and a fourth stage would move the engine's outputs.
+     - Serious
+     - 2.0's cut is kept and the registers narrowed: a distance in 6 bits
+       at the code of 32, a quarter square in 9 bits, 192 flops a lane.
+       One lane was synthesized and timed at SS first. Sizing, clock tree
+       and repair buffers give the rest of the saving.
+     - run R24 (stage 1 +97.6 ps after buffering), the engine's ``slack``
+       (R25d), make lp-acceptance (lane stages at SS and FF)
+   * - P2
+     - The planned proof of 2.1's engine against 2.0's at its ports was of
+       a false property: with the register moved, a level-table change one
+       cycle after capture gives the two engines different levels, and
+       after a reset unreset lane registers feed the recursion while
+       ``llr_valid`` is low.
+     - Serious
+     - The proof assumes ``scan_en`` 0 and ``levels`` constant while any
+       lane stage holds a valid step, and compares ``llr_value`` only where
+       ``llr_valid`` is high. A counterexample fails it, and an undecided
+       proof is an open item.
+     - make lp-engine-proof and lp-engine-lockstep, the locked bench
+       (``bench`` of both levels)
+   * - P3
+     - ``power_mw`` includes the SRAMs, and at the top each engine copy at
+       its own run's power, so goals of 10% below 2.0 on each level would
+       ask 2.59 mW of the engine and 14.1 mW of the top, while the whole
+       target is 5.1 mW.
+     - Serious
+     - The goals come from the block's standard-cell saving, all of it
+       from the engines: engine at most 24.09 mW, top at most 135.19 mW,
+       from 2.0's power report.
+     - ``goals`` of both levels, make derivative-power-report (which
+       fails a goal above the derived figure) and lp-power-report
+   * - P4
+     - The engine's chains shrink to 1,614 or 1,615 flops, so 2.0's test
+       patterns do not apply to 2.1 while the ID stays the same.
+     - Minor
+     - The specification gives 2.1's chain lengths, and the integration
+       guide of 2.1, with its hand-off views, is to say that 2.1 needs its
+       own patterns.
+     - make lp-scan-check (chains 0 to 11 of 1,630 or 1,631 flops) and
+       lp-scan-shift
+   * - P5
+     - The top's feed to engine 2 is already at its shortest, and the plan
+       bounded no insertion delay.
+     - Minor
+     - The engine's insertion delay stays at or under 2.0's at each corner.
+     - make lp-flat-timing (one line a corner against 2.0's own runs),
+       the engine's clock arrival (R25d: 247.0 ps at SS against 272)
+   * - P6
+     - The saving of a lane counted the clock network twice, and 1.07 uW
+       was the average flop, not an open one.
+     - Minor
+     - Corrected in the estimate. The power reports measure each kind.
+     - make derivative-power-report and lp-power-report
+   * - P7
+     - Glitch power, which sign-off does not count, is in no saving.
+     - Minor
+     - The power reports and the specification say so beside each figure.
+     - make lp-power-report
+   * - P8
+     - "Proved equal to its synthesized netlist" fell short of CI's proof
+       of the last netlist against the RTL.
+     - Minor
+     - Each level's hand-off netlist is proved equal to its RTL.
+     - make lp-equiv-engine and lp-equiv-top, in CI and make signoff
+   * - P9
+     - The 2.1 top starts from 2.0's routed top, so no 2.0 flow can leave
+       CI, and the time has to come from checks that make signoff repeats.
+     - Minor
+     - 2.0's bench, coverage, mutants and mutant proofs leave CI for make
+       signoff, and 2.1's take their place.
+     - the CI time in the README
