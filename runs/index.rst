@@ -65,6 +65,22 @@ R23    231e621    release run, all five        +5.4 /     0        +8.3 /     9 
                   configurations from a clean  +45.5 /             +8.2 /                       4,042
                   checkout with the release    +22.0               +8.1
                   bars, all PASS; release 2.0
+R24    dfe57b9    2.1 lane alone, synthesized  +97.6      n/a        n/a        n/a        n/a    1,597       r24_lane_measure
+                  and timed at SS (stage 1)    (2.0:
+                                               +138.0)
+R25a   none       2.1 engine, lane patch       +40.6      0        +6.5       n/a        0      n/a         r25_lp_engine
+                  alone, partial sign-off
+R25b   none       2.1 engine, recovery before  +3.2       0        +11.3      n/a        0      n/a         r25_lp_engine
+                  global routing (dropped)
+R25c   none       2.1 engine, leaf sizing and  +45.8      0        +9.9       n/a        0      n/a         r25_lp_engine
+                  routed recovery
+R25d   e4b0ff8    2.1 engine with pin          +28.3      0        +10.0      14         0      5,478       r25_lp_engine
+                  buffers, sign-off PASS,
+                  24.049 mW, recorded
+R26    e4b0ff8    2.1 top, ECO stage on R22,   +47.4 /    0        +8.2 /     63         0      4,043       r26_lp_signoff
+                  PASS, 135.07 mW, recorded;   +49.3               +8.1
+                  flat 264 of 264, block
+                  cells -10.2%
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
@@ -83,6 +99,7 @@ r14_release_report.txt        (report excerpt)      the three configurations of 
 r21_release_report.txt        (report excerpt)      the five configurations of the release run R21
 r22_top_report.txt            (report excerpt)      the top's sign-off, flat checks and drop sum of R22
 r23_release_report.txt        (report excerpt)      the five configurations and 2.0's flat checks of R23
+r26_lp_signoff_report.txt     (report excerpt)      both 2.1 levels' sign-off runs, R25d and R26
 erasure_eco.png               make erasure-picture  cells and wires that the 1.1 ECO adds, R09 layout
 erasure_acceptance_paths.txt  make                  stall and branch-metric paths of the 1.1 layout
                               erasure-acceptance
@@ -94,6 +111,14 @@ erasure_acceptance_paths.txt  make                  stall and branch-metric path
                               pictures              the M7 bands left open for the top, R20 layout
 2v0_top_layout.png                                  the 2.0 top by unit, engines as abstracts, R22
 2v0_top_ir_drop.png                                 static drop of the 2.0 top from its bumps, R22
+2v0_power_report.txt          make derivative-      2.0's power by unit and kind, R20 and R22, and the
+                              power-report          goals of 2.1 derived from it
+2v1_power_report.txt          make lp-power-report  2.1's power beside 2.0's by unit and kind, R25d and
+                                                    R26, and the block's saving
+2v1_acceptance_paths.txt      make lp-acceptance    stall, branch-metric and lane-stage paths of the
+                                                    flat 2.1 block, R25d and R26
+2v1_engine_placement.png      make lp-pictures      the 2.1 engine by unit, R25d layout
+2v1_top_ir_drop.png                                 static drop of the 2.1 top from its bumps, R26
 1v2_layout_placement.png      make grade-pictures   placement by unit, M5 and M6 use, and static drop
 1v2_layout_routing_m5_m6.png                        of the 1.2 layout, R13 layout and sign-off run
 1v2_ir_drop.png
