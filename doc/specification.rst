@@ -1623,3 +1623,130 @@ Engine die                  207.360 x 53.460 um, core inset 0.216 um
 Engine places               x 72.576, y 5.952, 59.520 and 113.088, R0
 South channel               4.872 um, 18 rows, under the engines
 ==========================  ==============================================
+
+15 Release 2.1, power recovery
+-----------------------------------
+
+15.1 Changes
+============
+
+Added in 2.1. Release 2.1 is release 2.0 with the standard-cell power of
+the sustained workload at least 10% lower. Its function, LLRs, clocks,
+modes, port budgets, outline, pins, SRAMs, M7 reservation, drop split,
+register map and ID are those of 2.0, and the top's LEF equals 2.0's. The
+levels are ``gd_engine_lp`` and ``gonzalesa_det_3e_lp``, with the modules
+of 2.0. The sources are 2.0's with one patch of 2.1
+(``derivative/lp_rtl.patch``), which changes the branch-metric lane alone.
+
+The baseline is the block's standard-cell power in 2.0's sign-off runs R20
+and R22, 53.63 mW: 15.66 mW in each engine and 6.64 mW in the top's own
+cells. The SRAMs' figures are estimates and do not change. The whole
+saving of 10%, 5.36 mW, is taken from the engines, so each engine's power
+goal is 2.0's 25.88 mW less a third of it (24.09 mW), and the top's, which
+counts each engine copy at its own run's power, 2.0's 140.56 mW less all
+of it (135.19 mW).
+
+The changes below were each measured on the engine's sign-off power of
+the sustained workload (run R25). Sign-off power counts no glitches, so
+neither the figures nor the saving include glitch power.
+
+===============================  ==========================================  ===========
+Change                           Where                                       Saving per
+                                                                             engine (mW)
+===============================  ==========================================  ===========
+Lane registers narrowed          ``derivative/lp_rtl.patch``                 1.404
+Leaf clock buffers sized down,   ``flow/lp/cts.tcl``,                        0.437
+cells downsized above the floor  ``flow/lp/recovery.tcl``
+Buffers at far input pins        ``flow/lp/recovery.tcl``                    -0.011
+Whole engine                                                                 1.830
+===============================  ==========================================  ===========
+
+By kind, the engine's standard cells fell from 15.66 to 13.83 mW: flops
+by 0.13 mW (384 fewer), logic by 0.97 mW, the clock tree by 0.50 mW, setup
+repair buffers by 0.23 mW (1,223 against 1,619) and hold buffers by
+0.02 mW. The two lanes take 8.03 mW against 9.27 mW in 2.0.
+
+15.2 Branch-metric lane
+=======================
+
+The lane keeps 2.0's three stages, latency and valid pipeline. A distance
+is held as its sign and five magnitude bits of its ones' complement form.
+Any distance of magnitude 32 or more saturates the metric, because its
+quarter square alone is 256 or more, so such a distance is held as the
+code of 32 (sign set, magnitude bits all ones), whose quarter square is
+exactly 256. A quarter square then fits 9 bits, its largest value below
+256 being 240, and the three-term sum 10 bits. The metrics equal 2.0's bit
+for bit for every pair of 6-bit sample and level.
+
+The table below gives the registers of one lane.
+
+=======  ===========================================  =========  =========
+Stage    Register                                     2.0 bits   2.1 bits
+=======  ===========================================  =========  =========
+1        96 distances (16 upper, 64 own, 16 lower)    672        576
+2        96 quarter squares                           960        864
+3        64 branch metrics                            448        448
+         valid pipeline                               3          3
+Lane                                                  2,083      1,891
+=======  ===========================================  =========  =========
+
+Synthesized alone and timed at SS without placement (run R24), stage 1
+keeps +97.6 ps against +138.0 ps in 2.0, since the clamp follows the
+subtractor's last carry, and stages 2 and 3 gain 125 and 109 ps.
+
+15.3 Power recovery
+===================
+
+After the ECO stage, the routed engine's cells are downsized by the
+place-and-route tool's power recovery, judged on the extracted wires of
+the routed layout. The recovery may only take slack above the floor of
+45 ps at SS, 5% of the period, so that 2.0's margins are not given away.
+Its margin is the larger of the floor plus 5 ps, the largest error seen of
+the flow's extraction against sign-off's, and the worst slack at SS plus
+20 ps, since the tool takes the whole step back where the worst slack
+ends lower than it began. Every cell on a path under the margin, and the
+clock network, is held. Hold at FF is mended afterwards only at ends that
+lost it. In R25 the margin was 73.1 ps and 5,250 cells were resized.
+
+Before global routing, on placement estimates, the same recovery left the
+engine 3.2 ps of setup at sign-off, so the floor is judged only on the
+routed layout.
+
+The same stage puts a buffer (BUFx4) at each input pin whose loads lie
+more than 10 um from it, because timing repair can draw the first cell of
+an input far into the engine, which loads the top's driver with the wire.
+This adds about 18 ps to the engine's own input paths, which the recovery
+had held. In the flat timing of the block, the top's largest share at
+engine 2 is then 590.0 ps of its 620 ps budget, against 641.0 ps on the
+R25a engine without them and 616.8 ps in 2.0.
+
+15.4 Clock tree
+===============
+
+The engine's tree is built as in 2.0. Afterwards each leaf buffer steps
+down in size while the slew at its clock pins stays within 50 ps at SS,
+which keeps the 60 ps limit at every corner (272 leaves, 319 steps in
+R25). The insertion delay must not exceed 2.0's at any corner, since the
+top's feed to engine 2 is already at its shortest. The table below gives
+the engine's mean register arrival from the ``clk`` pin, driven by a
+BUFx2, in the sign-off runs, and in the flat timing of the block (least
+margin of the three copies) against 2.0's own runs.
+
+=======  ============  ============  ==================  ==================
+Corner   2.0 engine    2.1 engine    2.0 in the block    2.1 in the block
+=======  ============  ============  ==================  ==================
+SS       272 ps        247.0 ps      263.7 ps            240.8 ps
+TT       203 ps        183.7 ps      197.1 ps            179.3 ps
+FF       164 ps        147.9 ps      159.6 ps            144.6 ps
+=======  ============  ============  ==================  ==================
+
+The top's ECO stage builds the engines' clock feeds again for the shorter
+insertion delay, as in 2.0.
+
+15.5 Scan
+=========
+
+The engine's four chains hold 1,614 or 1,615 flops (2.0: 1,710 or 1,711),
+so the block's chains 0 to 11 hold 1,630 or 1,631 flops. Chains 12 to 15
+are 2.0's. 2.0's test patterns therefore do not apply to 2.1, while its
+register map and ID are 2.0's.
