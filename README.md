@@ -37,7 +37,7 @@ E and T give the engine's and the top's own sign-off figures.
 | Power, sustained workload | reported | 119.6 mW | 119.3 mW, four tracks erased | 124.1 mW | 140.6 mW with the engines (E 25.9 mW) | 135.1 mW with the engines (E 24.05 mW); standard cells 48.15 mW against 2.0's 53.63 mW, -10.2% (target at least -10%) |
 | Cells, synthesized | estimate 84,000; 2.0: E 72,000, T 30,000 at most | 82,688 | 83,065, of which 151 added by the ECO | 82,336 (92,396 placed) | E 35,570, T 13,861, 120,551 over all levels | E 32,608, T 13,861 (2.0's netlist), 111,665 over all levels |
 | Die, utilization | 2:1, 62% at the floorplan | 295.92 x 147.96 um, 62.00% | 1.0's | 1.0's | 335.340 x 167.670 um, 62.3% over the block; E 207.360 x 53.460 um | 2.0's; 59.4% over the block at the floorplan |
-| SLVT share | <= 32% | 0.3% | 0.3% | 1.6% | E 2.7%, T 10.0%, block 4.1% | E 2.8%, T 10.0%, block 4.3% |
+| SLVT share | <= 32% | 0.3% | 0.3% | 1.6% | E 2.7%, T 10.0%, block 4.1% | E 3.3%, T 10.0%, block 4.7% |
 | Throughput, ready held high | >= 99% of 1.5 bits per cycle per engine | 100% | 100% | 100% (3.75 Gbit/s) | 100% (4.5 bits per cycle, 5.0 Gbit/s) | 100% |
 | Coverage, lines / branches | >= 90% / 90% | 98.7% / 96.9% | 98.7% / 97.0% | 98.7% / 97.0% | E 98.8% / 97.8%, T 98.7% / 97.0% | E 98.8% / 97.9%, T 98.7% / 97.0% |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 90% | 93.3% / 90% | 93.3% / 90% | E 96.7% / 90%, T 93.3% / 85% | E 96.7% / 90%, T 93.3% / 85% |
