@@ -1750,3 +1750,31 @@ The engine's four chains hold 1,614 or 1,615 flops (2.0: 1,710 or 1,711),
 so the block's chains 0 to 11 hold 1,630 or 1,631 flops. Chains 12 to 15
 are 2.0's. 2.0's test patterns therefore do not apply to 2.1, while its
 register map and ID are 2.0's.
+
+15.6 Verification
+=================
+
+The locked bench runs on both 2.1 levels with 2.0's test list. The 2.1
+engine is proved equal to 2.0's engine at its ports by a sequential proof
+(``make lp-engine-proof``). Both engines take the same inputs in every
+cycle, under these assumptions:
+
+* ``scan_en`` is 0.
+* ``levels`` keeps its value while any lane stage of either lane holds a
+  valid step, the basis of the level table's multicycle path.
+* Both engines start in corresponding states. Every register that both
+  hold starts at the same value, and each narrowed lane register starts
+  at the narrowed value of its 2.0 twin. The start is not a reset, because
+  the SRAM wrapper's address and data registers have no reset, and their
+  power-up values can reach ``llr_value`` in any engine.
+* Each SRAM's read word is free in every cycle and equal in both engines,
+  which stands for one memory, since the SRAM's inputs are asserted equal.
+
+The proof compares ``llr_valid`` in every cycle and ``llr_value`` where
+``llr_valid`` is high, and also the other outputs and the SRAM inputs. It
+holds by induction at depth 1 with the lane relation as an invariant
+(579 assertions, z3). It holds without the level-table assumption too.
+Beside it, ``make lp-engine-lockstep`` runs the 2.0 engine next to each
+2.1 engine copy on every test of the bench and compares them every cycle.
+A clamp at 31 or a quarter square in 8 bits fails both the proof and the
+lockstep run.

@@ -81,6 +81,9 @@ R26    e4b0ff8    2.1 top, ECO stage on R22,   +47.4 /    0        +8.2 /     63
                   PASS, 135.07 mW, recorded;   +49.3               +8.1
                   flat 264 of 264, block
                   cells -10.2%
+R27    c947280    2.1 engine proved equal to   n/a        n/a      n/a        n/a        n/a    n/a         r27_lp_proof
+                  2.0's at its ports, 579 of
+                  579; lockstep 0 mismatches
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and
