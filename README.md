@@ -99,7 +99,11 @@ sustained workload is 48.15 mW against 2.0's 53.63 mW, 10.2% less (runs/2v1_powe
 Sign-off power counts no glitches, so the saving leaves glitch power out.
 The flat timing (264 of 264), the stall and branch-metric report (148 of
 148), the drop sum (33 of 33), the LEF checks (engine and top equal to
-2.0's) and the test-list check pass on these runs. The figures are those of
+2.0's) and the test-list check pass on these runs. The 2.1 engine is proved
+equal to 2.0's at its ports by a sequential proof (R27), with the lockstep
+run of both engines on every test beside it (0 mismatches), and each
+level's netlist is proved equal to its RTL. The CI run's clean clone
+rebuilt both 2.1 layouts and the engine's views byte for byte. The figures are those of
 commit e4b0ff8's layouts, checked at the commit that this README is part
 of. The open items are these:
 
