@@ -72,7 +72,9 @@ lp-engine-check-route: lp-sources
 ifeq ($(FLOW_CONFIG),flow/config_engine_lp.mk)
 
 # Power recovery on the routed layout, after the ECO stage, whose hand-off
-# files it replaces. The views are written from its layout.
+# files it replaces. The views are written from its layout. The replaced
+# files take the ECO stage's time, which would otherwise run again at the
+# next make because its hand-off files are newer than it.
 LP_RECOVERY_SCRIPT := flow/lp/recovery.tcl
 LP_RECOVERY_FILES  := 8_recovery.odb 8_recovery.def 8_recovery.v 8_recovery.spef
 
@@ -87,6 +89,7 @@ $(STAMPS)/lp_recovery.done: $(STAMPS)/lp_recovery.sha $(STAMPS)/eco.done
 	for file in $(LP_RECOVERY_FILES); do test -s $(RESULTS)/$$file; done
 	$(call lp_gds,8_recovery)
 	for kind in odb def v spef gds; do cp $(RESULTS)/8_recovery.$$kind $(HANDOFF)/final.$$kind; done
+	touch -r $(STAMPS)/eco.done $(addprefix $(HANDOFF)/final.,odb def v spef gds)
 	touch $@
 
 $(ENGINE_VIEW_DIR)/views.done: $(STAMPS)/lp_recovery.done
