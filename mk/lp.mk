@@ -190,9 +190,9 @@ endif
 # check needs the engine's PASS, then the checks that read both sign-off
 # runs and the power report against 2.0's, and last the tests of the own
 # checks on bad inputs. Every run is made even if an earlier one fails.
-LP_LAYOUT_OWN_CHECKS := lp-checks lp-engine-check-route lp-top-check-route $(LP_LAYOUT_CHECKS) \
+LP_LAYOUT_OWN_CHECKS  = lp-checks lp-engine-check-route lp-top-check-route $(LP_LAYOUT_CHECKS) \
                         lp-engine-proof lp-engine-lockstep lp-mutant-proofs lp-mutant-97
-LP_SELFTESTS         := lp-checks-selftest $(LP_BLOCK_SELFTESTS) lp-power-report-selftest \
+LP_SELFTESTS          = lp-checks-selftest $(LP_BLOCK_SELFTESTS) lp-power-report-selftest \
                         lp-engine-proof-selftest lp-mutant-proofs-selftest
 
 .PHONY: lp-layouts lp-signoff
