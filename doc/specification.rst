@@ -1706,7 +1706,7 @@ the flow's extraction against sign-off's, and the worst slack at SS plus
 20 ps, since the tool takes the whole step back where the worst slack
 ends lower than it began. Every cell on a path under the margin, and the
 clock network, is held. Hold at FF is mended afterwards only at ends that
-lost it. In R25 the margin was 73.1 ps and 5,250 cells were resized.
+lost it. In R25 the margin was 73.1 ps and 5,208 cells were resized.
 
 Before global routing, on placement estimates, the same recovery left the
 engine 3.2 ps of setup at sign-off, so the floor is judged only on the

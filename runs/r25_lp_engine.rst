@@ -47,7 +47,7 @@ wires of the routed engine, which sign-off reads within a few ps. There its
 margin had to stand above the worst slack: with the margin at the worst
 slack (53.1 ps) or 5 and 10 ps above it, the recovery spent slack under the
 margin, could not win it back, and took everything back; with 20 and 35 ps
-it kept 5,250 resized cells and the worst slack. The margin is therefore
+it kept about 5,200 resized cells and the worst slack. The margin is therefore
 the larger of the floor with a 5 ps guard and the worst slack plus 20 ps,
 and cells on paths under it, and the clock network, are held. In the same
 run, the leaf buffers of the tree stepped down in size after the tree was
