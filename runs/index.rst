@@ -84,6 +84,10 @@ R26    e4b0ff8    2.1 top, ECO stage on R22,   +47.4 /    0        +8.2 /     63
 R27    c947280    2.1 engine proved equal to   n/a        n/a      n/a        n/a        n/a    n/a         r27_lp_proof
                   2.0's at its ports, 579 of
                   579; lockstep 0 mismatches
+R28    3755b5b    make lp-signoff in CI's      +28.3 /    0        +10.0 /    14 / 63    0      5,478 /     r28_lp_clean_signoff
+                  clean clone: both levels     +47.4 /             +8.2 /                       4,043
+                  PASS, every own check and    +49.3               +8.1
+                  self-test passed
 =====  =========  ===========================  =========  =======  =========  =========  =====  ==========  =====================
 
 The reports and pictures below are made from run R06 by make targets and

@@ -71,8 +71,8 @@ so glitch power is in neither release's figure nor in the saving.
 4 Not done
 ==========
 
-The 2.1 top's hand-off views were not written, and no clean-checkout run
-of make signoff was made in this run. The goals are met narrowly (engine
+The 2.1 top's hand-off views were not written here; the clean-clone run
+of make lp-signoff is R28. The goals are met narrowly (engine
 0.04 mW, top 0.12 mW); the recovery's margin of 20 ps over the worst slack
 leaves slack unspent on paths between 45 and 73 ps, which a tool that kept
 partial results would take.

@@ -26,7 +26,7 @@ typical-only SRAM views and are estimates. For 2.0, the slack of the whole
 block comes from the project's flat timing of the engine's R20 run and the top's R22 run, and
 E and T give the engine's and the top's own sign-off figures.
 
-| Target | Specification | 1.0: R06 on the layout of 88347f2, released as 55ad59f (R07) | 1.1: R09, R10, released as 69cc96a | 1.2: R13 on the layout of 02042c2, R14, released as a40a1e4 | 2.0: engine R20 (layout of 494fd2f), top R22 (layout of 6e1b2f1), released as 231e621 (R23) | 2.1: engine R25d (layout of e4b0ff8), top R26 (ECO stage on 2.0's R22), not yet released |
+| Target | Specification | 1.0: R06 on the layout of 88347f2, released as 55ad59f (R07) | 1.1: R09, R10, released as 69cc96a | 1.2: R13 on the layout of 02042c2, R14, released as a40a1e4 | 2.0: engine R20 (layout of 494fd2f), top R22 (layout of 6e1b2f1), released as 231e621 (R23) | 2.1: engine R25d (layout of e4b0ff8), top R26 (ECO stage on 2.0's R22), clean-clone sign-off R28, not yet released |
 |---|---|---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS, 29 checks; release bars met in R07 | PASS in R10 with the release bars | PASS, 30 checks; release bars met in R14 | PASS, E 27 checks (R20), T 29 checks (R22); release bars met in R23 | PASS, E 28 checks (R25d), T 30 checks (R26), power goals met |
 | Core clock at SS | 0.9009 ns (1.11 GHz); 1.2: 0.8000 ns | 0.9009 ns | 0.9009 ns | 0.8000 ns | 0.9009 ns | 0.9009 ns |
@@ -103,7 +103,10 @@ The flat timing (264 of 264), the stall and branch-metric report (148 of
 equal to 2.0's at its ports by a sequential proof (R27), with the lockstep
 run of both engines on every test beside it (0 mismatches), and each
 level's netlist is proved equal to its RTL. The CI run's clean clone
-rebuilt both 2.1 layouts and the engine's views byte for byte. The figures are those of
+rebuilt both 2.1 layouts and the engine's views byte for byte, and `make
+lp-signoff` in it passed whole (R28): both sign-off runs PASS with their
+record checks, and every own check and self-test of 2.1 passed. The whole
+of `make signoff` from a clean checkout was not run for 2.1. The figures are those of
 commit e4b0ff8's layouts, checked at the commit that this README is part
 of. The open items are these:
 
