@@ -171,7 +171,8 @@ section 4.
 4 Clocks
 ---------------------
 
-The SoC provides the clocks given below. Both run during reset.
+The SoC provides the clocks given below. Both clocks must run at all times,
+in reset too. Stopping either clock is not supported.
 
 ===========  =============  =============  ====================================
 Clock        func           shift          Remark
@@ -623,7 +624,8 @@ per engine.
 12.2 Clocks and resets
 ======================
 
-The SoC provides the clocks given below. Both run during reset.
+The SoC provides the clocks given below. Both clocks must run at all times,
+in reset too. Stopping either clock is not supported.
 
 ===========  =============  =============  ====================================
 Clock        func           shift          Remark
@@ -972,7 +974,8 @@ SRAM power, and with it every drop figure, is an estimate.
 
 The clocks are those of section 4: ``clk`` at 0.9009 ns in func and 10 ns
 in shift, and ``pclk`` at 10 ns, asynchronous to ``clk``, at most 17 ns.
-Both run during reset. The top builds its own trees. Each engine's ``clk``
+Both clocks must run at all times, in reset too. Stopping either clock is
+not supported. The top builds its own trees. Each engine's ``clk``
 pin is fed by a buffer chain of its own, tuned so that the engine's
 registers are clocked with the top's mean register arrival (Gonzalesa-DET
 Specification, section 14.6). The insertion delay of the top's trees from
@@ -1063,10 +1066,10 @@ four outside are the two stages of each reset synchronizer, for the reason
 given in section 8. The engines' chain inputs are held low while
 ``scan_en`` is 0, and the test pins are used as given in section 8. On
 the R22 layout the scan check compared every chain with the plan that the
-stitching wrote and found all 16 as planned. The chains were last shifted
-through in a simulation of both levels' routed netlists together at
-100 MHz on both clocks in run R20 (1,823 shifts). That simulation has not
-been run on the R22 top.
+stitching wrote and found all 16 as planned. The release run R23 shifted
+the chains through in a simulation of the R22 top's routed netlist together
+with the engine's at 100 MHz on both clocks (1,823 shifts), and all 16
+chains passed.
 
 13.8 Figures
 ============

@@ -76,11 +76,12 @@ depend on ``smp_valid`` within a cycle. It is 0 in the cases below.
 ``smp_ready`` comes from flops and depends only on the core reset, the stall
 and the state of the sample buffer halves. Blocks are consecutive groups of
 768 beats, and the first beat transferred after a core reset is step 0 of a
-block, which fills half 0. At beat 767 of a block the fill half changes. If
-the other half is free, ``smp_ready`` stays 1 and the next block follows
-without a gap. If it still holds a block, ``smp_ready`` is 0 from the next
-cycle until the cycle after the engines release that half, at cycle 0 of the
-period that follows the block's last forward period.
+block, which fills half 0. The edge that transfers beat 767 of a block
+changes the fill half. If the other half is free, ``smp_ready`` stays 1 and
+the next block follows without a gap. If it still holds a block,
+``smp_ready`` is 0 from the next cycle until the cycle after the engines
+release that half, at cycle 0 of the period that follows the block's last
+forward period.
 
 Gonzalesa-DET buffers up to two band blocks whether ENABLE is set or not,
 and takes no further beat until detection frees a half. With ready held high
@@ -231,7 +232,8 @@ either with SLVERR and read data 0, as at every unmapped address. Firmware
 finds the erasure registers by reading 0x010, which release 1.1 answers with
 OKAY. Erasing tracks in both halves takes two writes (section 6.6).
 
-BLOCKS steps once per band block, at the edge at which the drain hands the
+BLOCKS steps once per band block, at the 858th unstalled clk edge after the
+edge that ends the block's last forward period, as the drain hands the
 block's last word from the reliability store to the output unit. The four
 beats of that word leave afterwards, so once the last beat of the n-th block
 since reset has been transferred, BLOCKS reads at least n modulo 65,536. The
@@ -254,13 +256,14 @@ the fifth. A write to CTRL acts from the next clk cycle. A write to
 ERASE_LOW or ERASE_HIGH acts on the beats pushed after its edge
 (section 3.1). A LEVEL or SHIFT write holds the
 sequencer off for three edges (table_quiet in Gonzalesa-DET Specification,
-section 3.4). A read of STATUS returns BUSY and BLOCKS of that cycle.
+section 3.4). A read of STATUS returns BUSY and BLOCKS of the clk cycle
+that ends at the edge at which the access lands.
 
 4.4 Access rules
 ================
 
 The response to each kind of access is given below. The conditions are
-evaluated in the clk cycle in which the access is performed.
+evaluated in the clk cycle that ends at the edge at which the access lands.
 
 ==============================  ============================  ========  ==============
 Access                          Condition                     Response  Effect
@@ -306,7 +309,8 @@ stays in force through it.
 For 40 clk cycles (36 ns) after it ends, every APB access still ends with
 SLVERR and no effect (section 6.3). The internal APB reset follows
 ``presetn`` by two pclk edges. At power-up both resets are asserted together
-with both clocks running.
+with both clocks running. Both clocks must run at all times, in reset too.
+Stopping either clock is not supported.
 
 -----------------------------------------
 6 Outcomes where requests meet

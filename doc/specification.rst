@@ -417,12 +417,16 @@ alike.
 
 The input writer keeps three beats of one step group and writes the four
 stripes' words in the cycle after the third beat. It fills half 0 first after
-a core reset, and a partly collected group is dropped by the reset. On beat
-767 of a block the fill half changes, and the block-ready flag of the full
-half rises in the next cycle. ``smp_ready`` is the inverse of the block-ready
-flag of the half being filled, forced low by the stall and by the core reset.
-If the next half is free there is no bubble between blocks. If it still holds
-a block, ``smp_ready`` is 0 until the cycle after that half's release.
+a core reset, and a partly collected group is dropped by the reset. The edge
+that transfers beat 767 of a block changes the fill half. The next unstalled
+edge, which takes the writer's request for the block's last step group into
+the sample buffer, sets the block-ready flag of the full half. A sequencer
+that is idle with ENABLE and table_quiet at 1 therefore starts at the
+unstalled edge after that (section 3.4). ``smp_ready`` is the inverse of the
+block-ready flag of the half being filled, forced low by the stall and by the
+core reset. If the next half is free there is no bubble between blocks. If
+it still holds a block, ``smp_ready`` is 0 until the cycle after that half's
+release.
 
 The writer fills halves whether ENABLE is set or not, so up to two blocks
 are buffered while detection is disabled. The sample macros run on every
@@ -741,7 +745,8 @@ the release through two flops of the domain clock, so the internal reset
 follows its pin by two edges. Its registered output drives every synchronous
 reset, every clock-gate enable and the port gating of its domain, so all of
 them change on one timed edge. Flip-flops have synchronous resets, because the
-kit's scan flops have no asynchronous one. Both clocks must run during reset.
+kit's scan flops have no asynchronous one. Both clocks must run at all
+times, in reset too. Stopping either clock is not supported.
 
 In ``test_mode`` the internal reset is also asserted by the pin, so that scan
 capture can control the reset. The bypass is built as an OR of the
